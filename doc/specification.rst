@@ -1,0 +1,285 @@
+Hortensia-IBT specification
+===========================
+
+Hortensia-IBT is the burst trigger of the hard X-ray camera. Each detector event is back-projected through
+the coded mask into a sky image of its energy band, once for a 64 ms image and once for a 512 ms image. At
+each interval boundary the block scans the images for pixels that stand k standard deviations above the
+expected level, reports the peak, and runs a trimmed-mean rate trigger on the interval's event count.
+
+The block is one flat level, ``hortensia_ibt``, in IHP SG13G2 at 120 MHz, with eight two-port 512x32
+SRAM banks and one single-port 64x64 mask SRAM. The ports, report word and register map are in the
+interface document. This page covers the function, the pipeline, the arithmetic, clocks and resets, test,
+the floorplan and the budgets.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - ``ibt_event_queue``
+     - Input register and a 32-entry queue of ``{column, row, energy}``
+   * - ``ibt_band_split``
+     - Energy window and band decision at the queue's output
+   * - ``ibt_sweep_ctrl``
+     - Takes events, runs the 256-step sweeps, the boundary scans and the bank clear after reset
+   * - ``ibt_mask_unit``, ``ibt_mask_ram``
+     - Fetches and rotates mask rows, broadcasts 8 mask bits a cycle, carries out mask accesses
+   * - ``ibt_update_lane`` (8), ``ibt_bank_ram`` (8)
+     - Read capture at the bank pins, two 16-bit increments, write-back, clear
+   * - ``ibt_threshold``
+     - Event counts and the four thresholds T
+   * - ``ibt_image_scan``
+     - Compares 16 pixels a cycle with T, counts flagged pixels, finds the peaks
+   * - ``ibt_rate_trigger`` (4)
+     - Sorted window of the last ``WINDOW`` bin counts, trimmed sum, scale, compare
+   * - ``ibt_report``
+     - Report queue and output register
+   * - ``ibt_ring_node``, ``ibt_regs``
+     - Ring frames, registers, and the transfers between the clock domains
+   * - ``ibt_clock_gate``, ``ibt_sync``, ``ibt_reset_sync``
+     - Clock gate with test enable, two-stage synchronizer, reset synchronizer
+
+Image organization
+------------------
+
+Each band has a 64 x 32 pixel image for each interval. A pixel holds a 16-bit count. Bank k (0 to 3) of an
+interval holds the pixel pair ``x = 8g + 2k`` (bits 15:0) and ``x = 8g + 2k + 1`` (bits 31:16) at word
+address ``256*band + 8*y + g``, for group g 0 to 7 and sky row y 0 to 31. The short banks are S0 to S3 and
+the long banks L0 to L3. Port A of each bank reads and port B writes.
+
+The mask SRAM holds band 0's decoding pattern in words 0 to 31 and band 1's in words 32 to 63. Bit x of word
+``32*band + j`` is the mask element at column x of mask row j. A one is an open element.
+
+Sweep
+-----
+
+For an event of band b at column c and row r, the sweep runs 256 steps, one a cycle. Step s covers sky row
+``y = s / 8`` and group ``g = s % 8``. The mask unit fetches word ``32*b + (y + r) mod 32`` and rotates it so
+that bit x of the result is bit ``(x + c) mod 64`` of the word. In step s it sends bits ``8g`` to ``8g + 7``.
+Bits ``2k`` and ``2k + 1`` go to lane k of both intervals, and each lane adds them to its low and high
+pixel. So after the sweep every pixel (x, y) of both images of band b has grown by
+``mask[32*b + (y + r) mod 32][(x + c) mod 64]``.
+
+Step s reads word ``256*b + s`` on port A of all eight banks. The data is captured in the next cycle, the
+two sums are registered in the cycle after, and port B writes them back three cycles after the read. A
+word is read again at the earliest 256 cycles later, so no read can miss a pending write-back.
+
+The sequencer takes the next event from the queue before the last step of a sweep and prefetches its first
+mask row, so the next sweep starts in the cycle after the last step. Between boundaries the block takes one
+event every 256 cycles. The event counts of band b, one for each interval, increase by one when the sweep
+starts.
+
+An increment that carries out of 16 bits wraps the pixel. The lane flags it, and the ``full_scale`` bit of
+that image's next report is set.
+
+Imaging enable
+--------------
+
+While the core's copy of ``CONTROL.IMAGING`` is set, the sequencer takes events, drops those outside the
+energy window (``DISCARDED``) and sweeps the others. While it is clear, the sequencer takes events and drops
+them all (``IDLE_DROPPED``), so the readout is never stalled by a paused trigger. An event that was taken
+for a sweep before the enable cleared is always swept, so imaging stops after the sweep in flight or, if
+the next event was already taken, after that event's sweep.
+
+Boundary scan
+-------------
+
+A tick is registered at the port. The boundary is then pending until the sweep in flight and its
+write-back have ended, the clear after reset is done, and the four thresholds are current. The scan then
+starts. In the first scan cycle the scan takes the four thresholds, the event counts of the ending
+intervals are latched for the reports and cleared, and the rate triggers of the ending intervals close their
+bins.
+
+The scan reads word a (0 to 511) of every short bank in scan cycle a, and at a long boundary of every long
+bank too, so that eight or sixteen pixels a cycle reach the compare stage. Each word read is written back
+as zero three cycles later through port B. No sweep runs during the 512 cycles of a scan. Words 0 to 255 are
+band 0 and 256 to 511 band 1, so band 0's results are known after the first half and band 1's at the end.
+
+For each image the scan counts the pixels with ``pixel > T`` and keeps the largest pixel and its index
+``64*y + x``, the lowest index winning a tie. The comparison is done at full width (see Threshold). One
+report for each ending image goes to the report unit when its band's half of the scan has ended.
+
+Threshold
+---------
+
+For band b and an interval with event count N, the threshold is
+
+    T = p N + k sqrt(N p (1 - p)),
+
+with ``p = P / 65536`` from ``OPEN_FRACTION`` and ``k = K / 16`` from ``SIGMA``. It is computed exactly
+as follows, with all quantities unsigned integers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - M
+     - N * P
+     - 34 bits
+   * - V
+     - M * (65536 - P)
+     - 51 bits
+   * - S
+     - floor(sqrt(V))
+     - 26 bits
+   * - T16
+     - M + floor(K * S / 16)
+     - 35 bits, never truncated
+
+T16 is T in units of 2^-16. A pixel is flagged when ``pixel * 65536 > T16``, which equals
+``pixel > floor(T16 / 65536)``. When ``floor(T16 / 65536) >= 65535`` no 16-bit pixel can pass, so no pixel
+is flagged and the report sets ``overflow``. The results are valid while T stays below 65,535. With
+p = 0.5 and k = 5 that holds up to about N = 129,200 events in one band and interval, or about 252,000
+events/s in the long interval.
+
+The threshold unit recomputes T for a band and interval whenever its count changes, whenever a
+configuration transfer lands and at the start of each interval. Each computation finishes within 64
+cycles. A scan uses the thresholds of the counts and the configuration in effect when it starts. If a
+configuration transfer landed less than 64 cycles before, the scan start waits until the new thresholds are
+ready.
+
+Rate triggers
+-------------
+
+Trigger i watches band ``i % 2`` in the short (i = 0, 1) or long (i = 2, 3) interval. Its bin is one
+interval, and the bin count is that interval's event count N (18 bits, saturating). A bin is complete when
+the core's imaging enable was set in every cycle from the start of the bin to its end. Bins end and start
+when the scan of their boundary starts.
+
+When a bin ends while the trigger is enabled and the bin is complete:
+
+1. If the trigger is armed, it fires when ``count > (sum * SCALE) >> 12``, where sum is the total of the
+   window's sorted entries without the lowest 2 and the highest 4.
+2. The count is inserted into the window. When the window already holds ``WINDOW`` entries, the oldest is
+   dropped.
+
+The trigger is armed once it has inserted ``WINDOW`` complete bins since it was enabled. An incomplete bin is
+neither compared nor inserted. Clearing the trigger's enable empties its window. The result goes into the
+``fired`` bit of the report of that band and interval at the same boundary.
+
+This is the trimmed-mean detector of the reference document on TM-CFAR processors (sections 2 and 3),
+applied to a time series of bins in place of range cells.
+
+Counter range
+-------------
+
+Pixels are 16-bit counters. At p = 0.5 a long image passes 65,535 in an average pixel above about 256,000
+events/s in one band, and a single bright source can wrap its own pixel at lower rates. A wrapped pixel is
+not detected, so the report's ``full_scale`` bit marks every image in which an increment wrapped. The
+overflow bit marks thresholds above the 16-bit range.
+
+Throughput and latency
+----------------------
+
+Between boundaries the block sweeps one event every 256 cycles, 120,000,000 / 256 = 468,750 events/s. Each
+64 ms boundary holds the sweeps for 513 cycles (one to start the scan and 512 reads), so an interval of
+7,680,000 cycles has room for (7,680,000 - 513) / 256 = 29,997.996 events, about 468,719 events/s
+sustained.
+
+From the cycle in which the tick is registered, with no sweep in flight: one cycle to start the scan, 512
+cycles of reads, two of read latency, at most four of compare and peak, and at most three to format, queue
+and register the report. The last short-interval report is therefore offered at most 522 cycles after the
+tick, which leaves 18 cycles of margin under the requirement's 540.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode ``func``
+     - Shift mode ``shift``
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+   * - ``ring_clk``
+     - 80 ns (12.5 MHz), asynchronous to ``clk``
+     - 40 ns, on its own chain
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes, with 5% derates early and late.
+There are no generated clocks.
+
+Resets
+------
+
+Each domain has an active-low reset, synchronized on assertion and on release by a two-stage synchronizer
+in its own domain. The synchronized reset drives the registers, so every register, port and SRAM input
+changes only at a clock edge. Only ``test_mode`` bypasses a synchronizer.
+
+The core reset needs ``clk`` running. Its internal reset asserts at the second ``clk`` edge after ``rst_n``
+falls. The ring domain must see the core in reset to withdraw its requests, which takes up to three
+``ring_clk`` edges (240 ns) through a two-stage synchronizer. The minimum low time is therefore two
+``clk`` cycles plus 240 ns, 31 cycles, which the interface document rounds up to 40 ``clk`` cycles. The
+ring reset likewise needs two ``ring_clk`` edges to assert and the core needs three ``clk`` edges to see it,
+so its minimum is three ring cycles, rounded up to four.
+
+Either reset alone leaves the other domain working. A core reset keeps the ring registers, and the core
+reloads its configuration from them by a transfer after release. A ring reset returns the ring registers to
+their reset values, and the core adopts them by the transfer that follows. After a core reset the sequencer
+writes zeros into all eight banks (512 cycles), because the SRAMs power up with random contents, and
+``evt_ready`` stays low until the clear is done.
+
+Transfers between the clocks
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Configuration, ring to core
+     - Qualified, four-phase request and acknowledge through two-stage synchronizers
+   * - Mask access request and its data, ring to core
+     - Qualified, as above
+   * - Status, mask read data and done, core to ring
+     - Qualified, as above
+   * - ``rst_n``, ``ring_rst_n``
+     - Reset synchronizer in each domain
+   * - Reset state of each domain, seen by the other
+     - Two-stage synchronizer
+
+A qualified transfer works on levels. The sender loads its holding register, then raises the request. The
+receiver acts on a rising synchronized request, copies the data and raises the acknowledge. The sender
+drops the request when it sees the acknowledge, and the receiver drops the acknowledge when it sees the
+request low. The data stays unchanged from the request's rise to the acknowledge's fall, so the receiver
+samples it at least one synchronizer delay after it settled.
+
+The receiver's copy of the previous request level resets to one, so a request that was high through the
+receiver's reset does not count as a rise until it has been seen low. While a domain sees the other in
+reset, it drops its requests to it and cancels what it received from it and has not finished. A reset of
+either side can therefore withdraw a transfer but never create one.
+
+Data buses of a qualified crossing are bounded by ``set_max_delay 8.0 -ignore_clock_latency`` with
+``set_false_path -hold``. No other path crosses between ``clk`` and ``ring_clk``.
+
+Test
+----
+
+Full scan runs in eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``ring_clk``
+flip-flops and chains 0 to 6 the ``clk`` flip-flops, so no chain mixes clocks. The scan ports are declared
+in the RTL with the outputs tied low, and the flow stitches the chains by location after global placement.
+No chain ends on the first stage of a synchronizer.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``ibt_clock_gate``, with the test enable on ``scan_en``.
+They gate the update lanes, the rate-trigger windows, the core's configuration registers, the queue entries
+and the scan unit. A lane's clock runs during sweep steps and the three-cycle write-back after them, during
+boundary scans and during the clear after reset, and its enable rises one cycle ahead. Every SRAM is
+disabled while ``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers.
+
+Late changes
+------------
+
+Two functional changes are planned after netlist freeze, as ECOs on the routed database. The first makes
+every pixel increment saturate at 65,535, and ``full_scale`` then marks an image in which an increment was
+lost. The second lets a rate trigger fire only when two consecutive compared bins exceed its threshold. Its
+new flip-flop holds whether the last compared bin exceeded, and is cleared at every bin end that is not
+compared and while the trigger is not armed, so that two bins with a skipped bin between them never count
+as consecutive. The increment and the trigger decision each sit in their own small always block, so that
+each patch stays local.
