@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+# Hortensia-IBT reference model
+
+import argparse
+import collections
+import math
+import sys
+
+# Image and mask geometry
+COLUMNS = 64
+ROWS = 32
+PIXELS = COLUMNS * ROWS
+MASK_WORDS = 64
+ROW_BITS = (1 << COLUMNS) - 1
+PIXEL_MAX = 0xFFFF
+COUNT_MAX = (1 << 18) - 1
+STATUS_COUNT_MAX = 0xFFFF
+
+# Rate triggers
+WINDOW = 24
+TRIM_LOW = 2
+TRIM_HIGH = 4
+SCALE_SHIFT = 12
+
+# Timing
+CLOCK_HZ = 120_000_000
+SWEEP_STEPS = 256
+SCAN_HOLD_CYCLES = 513
+SHORT_INTERVAL_CYCLES = 7_680_000
+
+# Register addresses
+ID = 0x00
+CONTROL = 0x01
+ENERGY_WINDOW = 0x02
+ENERGY_SPLIT = 0x03
+BAND0_SIGNIFICANCE = 0x04
+BAND1_SIGNIFICANCE = 0x05
+RATE_SCALE0 = 0x06
+MASK_ROW = 0x0A
+MASK_DATA_HIGH = 0x0B
+MASK_DATA_LOW = 0x0C
+MASK_COMMAND = 0x0D
+SNAPSHOT = 0x0F
+
+# Writable registers as (reset value, writable bits)
+REGISTERS = {
+    CONTROL: (0x00000000, 0x000000F1),
+    ENERGY_WINDOW: (0x0FFF0000, 0x0FFF0FFF),
+    ENERGY_SPLIT: (0x00000800, 0x00000FFF),
+    BAND0_SIGNIFICANCE: (0x00508000, 0x00FFFFFF),
+    BAND1_SIGNIFICANCE: (0x00508000, 0x00FFFFFF),
+    RATE_SCALE0: (0x00001000, 0x0000FFFF),
+    RATE_SCALE0 + 1: (0x00001000, 0x0000FFFF),
+    RATE_SCALE0 + 2: (0x00001000, 0x0000FFFF),
+    RATE_SCALE0 + 3: (0x00001000, 0x0000FFFF),
+    MASK_ROW: (0x00000000, 0x0000003F),
+    MASK_DATA_HIGH: (0x00000000, 0xFFFFFFFF),
+    MASK_DATA_LOW: (0x00000000, 0xFFFFFFFF),
+}
+
+# Stimulus operations
+OP_END = 0x00
+OP_REGISTER = 0x01
+OP_MASK_ROW = 0x02
+OP_EVENT = 0x03
+OP_TICK = 0x04
+OP_WAIT = 0x05
+
+REPORT_KIND_IMAGE = 0b01
+END_OF_REPORTS = 0xFFFF_FFFF_FFFF_FFFF
+
+ScanResult = collections.namedtuple("ScanResult", "flagged overflow peak peak_x peak_y")
+
+
+def encode_event(column, row, energy, fine_time=0):
+    return (column << 26) | (row << 21) | (energy << 9) | fine_time
+
+
+def decode_event(word):
+    column = (word >> 26) & 0x3F
+    row = (word >> 21) & 0x1F
+    energy = (word >> 9) & 0xFFF
+    return column, row, energy
+
+
+def band_split(energy, energy_min, energy_max, energy_split):
+    if energy < energy_min or energy > energy_max:
+        return None
+    return 1 if energy >= energy_split else 0
+
+
+def rotate_row(word, column):
+    # Bit x of the result is bit (x + column) mod 64 of the word
+    return ((word >> column) | (word << (COLUMNS - column))) & ROW_BITS
+
+
+def sweep(image, mask, band, column, row, saturate=False):
+    """Back-project one event into image and tell whether an increment passed full scale."""
+    full_scale = False
+    for y in range(ROWS):
+        bits = rotate_row(mask[32 * band + (y + row) % ROWS], column)
+        base = COLUMNS * y
+        while bits:
+            lowest = bits & -bits
+            bits ^= lowest
+            index = base + lowest.bit_length() - 1
+            if image[index] < PIXEL_MAX:
+                image[index] += 1
+                continue
+            full_scale = True
+            if not saturate:
+                image[index] = 0
+    return full_scale
+
+
+def threshold(count, open_fraction, sigma):
+    """T16, the threshold in units of 2^-16, from N, P and K."""
+    M = count * open_fraction
+    V = M * (65536 - open_fraction)
+    S = math.isqrt(V)
+    return M + sigma * S // 16
+
+
+def scan_image(image, t16):
+    limit = t16 >> 16
+    overflow = limit >= PIXEL_MAX
+    flagged = 0 if overflow else sum(1 for value in image if value > limit)
+
+    # Take the first maximum, which has the lowest index 64*y + x
+    peak = max(image)
+    index = image.index(peak)
+    return ScanResult(flagged, overflow, peak, index % COLUMNS, index // COLUMNS)
+
+
+def trimmed_sum(window):
+    ordered = sorted(window)
+    return sum(ordered[TRIM_LOW:len(ordered) - TRIM_HIGH])
+
+
+def report_word(interval, band, fired, scan, full_scale, events):
+    return ((REPORT_KIND_IMAGE << 62)
+            | (interval << 61)
+            | (band << 60)
+            | (int(fired) << 59)
+            | (int(scan.overflow) << 58)
+            | (scan.flagged << 46)
+            | (scan.peak << 30)
+            | (scan.peak_x << 24)
+            | (scan.peak_y << 19)
+            | (int(full_scale) << 18)
+            | events)
+
+
+def decode_report(word):
+    return {
+        "kind": word >> 62,
+        "interval": (word >> 61) & 1,
+        "band": (word >> 60) & 1,
+        "fired": (word >> 59) & 1,
+        "overflow": (word >> 58) & 1,
+        "flagged": (word >> 46) & 0xFFF,
+        "peak": (word >> 30) & 0xFFFF,
+        "peak_x": (word >> 24) & 0x3F,
+        "peak_y": (word >> 19) & 0x1F,
+        "full_scale": (word >> 18) & 1,
+        "events": word & COUNT_MAX,
+    }
+
+
+def sustained_events(interval_cycles):
+    """Sweeps that fit into one short interval, with one boundary hold."""
+    return (interval_cycles - SCAN_HOLD_CYCLES) / SWEEP_STEPS
+
+
+class RateTrigger:
+
+    def __init__(self, window_length=WINDOW, consecutive=False):
+        self.window_length = window_length
+        self.consecutive = consecutive
+        self.window = collections.deque()
+        self.last_exceeded = False
+
+    @property
+    def armed(self):
+        return len(self.window) == self.window_length
+
+    def disable(self):
+        self.window.clear()
+        self.last_exceeded = False
+
+    def limit(self, scale):
+        return (trimmed_sum(self.window) * scale) >> SCALE_SHIFT
+
+    def close_bin(self, count, complete, enabled, scale):
+        """End a bin and return the fired result for it."""
+        compared = enabled and complete and self.armed
+        exceeded = compared and count > self.limit(scale)
+
+        # Fire on the second of two compared bins over the limit (second ECO)
+        if self.consecutive:
+            fired = exceeded and self.last_exceeded
+            self.last_exceeded = exceeded
+        else:
+            fired = exceeded
+
+        if enabled and complete:
+            if len(self.window) == self.window_length:
+                self.window.popleft()
+            self.window.append(count)
+        return fired
+
+
+class IbtModel:
+
+    def __init__(self, window=WINDOW, saturate=False, consecutive=False):
+        self.saturate = saturate
+        self.registers = {address: reset for address, (reset, _) in REGISTERS.items()}
+        self.mask = [0] * MASK_WORDS
+        self.images = [[[0] * PIXELS for band in range(2)] for interval in range(2)]
+        self.counts = [[0, 0], [0, 0]]
+        self.full_scale = [[False, False], [False, False]]
+        self.bin_complete = [False, False]
+        self.triggers = [RateTrigger(window, consecutive) for i in range(4)]
+        self.discarded = 0
+        self.idle_dropped = 0
+        self.boundaries = 0
+        self.reports = []
+
+    # Configuration fields
+    @property
+    def imaging(self):
+        return bool(self.registers[CONTROL] & 1)
+
+    def rate_enabled(self, trigger):
+        return bool(self.registers[CONTROL] >> (4 + trigger) & 1)
+
+    def energy_window(self):
+        window = self.registers[ENERGY_WINDOW]
+        split = self.registers[ENERGY_SPLIT]
+        return window & 0xFFF, (window >> 16) & 0xFFF, split & 0xFFF
+
+    def significance(self, band):
+        value = self.registers[BAND0_SIGNIFICANCE + band]
+        return value & 0xFFFF, (value >> 16) & 0xFF
+
+    def rate_scale(self, trigger):
+        return self.registers[RATE_SCALE0 + trigger]
+
+    # Register ring
+    def write_register(self, address, value):
+        """Write one register as the ring does, and return False where the ring refuses it."""
+        if address == MASK_COMMAND:
+            return self.mask_command(value)
+        if address == SNAPSHOT:
+            return True
+        if address not in REGISTERS:
+            return False
+
+        previous = self.registers[CONTROL]
+        self.registers[address] = value & REGISTERS[address][1]
+        if address == CONTROL:
+            self.control_changed(previous)
+        return True
+
+    def control_changed(self, previous):
+        # Mark the running bins incomplete when imaging stops
+        if previous & 1 and not self.imaging:
+            self.bin_complete = [False, False]
+
+        # Empty the window of every trigger that was disabled
+        for trigger in range(4):
+            if previous >> (4 + trigger) & 1 and not self.rate_enabled(trigger):
+                self.triggers[trigger].disable()
+
+    def mask_command(self, command):
+        if self.imaging or command not in (0b01, 0b10):
+            return False
+        row = self.registers[MASK_ROW]
+        if command == 0b10:
+            self.mask[row] = (self.registers[MASK_DATA_HIGH] << 32) | self.registers[MASK_DATA_LOW]
+        else:
+            self.registers[MASK_DATA_HIGH] = self.mask[row] >> 32
+            self.registers[MASK_DATA_LOW] = self.mask[row] & 0xFFFFFFFF
+        return True
+
+    def write_mask_row(self, row, data):
+        """Load one mask word through MASK_ROW, MASK_DATA_* and MASK_COMMAND."""
+        accepted = self.write_register(MASK_ROW, row)
+        accepted &= self.write_register(MASK_DATA_HIGH, data >> 32)
+        accepted &= self.write_register(MASK_DATA_LOW, data & 0xFFFFFFFF)
+        return accepted & self.write_register(MASK_COMMAND, 0b10)
+
+    # Event path
+    def event(self, word):
+        """Take one event word and return its band, or None where it is dropped."""
+        column, row, energy = decode_event(word)
+        if not self.imaging:
+            self.idle_dropped = min(self.idle_dropped + 1, STATUS_COUNT_MAX)
+            return None
+
+        band = band_split(energy, *self.energy_window())
+        if band is None:
+            self.discarded = min(self.discarded + 1, STATUS_COUNT_MAX)
+            return None
+
+        for interval in range(2):
+            self.counts[interval][band] = min(self.counts[interval][band] + 1, COUNT_MAX)
+            if sweep(self.images[interval][band], self.mask, band, column, row, self.saturate):
+                self.full_scale[interval][band] = True
+        return band
+
+    # Boundary scan
+    def tick(self, long_boundary=False):
+        """Process one boundary and return its report words in the order they leave."""
+        ending = (0, 1) if long_boundary else (0,)
+        self.boundaries = (self.boundaries + 1) & 0xFFFF
+
+        words = {}
+        for interval in ending:
+            for band in range(2):
+                words[interval, band] = self.close_image(interval, band)
+            self.bin_complete[interval] = self.imaging
+
+        # Send band 0 before band 1, short before long
+        reports = [words[interval, band] for band in range(2) for interval in ending]
+        self.reports.extend(reports)
+        return reports
+
+    def close_image(self, interval, band):
+        count = self.counts[interval][band]
+        open_fraction, sigma = self.significance(band)
+        scan = scan_image(self.images[interval][band], threshold(count, open_fraction, sigma))
+
+        trigger = 2 * interval + band
+        fired = self.triggers[trigger].close_bin(count, self.bin_complete[interval],
+                                                 self.rate_enabled(trigger),
+                                                 self.rate_scale(trigger))
+        word = report_word(interval, band, fired, scan, self.full_scale[interval][band], count)
+
+        # Clear the image and its interval
+        self.images[interval][band] = [0] * PIXELS
+        self.counts[interval][band] = 0
+        self.full_scale[interval][band] = False
+        return word
+
+
+def read_hex_words(path):
+    words = []
+    with open(path) as file:
+        for line in file:
+            text = line.split("//", 1)[0].strip()
+            if text:
+                words.append(int(text, 16))
+    return words
+
+
+def format_operation(op, arg, data):
+    return "%02X%06X%016X" % (op, arg, data)
+
+
+def decode_operation(word):
+    return word >> 88, (word >> 64) & 0xFFFFFF, word & ((1 << 64) - 1)
+
+
+def run_stimulus(operations, model):
+    """Apply decoded stimulus operations to model and return the report words."""
+    for op, arg, data in operations:
+        if op == OP_END:
+            break
+        if op == OP_REGISTER:
+            model.write_register(arg & 0xFF, data & 0xFFFFFFFF)
+        elif op == OP_MASK_ROW:
+            model.write_mask_row(arg & 0x3F, data)
+        elif op == OP_EVENT:
+            model.event(data & 0xFFFFFFFF)
+        elif op == OP_TICK:
+            model.tick(bool(data & 1))
+        elif op != OP_WAIT:
+            raise ValueError("unknown stimulus operation %02X" % op)
+    return list(model.reports)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Replay a stimulus file through the reference model.")
+    parser.add_argument("stimulus")
+    parser.add_argument("--window", type=int, default=WINDOW)
+    parser.add_argument("--saturate", action="store_true", help="saturating pixels (first ECO)")
+    parser.add_argument("--consecutive", action="store_true",
+                        help="fire on two consecutive compared bins (second ECO)")
+    parser.add_argument("--check", metavar="EXPECT", help="compare with an expected-report file")
+    options = parser.parse_args()
+
+    model = IbtModel(options.window, options.saturate, options.consecutive)
+    operations = [decode_operation(word) for word in read_hex_words(options.stimulus)]
+    reports = run_stimulus(operations, model)
+
+    # Print the reports field by field
+    for word in reports:
+        fields = decode_report(word)
+        print("%016X  " % word + " ".join("%s=%d" % item for item in fields.items()))
+
+    if options.check:
+        expected = read_hex_words(options.check)
+        if expected[-1:] == [END_OF_REPORTS]:
+            expected.pop()
+        if expected != reports:
+            print("MISMATCH against %s" % options.check)
+            return 1
+        print("MATCH against %s, %d reports" % (options.check, len(reports)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
