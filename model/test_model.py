@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+# Reference model checks
+
+import filecmp
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import traceback
+
+MODEL = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, MODEL)
+
+import ibt_model as ibt
+from ibt_model import CONTROL, ENERGY_WINDOW, ENERGY_SPLIT, BAND0_SIGNIFICANCE, RATE_SCALE0
+
+REPOSITORY = os.path.dirname(MODEL)
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+CASE_NAMES = ("basic", "window", "significance", "rate")
+
+passed = 0
+failed = 0
+
+
+def check(name, condition, detail=""):
+    global passed, failed
+    if condition:
+        passed += 1
+        print("  PASS " + name)
+    else:
+        failed += 1
+        print("  FAIL %s %s" % (name, detail))
+
+
+def pixel(x, y):
+    return ibt.COLUMNS * y + x
+
+
+def report_fields(reports, interval, band):
+    for word in reports:
+        fields = ibt.decode_report(word)
+        if (fields["interval"], fields["band"]) == (interval, band):
+            return fields
+    raise LookupError("no report for interval %d band %d" % (interval, band))
+
+
+def imaging_model(**options):
+    model = ibt.IbtModel(**options)
+    model.write_register(CONTROL, 0x01)
+    return model
+
+
+def test_threshold_dr8():
+    # Review DR-8: N = 800, p = 0.5, T = 442.4 at k = 3 and 470.7 at k = 5
+    low = ibt.threshold(800, 32768, 3 * 16)
+    high = ibt.threshold(800, 32768, 5 * 16)
+    check("T at k = 3 is 442.4", abs(low / 65536 - 442.4) < 0.05, low / 65536)
+    check("T at k = 5 is 470.7", abs(high / 65536 - 470.7) < 0.05, high / 65536)
+
+    # M = 800 * 32768 = 26,214,400 and S = floor(65536 * sqrt(200)) = 926,819
+    check("T16 at k = 3 is M + 3 S", low == 26_214_400 + 3 * 926_819, low)
+    check("T16 at k = 5 is M + 5 S", high == 26_214_400 + 5 * 926_819, high)
+
+
+def test_quiet_band_dr8():
+    # Pixels 443 to 470 are flagged at k = 3 but not once k is 5
+    for sigma, expected in ((3 * 16, 3), (5 * 16, 1)):
+        model = imaging_model()
+        model.counts[0][1] = 800
+        for x, value in enumerate((442, 443, 470, 471)):
+            model.images[0][1][pixel(x, 0)] = value
+        model.write_register(BAND0_SIGNIFICANCE + 1, (3 * 16 << 16) | 32768)
+        model.write_register(BAND0_SIGNIFICANCE + 1, (sigma << 16) | 32768)
+        fields = report_fields(model.tick(), 0, 1)
+        check("k = %d in the quiet band flags %d" % (sigma // 16, expected),
+              fields["flagged"] == expected and fields["events"] == 800, fields)
+
+
+def test_overflow_dr2():
+    # Review DR-2: p = 0.5, N = 131,072 gives T = 66,441
+    check("T at N = 131,072 is 66,441", ibt.threshold(131_072, 32768, 80) >> 16 == 66_441)
+
+    # T = 65,534.86 at N = 129,272 and 65,535.36 at N = 129,273 (k = 5)
+    for count, overflow, flagged in ((131_072, 1, 0), (129_273, 1, 0), (129_272, 0, 2)):
+        model = imaging_model()
+        model.counts[1][0] = count
+        model.images[1][0][pixel(3, 4)] = 65_535
+        model.images[1][0][pixel(9, 4)] = 65_535
+        model.images[1][0][pixel(5, 6)] = 65_534
+        fields = report_fields(model.tick(long_boundary=True), 1, 0)
+        check("N = %d: overflow %d, %d flagged" % (count, overflow, flagged),
+              (fields["overflow"], fields["flagged"], fields["peak"], fields["events"])
+              == (overflow, flagged, 65_535, count), fields)
+
+
+def run_bins(model, bins, seed):
+    """Run bins of (band 0 count, band 1 count, pause) and return trigger 0's decisions.
+
+    A pause of "stop" clears the imaging enable after the bin's events, and "start" sets
+    it before them, after dropping two events.
+    """
+    rng = random.Random(seed)
+    decisions = []
+    for band0, band1, pause in bins:
+        if pause == "start":
+            model.event(ibt.encode_event(1, 2, 100))
+            model.event(ibt.encode_event(3, 4, 3000))
+            model.write_register(CONTROL, 0x71)
+        for band, energy in ((0, 1000), (1, 3000)):
+            for count in range((band0, band1)[band]):
+                model.event(ibt.encode_event(rng.randrange(64), rng.randrange(32), energy))
+        if pause == "stop":
+            model.write_register(CONTROL, 0x70)
+        decisions.append(report_fields(model.tick(), 0, 0)["fired"])
+    return decisions
+
+
+class UnfixedModel(ibt.IbtModel):
+    """A model without the fix of review DR-1: every bin counts as complete."""
+
+    def control_changed(self, previous):
+        super().control_changed(previous)
+        self.bin_complete = [True, True]
+
+
+def test_pause_dr1():
+    # Build a warm-up, two paused bins, and later bins that straddle the limit
+    rng = random.Random(11)
+    warm_up = [(rng.randint(3, 5), 2, None) for number in range(25)]
+    later = [(4, 2, None), (9, 2, None), (5, 2, None), (8, 2, None), (3, 2, None), (12, 2, None)]
+    pause = [(12, 2, "stop"), (0, 2, "start")]
+    scale = 400
+
+    runs = {}
+    for name, model_class, bins in (("paused", ibt.IbtModel, warm_up + later[:2] + pause + later[2:]),
+                                    ("plain", ibt.IbtModel, warm_up + later),
+                                    ("unfixed", UnfixedModel, warm_up + later[:2] + pause + later[2:])):
+        model = model_class()
+        model.write_register(RATE_SCALE0, scale)
+        model.write_register(CONTROL, 0x71)
+        runs[name] = run_bins(model, bins, seed=12)
+
+    paused = runs["paused"][:27] + runs["paused"][29:]
+    check("paused bins are not compared", runs["paused"][27:29] == [0, 0], runs["paused"][25:])
+    check("the pause changes no later decision", paused == runs["plain"],
+          (paused[25:], runs["plain"][25:]))
+    check("later bins fire and stay quiet", 0 in runs["plain"][25:] and 1 in runs["plain"][25:],
+          runs["plain"][25:])
+    check("a model without the fix fires on the pause", runs["unfixed"] != runs["paused"],
+          runs["unfixed"][25:])
+
+
+def test_rate_arithmetic():
+    # Counts 1 to 24 lose 1, 2 and 21 to 24, leaving 3 + 4 + ... + 20 = 207
+    window = list(range(24, 0, -1))
+    check("trimmed sum of 1 to 24 is 207", ibt.trimmed_sum(window) == 207)
+
+    for scale, count, fired in ((4096, 207, False), (4096, 208, True), (2048, 103, False),
+                                (2048, 104, True)):
+        trigger = ibt.RateTrigger()
+        warm_up = [trigger.close_bin(value, True, True, scale) for value in window]
+        result = trigger.close_bin(count, True, True, scale)
+        check("SCALE %d, count %d fires %s" % (scale, count, fired),
+              result == fired and not any(warm_up), (warm_up, result))
+
+    # Arm after WINDOW complete bins only, and empty the window on disable
+    trigger = ibt.RateTrigger()
+    early = [trigger.close_bin(10 ** 5, True, True, 4096) for number in range(24)]
+    check("not armed before 24 complete bins", not any(early))
+    trigger.close_bin(7, False, True, 4096)
+    check("an incomplete bin is not inserted", list(trigger.window) == [10 ** 5] * 24)
+    trigger.disable()
+    check("disable empties the window",
+          not trigger.armed and not trigger.close_bin(10 ** 6, True, True, 4096))
+
+    trigger = ibt.RateTrigger(window_length=16)
+    decisions = [trigger.close_bin(10, True, True, 4096) for number in range(16)]
+    check("WINDOW 16 arms after 16 bins",
+          not any(decisions) and trigger.close_bin(10 * 10 + 1, True, True, 4096))
+
+    # Bin counts saturate at 18 bits
+    model = imaging_model()
+    model.counts[0][0] = ibt.COUNT_MAX
+    model.event(ibt.encode_event(0, 0, 0))
+    check("event count saturates at 262,143", model.counts[0][0] == ibt.COUNT_MAX
+          and model.counts[1][0] == 1)
+
+
+def test_consecutive_eco2():
+    # Arm on 24 bins of 10, so the limit is (180 * 228) >> 12 = 10
+    sequence = [(11, True), (11, True), (11, True), (9, True), (11, True), (11, False),
+                (11, True), (11, True)]
+    expected = {False: [True, True, True, False, True, False, True, True],
+                True: [False, True, True, False, False, False, False, True]}
+    for consecutive in (False, True):
+        trigger = ibt.RateTrigger(consecutive=consecutive)
+        for number in range(24):
+            trigger.close_bin(10, True, True, 228)
+        decisions = [trigger.close_bin(count, complete, True, 228) for count, complete in sequence]
+        check("%s fires %s" % ("second ECO" if consecutive else "default", expected[consecutive]),
+              decisions == expected[consecutive], decisions)
+
+    model = ibt.IbtModel(consecutive=True)
+    check("the model passes the second ECO option on",
+          all(trigger.consecutive for trigger in model.triggers))
+
+
+def test_sustained_rate():
+    # Review DR-9: (7,680,000 - 513) / 256 = 29,997.996 events an interval
+    events = ibt.sustained_events(ibt.SHORT_INTERVAL_CYCLES)
+    check("capacity is 29,997.996 events an interval", abs(events - 29_997.996) < 0.001, events)
+    rate = events * ibt.CLOCK_HZ / ibt.SHORT_INTERVAL_CYCLES
+    check("sustained rate is 468,719 events/s", round(rate) == 468_719, rate)
+    check("rate between boundaries is 468,750 events/s",
+          ibt.CLOCK_HZ / ibt.SWEEP_STEPS == 468_750)
+
+
+def test_tie_rule():
+    image = [0] * ibt.PIXELS
+    check("an image of zeros peaks at (0, 0)", ibt.scan_image(image, 0)[2:] == (0, 0, 0))
+
+    image[pixel(63, 0)] = 7
+    image[pixel(0, 1)] = 7
+    check("index 63 wins over 64", ibt.scan_image(image, 0)[2:] == (7, 63, 0))
+
+    image = [0] * ibt.PIXELS
+    image[pixel(5, 3)] = 9
+    image[pixel(5, 2)] = 9
+    image[pixel(40, 2)] = 9
+    model = imaging_model()
+    model.images[0][0] = image
+    fields = report_fields(model.tick(), 0, 0)
+    check("the lowest index is reported", (fields["peak"], fields["peak_x"], fields["peak_y"])
+          == (9, 5, 2), fields)
+
+
+def test_report_word():
+    # Hand-assembled words
+    scan = ibt.ScanResult(flagged=5, overflow=False, peak=300, peak_x=10, peak_y=3)
+    check("long band 0 fired word", ibt.report_word(1, 0, True, scan, False, 100)
+          == 0x6801_404B_0A18_0064)
+    scan = ibt.ScanResult(flagged=0, overflow=True, peak=65_535, peak_x=63, peak_y=31)
+    check("short band 1 overflow word", ibt.report_word(0, 1, False, scan, True, ibt.COUNT_MAX)
+          == 0x5400_3FFF_FFFF_FFFF)
+
+    # Send short and long reports of band 0 before those of band 1
+    model = imaging_model()
+    order = [(fields["interval"], fields["band"])
+             for fields in map(ibt.decode_report, model.tick(long_boundary=True))]
+    check("long boundary report order", order == [(0, 0), (1, 0), (0, 1), (1, 1)], order)
+
+
+def test_sweep_geometry():
+    # One open element at band 0 row 5 column 10, event at column 20 row 7
+    for band in range(2):
+        model = imaging_model()
+        model.mask[32 * band + 5] = 1 << 10
+        energy = 3000 if band else 1000
+        model.event(ibt.encode_event(20, 7, energy, 0x1FF))
+        image = model.images[0][band]
+        check("band %d element lands on (54, 30)" % band,
+              image[pixel(54, 30)] == 1 and sum(image) == 1 and model.images[1][band] == image)
+
+    # Every open element of the band's 32 rows meets one pixel
+    rng = random.Random(5)
+    model = imaging_model()
+    model.mask = [rng.getrandbits(64) for word in range(ibt.MASK_WORDS)]
+    model.event(ibt.encode_event(41, 19, 3000))
+    ones = sum(bin(word).count("1") for word in model.mask[32:])
+    check("a sweep adds every open element once", sum(model.images[0][1]) == ones)
+
+
+def test_energy_window():
+    model = imaging_model()
+    model.write_register(ENERGY_WINDOW, (3000 << 16) | 100)
+    model.write_register(ENERGY_SPLIT, 1500)
+    bands = [model.event(ibt.encode_event(0, 0, energy)) for energy in
+             (99, 100, 1499, 1500, 3000, 3001)]
+    check("window and split edges", bands == [None, 0, 0, 1, 1, None], bands)
+    check("two events discarded", model.discarded == 2)
+
+    model.write_register(CONTROL, 0)
+    model.event(ibt.encode_event(0, 0, 1000))
+    check("an event while imaging is off is dropped",
+          model.idle_dropped == 1 and model.counts[0] == [2, 2])
+
+
+def test_full_scale_eco1():
+    for saturate, value in ((False, 0), (True, 65_535)):
+        model = imaging_model(saturate=saturate)
+        model.mask[0] = 1
+        model.images[0][0][0] = 65_535
+        model.event(ibt.encode_event(0, 0, 0))
+        image = model.images[0][0]
+        reports = model.tick(long_boundary=True)
+        short, long = report_fields(reports, 0, 0), report_fields(reports, 1, 0)
+        check("%s pixel ends at %d with full_scale" % ("saturating" if saturate else "wrapping", value),
+              image[0] == value and short["full_scale"] == 1 and long["full_scale"] == 0,
+              (image[0], short, long))
+
+
+def test_cases_replay():
+    for name in CASE_NAMES:
+        stimulus = os.path.join(CASES, name + ".stim")
+        expect = os.path.join(CASES, name + ".expect")
+        with open(stimulus) as file:
+            lines = file.read().splitlines()
+        header = [line for line in lines if line.startswith("//")]
+        words = [line for line in lines if not line.startswith("//")]
+        check("%s.stim holds 96-bit words and names its generator" % name,
+              all(len(line) == 24 and int(line, 16) >= 0 for line in words)
+              and any("model/gen_cases.py" in line for line in header)
+              and words[-1] == "0" * 24)
+
+        reports = ibt.run_stimulus(map(ibt.decode_operation, map(lambda w: int(w, 16), words)),
+                                   ibt.IbtModel())
+        expected = ibt.read_hex_words(expect)
+        reports.append(ibt.END_OF_REPORTS)
+        differ = [line for line, (a, b) in enumerate(zip(reports, expected)) if a != b]
+        check("%s replays to its expected reports" % name,
+              expected == reports, "(%d against %d words, first difference at word %s)"
+              % (len(reports), len(expected), differ[:1]))
+
+
+def replay(name, model, keep=lambda op, arg, data, index: True):
+    operations = list(map(ibt.decode_operation, ibt.read_hex_words(os.path.join(CASES, name + ".stim"))))
+    kept = [operation for index, operation in enumerate(operations) if keep(*operation, index)]
+    return ibt.run_stimulus(kept, model)
+
+
+def test_case_sensitivity():
+    expected = ibt.read_hex_words(os.path.join(CASES, "rate.expect"))[:-1]
+    unfixed = [ibt.decode_report(word)["fired"] for word in replay("rate", UnfixedModel())]
+    correct = [ibt.decode_report(word)["fired"] for word in expected]
+    check("rate case catches a model without the fix of DR-1",
+          unfixed != correct and unfixed.count(1) > correct.count(1))
+
+    # Keep trigger 1 enabled through bin 12
+    def keep_trigger(op, arg, data, index):
+        return not (op == ibt.OP_REGISTER and arg == CONTROL and data & 0x01 and not data & 0x20)
+    reports = replay("rate", ibt.IbtModel(), keep_trigger)
+    check("rate case shows that disabling trigger 1 emptied its window",
+          ibt.decode_report(reports[-2])["fired"] == 1 and ibt.decode_report(expected[-2])["fired"] == 0)
+
+    # Drop the significance changes made after the first event
+    operations = list(map(ibt.decode_operation,
+                          ibt.read_hex_words(os.path.join(CASES, "significance.stim"))))
+    first_event = next(index for index, operation in enumerate(operations)
+                       if operation[0] == ibt.OP_EVENT)
+
+    def keep_significance(op, arg, data, index):
+        return not (op == ibt.OP_REGISTER and arg in (4, 5) and index > first_event)
+    expected = ibt.read_hex_words(os.path.join(CASES, "significance.expect"))[:-1]
+    reports = replay("significance", ibt.IbtModel(), keep_significance)
+    changed = [ibt.decode_report(a)["flagged"] != ibt.decode_report(b)["flagged"]
+               for a, b in zip(reports, expected)]
+    check("significance case depends on the late k and p changes", changed[1] and changed[2], changed)
+
+
+def test_cases_reproducible():
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
+                       check=True, stdout=subprocess.DEVNULL)
+        names = sorted(os.listdir(folder))
+        committed = sorted(name for name in os.listdir(CASES) if name.endswith((".stim", ".expect")))
+        check("generator writes the committed file set", names == committed, (names, committed))
+        _, mismatch, errors = filecmp.cmpfiles(folder, CASES, names, shallow=False)
+        check("regenerated cases equal the committed ones", not mismatch and not errors,
+              mismatch + errors)
+
+
+TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_dr1,
+         test_rate_arithmetic, test_consecutive_eco2, test_sustained_rate, test_tie_rule,
+         test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
+         test_cases_replay, test_case_sensitivity, test_cases_reproducible)
+
+
+def main():
+    global failed
+    for test in TESTS:
+        print(test.__name__)
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print("  FAIL %s raised" % test.__name__)
+            traceback.print_exc(file=sys.stdout)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
