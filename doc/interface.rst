@@ -424,8 +424,8 @@ Mask access
 
 The mask pattern is loaded and read back one 64-bit word at a time. Write ``MASK_ROW`` and, for a write,
 ``MASK_DATA_HIGH`` and ``MASK_DATA_LOW``, then write ``MASK_COMMAND``. The ack of that frame means that
-the access was accepted. ``BUSY`` is set at once, and ``DONE`` is set and ``BUSY`` cleared when the core
-has carried it out. For a read, the row is then in ``MASK_DATA_HIGH`` and ``MASK_DATA_LOW``.
+the access was accepted. ``BUSY`` is set and ``DONE`` and ``ABORTED`` are cleared at once, and ``DONE``
+is set and ``BUSY`` cleared when the core has carried it out. For a read, the row is then in ``MASK_DATA_HIGH`` and ``MASK_DATA_LOW``.
 
 A ``MASK_COMMAND`` write is refused with error when ``CONTROL.IMAGING`` is set, when ``BUSY`` is set, or
 when the core is in reset. The core carries out an accepted access only when its own copy of the enable is

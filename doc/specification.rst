@@ -100,7 +100,7 @@ as zero three cycles later through port B. No sweep runs during the 512 cycles o
 band 0 and 256 to 511 band 1, so band 0's results are known after the first half and band 1's at the end.
 
 For each image the scan counts the pixels with ``pixel > T`` and keeps the largest pixel and its index
-``64*y + x``, the lowest index winning a tie. The comparison is done at full width (see Threshold). One
+``64*y + x``, the lowest index winning a tie. The peak is reported also when the threshold overflows. The comparison is done at full width (see Threshold). One
 report for each ending image goes to the report unit when its band's half of the scan has ended.
 
 Threshold
@@ -150,7 +150,9 @@ Rate triggers
 Trigger i watches band ``i % 2`` in the short (i = 0, 1) or long (i = 2, 3) interval. Its bin is one
 interval, and the bin count is that interval's event count N (18 bits, saturating). A bin is complete when
 the core's imaging enable was set in every cycle from the start of the bin to its end. Bins end and start
-when the scan of their boundary starts.
+when the scan of their boundary starts. The first bin after a core reset starts at the reset, and is
+incomplete because the core's enable is clear until the first configuration transfer. The trigger's own
+enable is taken at the bin end.
 
 When a bin ends while the trigger is enabled and the bin is complete:
 

@@ -1,0 +1,44 @@
+{
+  "top": "hortensia_ibt",
+  "files": [
+    "rtl/ibt_clock_gate.sv",
+    "rtl/ibt_sync.sv",
+    "rtl/ibt_reset_sync.sv",
+    "rtl/ibt_bank_ram.sv",
+    "rtl/ibt_mask_ram.sv",
+    "rtl/ibt_update_lane.sv",
+    "rtl/ibt_mask_unit.sv",
+    "rtl/ibt_event_queue.sv",
+    "rtl/ibt_band_split.sv",
+    "rtl/ibt_sweep_ctrl.sv",
+    "rtl/ibt_image_scan.sv",
+    "rtl/ibt_threshold.sv",
+    "rtl/ibt_rate_trigger.sv",
+    "rtl/ibt_report.sv",
+    "rtl/ibt_ring_node.sv",
+    "rtl/ibt_regs.sv",
+    "rtl/hortensia_ibt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "ring_clk", "period_ns": 80.0, "target_ns": 80.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ibt_tb",
+    "files": ["tb/ibt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ibt_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Design and Implementation of a TM-CFAR Processor using Field Programmable Gate Array (FPGA), sections 2 and 3"]}
+}

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases
+through it. A second review of the plan added five cases (R2-1 to R2-5). Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
+by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With 15,000 events in each short bin, imaging paused for 200 ms puts three empty bins into the
+       window. The trimmed sum drops from 270,000 to 255,000 and ordinary bins fire for about 1.3 s.
+     - serious
+     - A bin that imaging did not cover in full is neither compared nor inserted, and arming counts
+       complete bins only.
+     - ``test=rate`` (imaging off across bins mid-stream), model case ``rate``
+   * - DR-2
+     - At p = 0.5 and 256,000 events/s in one band, N_long = 131,072 and T = 66,441. Cut to 16 bits, T
+       would be 905 and about 1,000 pixels would be flagged at every long boundary.
+     - serious
+     - T is kept and compared at full width (35 bits). At or above 65,535 nothing is flagged and the
+       report's overflow bit is set. The valid range is stated in the specification.
+     - Model test of the DR-2 figures, unit bench of the threshold and compare
+   * - DR-3
+     - ``rst_n`` falling 0.4 ns before an edge clears ``evt_ready`` asynchronously inside the front end's
+       setup window. The same holds for ``rpt_valid``, ``ring_out_*`` and a mask write at the macro pins.
+     - serious
+     - Both resets are synchronized on assertion and release. Only ``test_mode`` bypasses them.
+     - ``test=resets`` (port assertions on clock edges), recovery and removal in sign-off timing
+   * - DR-4
+     - A core reset after an odd number of toggle transfers makes the ring see a change and capture a
+       zero status. A ring reset can likewise start a mask write with reset-value data.
+     - serious
+     - Four-phase level handshakes, request and acknowledge reset to idle, receiver acting on a rising
+       request only, its previous-request register reset to one.
+     - ``test=resets`` (each reset in each cycle of a transfer)
+   * - DR-5
+     - Imaging is disabled at step 0 of a sweep, and a mask write to word 63 is accepted 154 cycles later.
+       The sweep fetches word 63 at step 224 with the new row, and can collide with the write.
+     - serious
+     - The core carries out a mask access only when the sequencer is idle. The ack means accepted, and
+       ``MASK_STATUS.DONE`` means done.
+     - ``test=mask``
+   * - DR-6
+     - Lane clocks gated between sweeps stop boundary scans, the clear after reset and the last three
+       write-backs of every sweep.
+     - serious
+     - A lane's clock runs during sweeps and their write-back, scans and the clear, with the enable
+       raised one cycle ahead.
+     - ``test=latency``, ``test=science`` (back-to-back boundaries, images after reset), gate-level
+       simulation in sign-off
+   * - DR-7
+     - One delay cell on ``B_DIN`` misses hold by 0.16 ns at the slow corner and 0.05 ns at the fast one.
+     - serious
+     - About two delay cells on each SRAM data input, bank clock pins scheduled about 0.2 ns early, hold
+       repair with the slow and fast libraries loaded.
+     - Routed hold results at both corners in both modes (run record, pending)
+   * - DR-8
+     - Band 1 holds N = 800 with no further events, and k changes from 3 to 5. T stays 442.4 instead of
+       470.7, and pixels 443 to 470 are flagged against the setting.
+     - minor
+     - T is recomputed after every count change, configuration transfer and interval start. A scan waits
+       for thresholds of a transfer that landed less than 64 cycles before it.
+     - ``test=science``, model case ``significance``, model test of the DR-8 figures
+   * - DR-9
+     - The plan gave 468,750 events/s as sustained. With 513 cycles held at every boundary the capacity
+       is about 468,719 events/s, so an input at 468,750 gains two events a boundary.
+     - minor
+     - Both figures are given and derived in the specification. The bench measures between boundaries.
+     - ``test=workload`` (``events_per_s``)
+   * - DR-10
+     - Clock tree synthesis packs a trigger's flip-flops into leaves of 8, so the second ECO's new
+       flip-flop would need a ninth sink.
+     - minor
+     - The clock tree keeps a free sink on a leaf beside each rate trigger's decision register.
+     - Floorplan and clock tree check, second ECO's sign-off (pending)
+   * - R2-1
+     - The next event is taken for prefetch, then imaging is disabled. If the core waits for "no event
+       taken" while the taken event is never swept, a mask access hangs.
+     - serious
+     - An event once taken is always swept, so the sequencer becomes idle after at most two sweeps and
+       any pending scan.
+     - ``test=mask`` (disable right after prefetch, then a mask write)
+   * - R2-2
+     - 12,000 events from one source wrap its long-image pixel to 464 with T = 60,866, inside the valid
+       range, so the brightest source is missed with the overflow bit clear.
+     - serious
+     - Each image carries a sticky flag set when an increment carries out of 16 bits, reported as the
+       ``full_scale`` bit.
+     - Unit bench of the update lane (pixel preset near full scale)
+   * - R2-3
+     - ``rpt_ready`` held low for five short boundaries. The plan did not say whether a report without room
+       stalls the scan, is dropped or overwrites.
+     - minor
+     - A report that finds the queue full is dropped whole and counted in ``REPORTS_DROPPED``. A full
+       queue never delays a scan or sweep.
+     - ``test=backpressure``
+   * - R2-4
+     - A mask read waits in the core, the ring alone is reset, software requests another row, and the old
+       access completes as the answer to the new one.
+     - serious
+     - While a domain sees the other in reset, it drops its requests and cancels accesses received from
+       it. Minimum reset lengths cover the other side's synchronizer.
+     - ``test=resets`` (ring reset with a mask read pending)
+   * - R2-5
+     - With the second ECO, a bin over threshold, a skipped bin and another bin over threshold fire as if
+       consecutive. A result kept through a disable fires on the first armed bin.
+     - serious
+     - The new flip-flop is cleared at every bin end that is not compared and while the trigger is not
+       armed, on the trigger's own clock, which runs at every bin end.
+     - Model's second-ECO mode, second ECO's bench (pending)
