@@ -136,8 +136,9 @@ module ibt_rate_trigger #(
     end
   end
 
-  // Shift the new count in at the head, or rotate the window during the pass
-  assign shift = insert || tap_valid;
+  // Shift the new count in at the head, or rotate the window during the pass. Both gates here stay
+  // open in reset, so that a simulator with no reset edge still applies the reset.
+  assign shift = insert || tap_valid || !rst_n;
   assign tap = window[WINDOW-1];
 
   ibt_clock_gate u_window_gate (
@@ -159,7 +160,7 @@ module ibt_rate_trigger #(
   end
 
   // Gate the arithmetic between bins
-  assign work_enable = bin_end || (state != IDLE);
+  assign work_enable = bin_end || (state != IDLE) || !rst_n;
 
   ibt_clock_gate u_work_gate (
     .clk       (clk),

@@ -108,10 +108,10 @@ module ibt_threshold (
     end
   end
 
-  // Gate the work, root and threshold registers
-  assign work_enable = change || busy;
-  assign root_enable = change || (busy && root_phase);
-  assign threshold_enable = open_last || (busy && final_last);
+  // Gate the work, root and threshold registers, open in reset so that every simulator applies it
+  assign work_enable = change || busy || !rst_n;
+  assign root_enable = change || (busy && root_phase) || !rst_n;
+  assign threshold_enable = open_last || (busy && final_last) || !rst_n;
 
   ibt_clock_gate u_work_gate (
     .clk       (clk),
