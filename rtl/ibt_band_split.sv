@@ -19,16 +19,29 @@ module ibt_band_split (
   assign keep = (energy >= energy_min) & (energy <= energy_max);
   assign band = (energy >= energy_split);
 
-  // Count dropped events, saturating
+  // Count dropped events a cycle later, saturating, to keep the head read short
+  logic discarded;
+  logic idle_dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarded <= 1'b0;
+      idle_dropped <= 1'b0;
+    end else begin
+      discarded <= take & imaging & ~keep;
+      idle_dropped <= take & ~imaging;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discarded_count <= '0;
       idle_dropped_count <= '0;
-    end else if (take) begin
-      if (imaging & ~keep & (discarded_count != 16'hffff)) begin
+    end else begin
+      if (discarded & (discarded_count != 16'hffff)) begin
         discarded_count <= discarded_count + 16'd1;
       end
-      if (~imaging & (idle_dropped_count != 16'hffff)) begin
+      if (idle_dropped & (idle_dropped_count != 16'hffff)) begin
         idle_dropped_count <= idle_dropped_count + 16'd1;
       end
     end

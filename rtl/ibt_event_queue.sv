@@ -29,6 +29,7 @@ module ibt_event_queue (
   logic [4:0]              read_pointer;
   logic [DEPTH-1:0]        entry_clk;
   logic [22:0]             entry [DEPTH];
+  logic [4:0]              following;
   logic [22:0]             head_event;
 
   // Take an event into the input register
@@ -86,9 +87,20 @@ module ibt_event_queue (
     assign entry[e] = stored;
   end
 
-  // Present the oldest entry
+  // Keep a registered copy of the oldest entry, so that the head reaches the sequencer from a flip-flop
+  assign following = read_pointer + 5'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_event <= '0;
+    end else if (pop) begin
+      head_event <= (move & (write_pointer == following)) ? input_event : entry[following];
+    end else if (move & (write_pointer == read_pointer)) begin
+      head_event <= input_event;
+    end
+  end
+
   assign head_valid = (count != 6'd0);
-  assign head_event = entry[read_pointer];
   assign head_column = head_event[22:17];
   assign head_row = head_event[16:12];
   assign head_energy = head_event[11:0];
