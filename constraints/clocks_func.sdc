@@ -1,0 +1,13 @@
+# Functional clocks
+
+# Define the core and ring clocks
+create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name ring_clk -period 80.0 [get_ports ring_clk]
+
+# Set uncertainty and on-chip variation
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
