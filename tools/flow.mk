@@ -1,0 +1,103 @@
+# Tool rules for synthesis, layout and equivalence
+
+include flow/config.mk
+TECH_LEF = $(PLATFORM_LIBS)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_LIBS)/lef/sg13g2_stdcell.lef
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+TOP = hortensia_ibt
+BUILD_DIR ?= build/flow
+SYNTH_DIR = $(BUILD_DIR)/synth
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_PARAMETERS ?=
+FLOW_SDC = constraints/hortensia_ibt.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
+RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk
+
+# Synthesis
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_PARAMETERS="$(RTL_PARAMETERS)" SYNTH_SDC=$(FLOW_SDC) \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-6]|^cells|^area|^worst" $(SYNTH_DIR)/synth.log
+
+# Layout through placement, from a clean folder since the flow's own rules
+# see neither the netlist (handed over as up to date) nor the hooks
+$(RESULTS)/3_place.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_SCRIPTS) $(SDC_FILES)
+	rm -rf $(RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $@
+
+# Placed design as DEF and netlist
+$(BUILD_DIR)/placed.def: $(RESULTS)/3_place.odb tools/write_layout.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD_DIR)/placed.v \
+	$(LAYPNR) -exit tools/write_layout.tcl > $(BUILD_DIR)/write_layout.log 2>&1 || (tail $(BUILD_DIR)/write_layout.log; exit 1)
+
+.PHONY: synth place place-check place-targets place-timing early ci-place
+synth: $(SYNTH_DIR)/$(TOP).v
+place: $(BUILD_DIR)/placed.def
+
+# Constraints, macros and supplies of the placed design
+place-check: $(BUILD_DIR)/placed.def
+	PLACED_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) LIB_FILES="$(SLOW_LIB_FILES)" \
+	$(LAYPNR) -exit scripts/check_placed.tcl > $(BUILD_DIR)/check_placed.log 2>&1 || (grep -v "^read\|^wrote" $(BUILD_DIR)/check_placed.log; exit 1)
+	grep -E "^Checking|^FAIL|^Placement check" $(BUILD_DIR)/check_placed.log
+
+# Floorplan and scan targets of the placed design
+place-targets: $(BUILD_DIR)/placed.def
+	python3 scripts/check_targets.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --settings flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Timing of the placed design at both corners
+place-timing: $(BUILD_DIR)/placed.def
+	PLACED_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=20 \
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	$(LAYPNR) -exit scripts/report_placed.tcl > $(BUILD_DIR)/placed_timing.log 2>&1 || (tail $(BUILD_DIR)/placed_timing.log; exit 1)
+	grep -E "^Corner|^Design area" $(BUILD_DIR)/placed_timing.log
+
+# Early sign-off of constraints on the placed design
+early: $(BUILD_DIR)/placed.def
+	signoff run signoff/$(TOP).toml --early $<
+
+ci-place: place-check place-targets place-timing
+
+# Equivalence of the placed netlist with the RTL, scan held off. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down.
+EQ_DIR = $(BUILD_DIR)/eqcheck
+comma = ,
+EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIB_FILES)))
+$(EQ_DIR)/in/net.v: $(RESULTS)/3_place.odb tools/write_eq_netlist.tcl
+	mkdir -p $(EQ_DIR)/in
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYPNR) -exit tools/write_eq_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1
+
+$(EQ_DIR)/in/ref.v: $(RTL_FILES)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(RTL_PARAMETERS) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail $(EQ_DIR)/ref.log; exit 1)
+
+$(EQ_DIR)/job.yaml: tools/eqcheck.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|g" -e 's|@THREADS@|$(THREADS)|g' $< > $@
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status

@@ -1,0 +1,39 @@
+# Hortensia-IBT synthesis
+
+set platform $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow corner, cells first so that they set the units
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+read_lef -library $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef -library $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# Bar latches, scan flops and the cells that the platform bars
+set_dont_use {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# Keep every register of the RTL under its own name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+read_rtl -top hortensia_ibt {*}$::env(SYNTH_PARAMETERS) {*}$::env(SYNTH_RTL)
+link_design hortensia_ibt
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Build for the functional clocks and keep the stages for the equivalence check
+synthesize -stages $out/stages
+report_results
+report_cell_usage
+write_netlist $out/hortensia_ibt.v
