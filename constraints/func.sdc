@@ -7,6 +7,14 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test_mode low, because functional mode uses the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
+source constraints/ports.sdc
+
+# Time the core ports and the idle scan ports from the mean register clock, the ring from its clock pin
+set core_edge [at_mean_arrival clk]
+set ring_edge [list -clock ring_clk]
+set scan_core_edge $core_edge
+set scan_ring_edge [at_mean_arrival ring_clk]
+
 source constraints/interfaces.sdc
 source constraints/scan_func.sdc
 source constraints/crossings.sdc

@@ -1,12 +1,5 @@
 # Port interfaces
 
-# Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
-
-source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk]
-
 # Events in from the front-end readout
 set_input_delay {*}$core_edge -max 2.9 [get_ports {evt_valid evt_data[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {evt_valid evt_data[*]}]
@@ -23,8 +16,8 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports rpt_ready]
 set_input_delay {*}$core_edge -max 4.2 [get_ports {bnd_tick bnd_long}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {bnd_tick bnd_long}]
 
-# Register ring, timed from the ring_clk pin
-set_input_delay -clock ring_clk -max 36.0 [get_ports {ring_in_valid ring_in_start ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_in_valid ring_in_start ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 36.0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
-set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
+# Register ring
+set_input_delay {*}$ring_edge -max 36.0 [get_ports {ring_in_valid ring_in_start ring_in_data[*]}]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports {ring_in_valid ring_in_start ring_in_data[*]}]
+set_output_delay {*}$ring_edge -max 36.0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]

@@ -7,6 +7,14 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high, because the tester bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+source constraints/ports.sdc
+
+# Time the scan ports from the clock pins and the functional ports from the mean register clocks
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+set scan_core_edge [list -clock clk]
+set scan_ring_edge [list -clock ring_clk]
+
 source constraints/interfaces.sdc
 source constraints/scan.sdc
 source constraints/crossings.sdc
