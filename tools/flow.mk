@@ -69,7 +69,7 @@ place-timing: $(BUILD_DIR)/placed.def
 	PLACED_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=20 \
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	$(LAYPNR) -exit scripts/report_placed.tcl > $(BUILD_DIR)/placed_timing.log 2>&1 || (tail $(BUILD_DIR)/placed_timing.log; exit 1)
-	grep -E "^Corner|^Design area" $(BUILD_DIR)/placed_timing.log
+	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/placed_timing.log
 
 # Early sign-off of constraints on the placed design
 early: $(BUILD_DIR)/placed.def
