@@ -1,0 +1,5 @@
+# Hortensia-IBT build
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk
