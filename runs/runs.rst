@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.25 ns setup uncertainty, from placement estimates with ideal clocks unless the stage says
+otherwise. Area is that of all cells and macros. Overflow and DRC count are given once global and detailed
+routing have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `Channel density <placement_channels.rst>`_, first try
+     - Detailed placement
+     - -0.862
+     - -9.15
+     - -0.714
+     - not routed
+     - not routed
+     - 1,976,669
+   * - `Channel density <placement_channels.rst>`_, pins beside the banks
+     - Detailed placement
+     - -2.107
+     - -22.50
+     - -0.704
+     - not routed
+     - not routed
+     - not recorded
+   * - `Channel density <placement_channels.rst>`_, no channel blockage
+     - Detailed placement
+     - +0.566
+     - 0.00
+     - -0.690
+     - not routed
+     - not routed
+     - 1,976,798
