@@ -41,8 +41,8 @@ module ibt_image_scan (
   logic                  data_long;
   logic [8:0]            data_word;
   logic [1:0][7:0][15:0] pixel;
-  logic [1:0][15:0]      pixel_limit;
-  logic [1:0]            pixel_overflow;
+  logic [1:0][15:0]      data_limit;
+  logic [1:0]            data_overflow;
   logic                  pair_valid;
   logic                  pair_long;
   logic [8:0]            pair_word;
@@ -133,7 +133,7 @@ module ibt_image_scan (
     end
   end
 
-  // Align the word address with the lane capture
+  // Align the word address and the band's thresholds with the lane capture
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -142,6 +142,8 @@ module ibt_image_scan (
       data_valid <= 1'b0;
       data_long <= 1'b0;
       data_word <= '0;
+      data_limit <= '0;
+      data_overflow <= '0;
     end else begin
       read_valid <= scan_read;
       read_is_long <= read_long;
@@ -149,6 +151,10 @@ module ibt_image_scan (
       data_valid <= read_valid;
       data_long <= read_is_long;
       data_word <= read_word;
+      for (int m = 0; m < 2; m++) begin
+        data_limit[m] <= limit[2*m + int'(read_word[8])];
+        data_overflow[m] <= overflow[2*m + int'(read_word[8])];
+      end
     end
   end
 
@@ -157,10 +163,6 @@ module ibt_image_scan (
     for (int j = 0; j < 8; j++) begin
       pixel[0][j] = short_pixels[16*j +: 16];
       pixel[1][j] = long_pixels[16*j +: 16];
-    end
-    for (int m = 0; m < 2; m++) begin
-      pixel_limit[m] = limit[2*m + int'(data_word[8])];
-      pixel_overflow[m] = overflow[2*m + int'(data_word[8])];
     end
   end
 
@@ -178,7 +180,7 @@ module ibt_image_scan (
       pair_word <= data_word;
       for (int m = 0; m < 2; m++) begin
         for (int j = 0; j < 8; j++) begin
-          pair_flag[m][j] <= ~pixel_overflow[m] & (pixel[m][j] > pixel_limit[m]);
+          pair_flag[m][j] <= ~data_overflow[m] & (pixel[m][j] > data_limit[m]);
         end
         for (int q = 0; q < 4; q++) begin
           pair_index[m][q] <= pixel[m][2*q+1] > pixel[m][2*q];
