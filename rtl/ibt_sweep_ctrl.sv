@@ -200,7 +200,7 @@ module ibt_sweep_ctrl (
     end else begin
       boundary_pending <= pending & ~start_scan;
       pending_long <= pending_is_long & ~start_scan;
-      if (start_scan) begin
+      if (interval_start) begin
         boundary_count <= boundary_count + 16'd1;
       end
     end
