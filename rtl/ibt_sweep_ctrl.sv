@@ -153,9 +153,6 @@ module ibt_sweep_ctrl (
           state_next = IDLE;
         end
       end
-      default: begin
-        state_next = IDLE;
-      end
     endcase
     if (start_scan) begin
       state_next = SCAN;
