@@ -39,7 +39,7 @@ export MACRO_HALO_X = 10
 export MACRO_HALO_Y = 5
 export CHANNEL_ROWS = 18
 export SPINE_WIDTH = 250
-export MASK_UNIT_GAP = 60
+export MASK_UNIT_GAP = 100
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -60,8 +60,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.4 -max_slew 0.2 \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
