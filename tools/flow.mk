@@ -101,3 +101,27 @@ $(EQ_DIR)/job.yaml: tools/eqcheck.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(S
 eqcheck: $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
+
+# Later stages: clock tree, routing and the finished layout
+.PHONY: cts global-route route final
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(BUILD_DIR)/final.def
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) $@
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) $@
+
+$(BUILD_DIR)/final.def: $(RESULTS)/6_final.odb tools/write_layout.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD_DIR)/final.v \
+	$(LAYPNR) -exit tools/write_layout.tcl > $(BUILD_DIR)/write_final.log 2>&1 || (tail $(BUILD_DIR)/write_final.log; exit 1)
+	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
