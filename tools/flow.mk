@@ -66,9 +66,9 @@ place-targets: $(BUILD_DIR)/placed.def
 
 # Timing of the placed design at both corners
 place-timing: $(BUILD_DIR)/placed.def
-	PLACED_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=20 \
+	LAYOUT_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PATH_COUNT=20 \
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
-	$(LAYPNR) -exit scripts/report_placed.tcl > $(BUILD_DIR)/placed_timing.log 2>&1 || (tail $(BUILD_DIR)/placed_timing.log; exit 1)
+	$(LAYPNR) -exit scripts/report_timing.tcl > $(BUILD_DIR)/placed_timing.log 2>&1 || (tail $(BUILD_DIR)/placed_timing.log; exit 1)
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/placed_timing.log
 
 # Early sign-off of constraints on the placed design
@@ -103,7 +103,7 @@ eqcheck: $(EQ_DIR)/job.yaml
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 
 # Later stages: clock tree, routing and the finished layout
-.PHONY: cts global-route route final
+.PHONY: cts global-route route final final-timing
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
@@ -118,10 +118,18 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) $@
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) $@
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) finish
 
-$(BUILD_DIR)/final.def: $(RESULTS)/6_final.odb tools/write_layout.tcl
-	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD_DIR)/final.v \
-	$(LAYPNR) -exit tools/write_layout.tcl > $(BUILD_DIR)/write_final.log 2>&1 || (tail $(BUILD_DIR)/write_final.log; exit 1)
-	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+# The final report writes the DEF before it extracts parasitics, which drop the router's patches
+$(BUILD_DIR)/final.def: $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cp $< $(BUILD_DIR)/final.gds
+
+# Timing of the finished layout on its extracted wires
+final-timing: $(BUILD_DIR)/final.def
+	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) PATH_COUNT=10 \
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	$(LAYPNR) -exit scripts/report_timing.tcl > $(BUILD_DIR)/final_timing.log 2>&1 || (tail $(BUILD_DIR)/final_timing.log; exit 1)
+	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/final_timing.log

@@ -32,6 +32,9 @@ read_rtl -top hortensia_ibt {*}$::env(SYNTH_PARAMETERS) {*}$::env(SYNTH_RTL)
 link_design hortensia_ibt
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Keep every instantiated clock gate, also one whose enable turns out constant
+set_dont_touch [get_cells -hierarchical *u_gate]
+
 # Build for the functional clocks and keep the stages for the equivalence check
 synthesize -stages $out/stages
 report_results
