@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full design. Slack is at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.25 ns setup uncertainty, from placement estimates with ideal clocks unless the stage says
 otherwise. Area is that of all cells and macros. Overflow and DRC count are given once global and detailed
-routing have run.
+routing have run. The routed row is timed on the flow's own extraction with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -41,3 +41,27 @@ routing have run.
      - not routed
      - not routed
      - 1,976,798
+   * - `Mask corridor <global_route_mask_corridor.rst>`_, 60 um gap
+     - Global route
+     - +0.852
+     - 0.00
+     - repaired to 0.1 margin
+     - 770
+     - not routed
+     - not recorded
+   * - `Mask corridor <global_route_mask_corridor.rst>`_, 100 um gap
+     - Global route
+     - +0.80
+     - 0.00
+     - repaired to 0.1 margin
+     - 108
+     - not routed
+     - not recorded
+   * - Finished layout, 100 um gap
+     - GDS
+     - +0.944
+     - 0.00
+     - +0.201 slow, +0.066 fast
+     - 108 (global route)
+     - 0 (router's check)
+     - 2,030,515
