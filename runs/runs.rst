@@ -65,3 +65,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - 108 (global route)
      - 0 (router's check)
      - 2,030,515
+   * - `Clock tree <clock_tree_latency.rst>`_, trunk buffers 600 um apart
+     - GDS
+     - +0.987
+     - 0.00
+     - +0.167 slow, +0.043 fast
+     - 110 (global route)
+     - 0 (router's check)
+     - 2,016,740
