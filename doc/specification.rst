@@ -285,3 +285,71 @@ new flip-flop holds whether the last compared bin exceeded, and is cleared at ev
 compared and while the trigger is not armed, so that two bins with a skipped bin between them never count
 as consecutive. The increment and the trigger decision each sit in their own small always block, so that
 each patch stays local.
+
+Floorplan
+---------
+
+The core is a landscape rectangle of about 1.4 to 1, sized so that cells and macros take 46% of it at the
+floorplan, before scan, clock tree and repair. The first synthesis at ``WINDOW`` 32 gives 1,810,000 um2 of
+cells and macros, of which 1,255,690 um2 are the nine macros, so the core is about 2,325 by 1,667 um. The
+outline is frozen at RTL freeze, and the runs record gives the frozen figures.
+
+The banks block Metal1 to Metal4 over their whole area, and all their pins lie on one long edge. They stand
+in two columns of four, short banks S0 to S3 on the west and long banks L0 to L3 on the east, in R0 and MX
+only. Banks 0 and 2 face down and banks 1 and 3 face up, so that channel A (between banks 0 and 1) and
+channel B (between banks 2 and 3) each collect four pin edges. Banks 1 and 2 stand back to back with only
+their keep-out between them. Each lane is placed along its bank's pin edge.
+
+The channel width comes from its track count. A half-channel carries about 100 horizontal wires to the spine
+(64 scan bits, 18 address bits, 4 mask bits and about 10 controls). Half go on Metal5 and half on Metal3,
+where the lane rows use about half of the tracks, so the wires need about 100 Metal3 tracks (42 um). The
+cells need more: two lanes (about 200 flip-flops and 600 gates), the tie cells of both banks' unused inputs
+(about 250 a bank), their hold delay cells (about 90 a bank) and part of the scan compare come to about
+28,000 um2. At 60% density over the bank's 685 um that is 68 um, or 18 rows (162 Metal3 tracks). A 5 um
+keep-out at each pin edge makes the channel 78 um between pin edges.
+
+A vertical spine 250 um wide runs between the columns. It holds the sweep sequencer, the threshold unit and
+the image scan, and carries the clock trunk. The mask macro stands 100 um above the top of the bank columns
+at the north end of the spine, R0 with its pins facing down, and the mask unit sits in that gap. The west
+region holds the event queue and the band split beside the ``evt_*`` pins, the east region the report unit
+beside the ``rpt_*`` and ``bnd_*`` pins, and the north band the ring node and registers beside the
+``ring_*`` pins and the rate triggers. ``clk`` and ``rst_n`` enter on the south edge at the foot of the
+spine, with the scan ports beside them.
+
+Signals use Metal2 to Metal5. The power grid uses Metal5 and TopMetal1 only, the banks' Metal4 supply pins
+are joined by Metal5 straps, and nothing is drawn on TopMetal2.
+
+Clock tree
+----------
+
+``clk`` enters at the foot of the spine, and the trunk runs up the spine with buffers about 600 um apart
+and a large root buffer. Branches run along channels A and B to the bank clock pins near the middle of
+each half-channel, and across the north and south bands to the regions. Leaves hold at most eight sinks,
+the kit's fanout limit. The requirement allows 2.7 ns of insertion delay and 0.6 ns of skew at every corner,
+and the neighbouring blocks build their trees to the same insertion, because data is exchanged
+system-synchronously. The bank clock pins sit ahead of the lane clock gates, so they are clocked a few
+hundred picoseconds before their capture flip-flops, which helps the binding bank read.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - Bank read, clock to ``A_DOUT``
+     - 6.56 to 6.86 ns, 6.9 to 7.2 ns with the 5% derate. After 0.25 ns of uncertainty and about 0.35 ns
+       of setup, 0.45 to 0.76 ns remain for wire and skew, so the capture flip-flop stands next to the pin
+       with no logic between.
+   * - SRAM input hold
+     - About 0.99 ns at the slow corner and 0.39 ns at the fast one on ``B_DIN``, so every data input needs
+       about two delay cells, and hold repair runs with both libraries loaded.
+   * - Mask read, clock to ``A_DOUT``
+     - 5.2 ns, captured like a bank read, about 2.2 ns to spare.
+   * - ``evt_*`` inputs
+     - 2.9 ns outside, 5.2 ns inside to the port register.
+   * - ``rpt_*`` outputs
+     - 4.2 ns outside, 3.9 ns inside from the port register.
+   * - Ring ports
+     - 36 ns on ``ring_clk``, from the ``ring_clk`` pin.
