@@ -310,21 +310,18 @@ module ibt_regs (
     end
   end
 
-  // Hold the set from the request's rise to the acknowledge's fall. Every clock gate in this block
-  // also opens in reset, so that a simulator with no reset edge still applies the reset.
+  // Hold the set from the request's rise to the acknowledge's fall. The held data of every transfer has
+  // no reset, because a reset of the sender while the receiver samples would tear it; the receiver takes
+  // it only after a request, which always follows a load.
   ibt_clock_gate u_config_hold_gate (
     .clk       (ring_clk),
-    .enable    (config_start || !ring_rst_n),
+    .enable    (config_start),
     .scan_en   (scan_en),
     .gated_clk (config_hold_clk)
   );
 
-  always_ff @(posedge config_hold_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      config_hold <= CONFIG_RESET;
-    end else begin
-      config_hold <= config_source;
-    end
+  always_ff @(posedge config_hold_clk) begin
+    config_hold <= config_source;
   end
 
   // Accept a mask access and request it from the core once the last handshake is over
@@ -377,17 +374,13 @@ module ibt_regs (
 
   ibt_clock_gate u_mask_hold_gate (
     .clk       (ring_clk),
-    .enable    (mask_raise || !ring_rst_n),
+    .enable    (mask_raise),
     .scan_en   (scan_en),
     .gated_clk (mask_hold_clk)
   );
 
-  always_ff @(posedge mask_hold_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      mask_hold <= '0;
-    end else begin
-      mask_hold <= {mask_issue_write, mask_address, mask_data_high, mask_data_low};
-    end
+  always_ff @(posedge mask_hold_clk) begin
+    mask_hold <= {mask_issue_write, mask_address, mask_data_high, mask_data_low};
   end
 
   // Write the mask data registers, or load them with the row of a completed read
@@ -521,6 +514,7 @@ module ibt_regs (
     end
   end
 
+  // Open the receiving gates in reset too, so that a simulator with no reset edge still applies it
   ibt_clock_gate u_config_gate (
     .clk       (clk),
     .enable    (config_arrive || !core_rst_n),
@@ -614,17 +608,13 @@ module ibt_regs (
 
   ibt_clock_gate u_mask_read_gate (
     .clk       (clk),
-    .enable    (mask_done || !core_rst_n),
+    .enable    (report_done),
     .scan_en   (scan_en),
     .gated_clk (mask_read_clk)
   );
 
-  always_ff @(posedge mask_read_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      mask_read_hold <= '0;
-    end else begin
-      mask_read_hold <= mask_read_data;
-    end
+  always_ff @(posedge mask_read_clk) begin
+    mask_read_hold <= mask_read_data;
   end
 
   // Send status after each configuration transfer, boundary scan and completed access
@@ -671,18 +661,14 @@ module ibt_regs (
 
   ibt_clock_gate u_status_snapshot_gate (
     .clk       (clk),
-    .enable    (status_start || !core_rst_n),
+    .enable    (status_start),
     .scan_en   (scan_en),
     .gated_clk (status_snapshot_clk)
   );
 
-  always_ff @(posedge status_snapshot_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      status_snapshot <= '0;
-    end else begin
-      status_snapshot <= {boundary_count, status_clearing, status_idle, cfg_imaging, discarded_count,
-                          idle_dropped_count, reports_dropped, done_pending};
-    end
+  always_ff @(posedge status_snapshot_clk) begin
+    status_snapshot <= {boundary_count, status_clearing, status_idle, cfg_imaging, discarded_count,
+                        idle_dropped_count, reports_dropped, done_pending};
   end
 
 endmodule
