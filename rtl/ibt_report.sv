@@ -25,6 +25,10 @@ module ibt_report (
   localparam logic [15:0] DROPPED_MAX = '1;
 
   logic [1:0]       index;
+  logic [1:0]       band1_fired;
+  logic [1:0][17:0] band1_count;
+  logic             word_fired;
+  logic [17:0]      word_count;
   logic [61:0]      word;
   logic [7:0][61:0] queue;
   logic [2:0]       write_pointer;
@@ -34,10 +38,24 @@ module ibt_report (
   logic             pop;
   logic             drop;
 
+  // Keep band 1's fired bit and count when band 0's result passes. Band 1's result comes at the end of
+  // the scan, when the next scan may already have started and moved both on to the new interval.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band1_fired <= '0;
+      band1_count <= '0;
+    end else if (result_valid && !result_band) begin
+      band1_fired[result_interval] <= fired[{result_interval, 1'b1}];
+      band1_count[result_interval] <= ended_count[{result_interval, 1'b1}];
+    end
+  end
+
   // Format the word below the kind field
   assign index = {result_interval, result_band};
-  assign word = {result_interval, result_band, fired[index], result_overflow, result_flagged, result_peak,
-                 result_peak_x, result_peak_y, result_full_scale, ended_count[index]};
+  assign word_fired = result_band ? band1_fired[result_interval] : fired[index];
+  assign word_count = result_band ? band1_count[result_interval] : ended_count[index];
+  assign word = {result_interval, result_band, word_fired, result_overflow, result_flagged, result_peak,
+                 result_peak_x, result_peak_y, result_full_scale, word_count};
 
   // Queue the word, or drop it whole when the queue is full
   assign push = result_valid && (queue_count != QUEUE_DEPTH);
