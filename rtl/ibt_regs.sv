@@ -282,7 +282,7 @@ module ibt_regs (
 
   ibt_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_config_ack_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -329,7 +329,7 @@ module ibt_regs (
 
   ibt_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_mask_ack_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -408,7 +408,7 @@ module ibt_regs (
   // Take status transfers from the core
   ibt_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_status_request_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -483,10 +483,11 @@ module ibt_regs (
     .q     (ring_alive)
   );
 
-  // Take the configuration set on a rising request
+  // Take the configuration set on a rising request. The previous-request register resets to one, so a
+  // request still high at the end of this domain's reset is not taken as a new one.
   ibt_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_config_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -536,7 +537,7 @@ module ibt_regs (
   // Take a mask access on a rising request; a request seen during an access waits for its end
   ibt_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_mask_request_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -620,7 +621,7 @@ module ibt_regs (
   // Send status after each configuration transfer, boundary scan and completed access
   ibt_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_status_ack_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
