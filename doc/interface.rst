@@ -291,7 +291,7 @@ For a read, the node latches the whole 32-bit register when it decodes word 0, r
 it, and sets ack in word 3. A status update that lands during the frame therefore never tears a read.
 
 For a write, the node takes the data from words 1 and 2, executes the write when word 2 passes, and sets
-ack in word 3. A write is refused (error set, ack clear, nothing changed) when it names a read-only or
+ack in word 3. A frame cut short by a new ``start`` after word 2 keeps its write but carries no ack. A write is refused (error set, ack clear, nothing changed) when it names a read-only or
 undefined address, when it writes ``MASK_COMMAND`` and the mask access is refused, or when the core is in
 reset as the ring domain sees it. A read of an undefined address returns zero with error set. A reserved
 command passes unchanged.
@@ -365,7 +365,8 @@ those after a ring reset. A core reset leaves every register unchanged except th
      - ``MASK_COMMAND``
      - WO
      - 
-     - [1:0] ``01``: read the row, ``10``: write the row. Other values are refused
+     - [1:0] ``01``: read the row, ``10``: write the row. Other values of [1:0] are refused, and bits
+       [31:2] are ignored. Reads as zero
    * - 0x0E
      - ``MASK_STATUS``
      - RO
@@ -376,7 +377,8 @@ those after a ring reset. A core reset leaves every register unchanged except th
      - ``SNAPSHOT``
      - WO
      - 
-     - Any write requests a configuration transfer, which the core answers with a status transfer
+     - Any write requests a configuration transfer, which the core answers with a status transfer. Reads
+       as zero
    * - 0x10
      - ``STATUS``
      - RO
@@ -425,7 +427,9 @@ Mask access
 The mask pattern is loaded and read back one 64-bit word at a time. Write ``MASK_ROW`` and, for a write,
 ``MASK_DATA_HIGH`` and ``MASK_DATA_LOW``, then write ``MASK_COMMAND``. The ack of that frame means that
 the access was accepted. ``BUSY`` is set and ``DONE`` and ``ABORTED`` are cleared at once, and ``DONE``
-is set and ``BUSY`` cleared when the core has carried it out. For a read, the row is then in ``MASK_DATA_HIGH`` and ``MASK_DATA_LOW``.
+is set and ``BUSY`` cleared when the core has carried it out. The access uses ``MASK_ROW`` and the mask
+data as they stand when the ring passes the request to the core, so you must not change them while
+``BUSY`` is set. For a read, the row is then in ``MASK_DATA_HIGH`` and ``MASK_DATA_LOW``.
 
 A ``MASK_COMMAND`` write is refused with error when ``CONTROL.IMAGING`` is set, when ``BUSY`` is set, or
 when the core is in reset. The core carries out an accepted access only when its own copy of the enable is
@@ -487,9 +491,11 @@ synchronizers for scan test.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, with ``clk`` and ``ring_clk`` running
      - Returns the ring registers to their reset values. ``ring_out_valid`` is low from the second ring
-       edge after ``ring_rst_n`` falls until release. The core keeps running, cancels a mask access that it
+       edge after ``ring_rst_n`` falls until the ring's reset ends. The core keeps running, cancels a mask access that it
        has not yet carried out, and adopts the reset values by the configuration transfer that follows the
        release.
 
-After either reset ends, the first transfer on each port is accepted normally: an event in the first cycle
-that ``evt_ready`` is high, and a ring frame in the first ring cycle after ``ring_rst_n`` rises.
+A reset ends inside the block at the second edge of its clock after the reset input rises, because the
+release passes the same two-stage synchronizer. The first transfer on each port after that is accepted
+normally: an event in the first cycle that ``evt_ready`` is high, and a ring frame whose first word arrives
+at the third ``ring_clk`` edge after ``ring_rst_n`` rises. Ring words that arrive earlier are not forwarded.

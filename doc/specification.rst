@@ -35,7 +35,7 @@ Data flow
    * - ``ibt_image_scan``
      - Compares 16 pixels a cycle with T, counts flagged pixels, finds the peaks
    * - ``ibt_rate_trigger`` (4)
-     - Sorted window of the last ``WINDOW`` bin counts, trimmed sum, scale, compare
+     - Window of the last ``WINDOW`` bin counts, trimmed sum, scale, compare
    * - ``ibt_report``
      - Report queue and output register
    * - ``ibt_ring_node``, ``ibt_regs``
@@ -139,8 +139,9 @@ p = 0.5 and k = 5 that holds up to about N = 129,200 events in one band and inte
 events/s in the long interval.
 
 The threshold unit recomputes T for a band and interval whenever its count changes, whenever a
-configuration transfer lands and at the start of each interval. Each computation finishes within 64
-cycles. A scan uses the thresholds of the counts and the configuration in effect when it starts. If a
+configuration transfer lands and at the start of each interval. It computes all four thresholds side by
+side with a square root of one bit a cycle, and they are ready 45 cycles after the change, within the
+requirement's 64. A scan uses the thresholds of the counts and the configuration in effect when it starts. If a
 configuration transfer landed less than 64 cycles before, the scan start waits until the new thresholds are
 ready.
 
@@ -166,7 +167,10 @@ neither compared nor inserted. Clearing the trigger's enable empties its window.
 ``fired`` bit of the report of that band and interval at the same boundary.
 
 This is the trimmed-mean detector of the reference document on TM-CFAR processors (sections 2 and 3),
-applied to a time series of bins in place of range cells.
+applied to a time series of bins in place of range cells. The window is kept in arrival order, so the
+oldest entry is simply shifted out. After each insertion one pass over the entries finds the two lowest
+and four highest and sums the rest, which gives the same sum as a sorted window. The result is ready 18
+cycles after the bin end, long before the report needs it.
 
 Counter range
 -------------
