@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+# Run one step, keep its log, go on after a failure
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# Check the reference model against the review figures
+step model python3 model/test_model.py
+
+# Run the bench and the mutants on the RTL
+step function signoff run signoff/hortensia_ibt.toml -j "$threads" \
+  --only lock,design,bench,mutants --out build/signoff/function
+
+# Synthesize, place and check the placed design
+step place make THREADS="$threads" ci-place
+
+# Prove the placed netlist equal to the RTL
+step eqcheck make THREADS="$threads" eqcheck
+
+# Judge the constraints on the placed design
+step early make THREADS="$threads" early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps:$failures"
+  exit 1
+fi
