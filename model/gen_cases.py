@@ -310,35 +310,38 @@ def case_rate():
     triggers = rate_enable(0, 1, 2)
 
     # Plan the bin counts of both bands. Bin 1 starts before imaging, and
-    # imaging pauses from bin 27 into bin 28. Bin 27 is busy and bin 28 empty,
-    # and bins 3 and 4 are high, so that comparing or inserting the pause
-    # would each change a decision.
-    bins = 30
+    # imaging pauses from the fourth-last bin into the third-last. The
+    # fourth-last bin is busy and the third-last empty, and bins 3 and 4 are
+    # high, so that comparing or inserting the pause would each change a
+    # decision.
+    bins = ibt.WINDOW + 6
+    pause = bins - 3
     band0 = [case.rng.randint(2, 5) for number in range(bins)]
     band1 = [case.rng.randint(2, 4) for number in range(bins)]
     band0[2:4] = [5, 5]
-    band0[26:30] = [9, 0, None, 9]
-    band1[26:30] = [1, 1, 3, 8]
-    complete = [number not in (1, 27, 28) for number in range(1, bins + 1)]
+    band0[bins - 4:bins] = [9, 0, None, 9]
+    band1[bins - 4:bins] = [1, 1, 3, 8]
+    complete = [number not in (1, pause, pause + 1) for number in range(1, bins + 1)]
     unfixed = [number != 1 for number in range(1, bins + 1)]
 
-    # Pick the lowest SCALE at which bin 29 sits exactly at the limit and the
-    # pause, were it compared and inserted, would fire on bins 27 and 29
+    # Pick the lowest SCALE at which the second-last bin sits exactly at the
+    # limit and the pause, were it compared and inserted, would fire on the
+    # fourth-last and second-last bins
     for scale in range(256, 2048):
-        limit = rate_limit(band0[:28], complete, scale)
-        if limit != rate_limit(band0[:28], unfixed, scale) + 1:
+        limit = rate_limit(band0[:bins - 2], complete, scale)
+        if limit != rate_limit(band0[:bins - 2], unfixed, scale) + 1:
             continue
-        band0[28] = limit
+        band0[bins - 2] = limit
         fired = rate_decisions(band0, complete, scale)
         faulty = rate_decisions(band0, unfixed, scale)
-        if fired.count(True) == 1 and fired[29] and faulty[26] and faulty[28]:
+        if fired.count(True) == 1 and fired[bins - 1] and faulty[bins - 4] and faulty[bins - 2]:
             break
     else:
         raise AssertionError("case rate: no SCALE separates the pause")
 
-    # Check that trigger 1 would fire on bin 30 but for its window emptied in bin 12
+    # Check that trigger 1 would fire on the last bin but for its window emptied in bin 12
     assert not any(rate_decisions(band1, complete, scale, empty_before=12))
-    assert rate_decisions(band1, complete, scale)[29]
+    assert rate_decisions(band1, complete, scale)[bins - 1]
 
     case.configure(0, scales=(scale, scale, 0x1000, 0x1000))
     fired = []
@@ -351,8 +354,8 @@ def case_rate():
             case.register(CONTROL, IMAGING | rate_enable(0, 2))
             case.register(CONTROL, IMAGING | triggers)
 
-        # Enable imaging again in bin 28, after dropping three events
-        if number == 28:
+        # Enable imaging again in the bin after the pause, after dropping three events
+        if number == pause + 1:
             for count in range(3):
                 case.random_event(count % 2, energies, case.rng.randrange(100))
             case.register(CONTROL, IMAGING | triggers)
@@ -362,8 +365,8 @@ def case_rate():
         for band in bands:
             case.random_event(band, energies, case.rng.randrange(40))
 
-        # Stop imaging in bin 27 after its events and drop one more
-        if number == 27:
+        # Stop imaging in the paused bin after its events and drop one more
+        if number == pause:
             case.register(CONTROL, triggers)
             case.random_event(0, energies, case.rng.randrange(100))
 

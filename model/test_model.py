@@ -136,7 +136,7 @@ def test_pause_dr1():
     for name, model_class, bins in (("paused", ibt.IbtModel, warm_up + later[:2] + pause + later[2:]),
                                     ("plain", ibt.IbtModel, warm_up + later),
                                     ("unfixed", UnfixedModel, warm_up + later[:2] + pause + later[2:])):
-        model = model_class()
+        model = model_class(window=24)
         model.write_register(RATE_SCALE0, scale)
         model.write_register(CONTROL, 0x71)
         runs[name] = run_bins(model, bins, seed=12)
@@ -152,20 +152,21 @@ def test_pause_dr1():
 
 
 def test_rate_arithmetic():
+    # Work at a window of 24, where the review's figures stand
     # Counts 1 to 24 lose 1, 2 and 21 to 24, leaving 3 + 4 + ... + 20 = 207
     window = list(range(24, 0, -1))
     check("trimmed sum of 1 to 24 is 207", ibt.trimmed_sum(window) == 207)
 
     for scale, count, fired in ((4096, 207, False), (4096, 208, True), (2048, 103, False),
                                 (2048, 104, True)):
-        trigger = ibt.RateTrigger()
+        trigger = ibt.RateTrigger(window_length=24)
         warm_up = [trigger.close_bin(value, True, True, scale) for value in window]
         result = trigger.close_bin(count, True, True, scale)
         check("SCALE %d, count %d fires %s" % (scale, count, fired),
               result == fired and not any(warm_up), (warm_up, result))
 
     # Arm after WINDOW complete bins only, and empty the window on disable
-    trigger = ibt.RateTrigger()
+    trigger = ibt.RateTrigger(window_length=24)
     early = [trigger.close_bin(10 ** 5, True, True, 4096) for number in range(24)]
     check("not armed before 24 complete bins", not any(early))
     trigger.close_bin(7, False, True, 4096)
@@ -194,7 +195,7 @@ def test_consecutive_eco2():
     expected = {False: [True, True, True, False, True, False, True, True],
                 True: [False, True, True, False, False, False, False, True]}
     for consecutive in (False, True):
-        trigger = ibt.RateTrigger(consecutive=consecutive)
+        trigger = ibt.RateTrigger(window_length=24, consecutive=consecutive)
         for number in range(24):
             trigger.close_bin(10, True, True, 228)
         decisions = [trigger.close_bin(count, complete, True, 228) for count, complete in sequence]

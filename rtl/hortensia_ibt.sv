@@ -1,7 +1,7 @@
 // Hortensia-IBT burst trigger
 
 module hortensia_ibt #(
-  parameter int         WINDOW    = 24,
+  parameter int         WINDOW    = 32,
   parameter logic [5:0] RING_NODE = 6'd1
 ) (
   input  logic        clk,

@@ -27,7 +27,7 @@ package ibt_tb_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h4942_5401;
   localparam bit [5:0] RING_NODE = 6'd1;
-  localparam int WINDOW = 24;
+  localparam int WINDOW = 32;
 
   // Ring commands
   localparam bit [1:0] CMD_NONE = 2'b00;

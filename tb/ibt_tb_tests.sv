@@ -877,9 +877,9 @@ package ibt_tb_tests_pkg;
         configure(REG_RATE_SCALE0 + 8'(i), 32'd350);
       set_control(32'hF1);
 
-      progress("warm-up of 24 complete bins, one bright bin among them");
+      progress($sformatf("warm-up of %0d complete bins, one bright bin among them", WINDOW));
       rate_bin(4, 4);
-      for (int bin = 1; bin <= 24; bin++)
+      for (int bin = 1; bin <= WINDOW; bin++)
         rate_bin(bin == 12 ? 9 : 4, bin == 12 ? 9 : 4);
       foreach (fired_before[i])
         tb_check(model.fired_count[i] == 0, $sformatf("trigger %0d expected to stay unarmed", i));
