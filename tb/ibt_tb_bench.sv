@@ -640,6 +640,9 @@ package ibt_tb_bench_pkg;
       if (random_phase)
         #(ring_period_ns * random_below(1000) / 1000.0);
       ports.ring_rst_n = 1'b1;
+
+      // Wait for the release to pass the synchronizer, so the next frame meets the third edge
+      wait_ring_cycles(2);
     endtask
 
     task wait_evt_ready(int limit);
