@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include tools/sim.mk
 
 # Reference model checks
 .PHONY: model-check ci

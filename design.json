@@ -21,24 +21,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "ring_clk", "period_ns": 80.0, "target_ns": 80.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 80.0,
+      "target_ns": 80.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ibt_tb",
-    "files": ["tb/ibt_tb.sv"],
+    "files": [
+      "tb/ibt_tb_ports.sv",
+      "tb/ibt_tb_pkg.sv",
+      "tb/ibt_tb_bench.sv",
+      "tb/ibt_tb_tests.sv",
+      "tb/ibt_port_checks.sv",
+      "tb/ibt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases",
+      "tb/vector_cases.txt"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=transfers",
+      "+test=backpressure",
+      "+test=ticks",
+      "+test=ring",
+      "+test=mask",
+      "+test=energy",
+      "+test=rate",
+      "+test=science",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ibt_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design and Implementation of a TM-CFAR Processor using Field Programmable Gate Array (FPGA), sections 2 and 3"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hortensia_ibt.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of a TM-CFAR Processor using Field Programmable Gate Array (FPGA), sections 2 and 3"
+    ]
+  }
 }
