@@ -671,6 +671,16 @@ package ibt_tb_tests_pkg;
         shadow[REG_MASK_ROW] = 32'h15;
       end
       check_register(REG_MASK_ROW, 32'h15);
+      sent = frame(CMD_READ, RING_NODE, REG_ID, 32'h0);
+      words = '{{1'b1, sent[63:48]}, {1'b0, sent[47:32]}, {1'b0, sent[31:16]}, {1'b0, sent[15:0]},
+                {1'b0, 16'hC3C3}, {1'b0, 16'h3C3C}};
+      ring_words(words, returned);
+      tb_check(returned.size() == 6, $sformatf("%0d of 6 ring words came back", returned.size()));
+      if (returned.size() == 6) begin
+        tb_check(returned[1] == {1'b0, ID_VALUE[31:16]} && returned[2] == {1'b0, ID_VALUE[15:0]},
+                 "read with trailing words returned the wrong data");
+        tb_check(returned[4] == words[4] && returned[5] == words[5], "words after a read frame changed");
+      end
 
       progress("a start word inside a frame begins a new frame");
       sent = frame(CMD_WRITE, RING_NODE, REG_ENERGY_SPLIT, 32'h0000_0FED);
@@ -977,6 +987,14 @@ package ibt_tb_tests_pkg;
       send_events_of_band(4, 0);
       send_events_of_band(4, 1);
       boundary(1);
+
+      progress("1,100 events in band 0 at p 0.9375, so that T passes 1,024");
+      configure(REG_BAND0_SIGNIFICANCE, 32'h0050_F000);
+      for (int part = 0; part < 4; part++) begin
+        send_events_of_band(275, 0);
+        settle();
+      end
+      boundary(0);
       finish_test();
     endtask
 
