@@ -51,6 +51,10 @@ def main():
     parser.add_argument("--top", default="hortensia_ibt")
     args = parser.parse_args()
     faults = []
+    for path in (args.gds, args.def_file):
+        if not Path(path).exists():
+            print(f"Top metal layers: FAIL (no file {path})")
+            return 1
 
     # Take the layer numbers from the kit's map
     numbers = read_layer_numbers(LAYER_MAP)

@@ -192,6 +192,9 @@ def main():
     cell_models = CELL_MODELS / "sg13g2_stdcell.v"
 
     # Trace the chains from scan_in to scan_out
+    if not Path(args.netlist).exists():
+        print(f"Scan shift: FAIL (no netlist {args.netlist})")
+        return 1
     print(f"Tracing the scan chains of {args.netlist}")
     instances = read_netlist(args.netlist)
     chains, faults = trace_chains(instances, read_cell_outputs(cell_models))
