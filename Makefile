@@ -13,3 +13,40 @@ model-check:
 # Landing checks, as CI runs them
 ci:
 	scripts/ci_steps.sh
+
+# Own sign-off scripts on the finished layout, as it stands
+PYTHON_EXE ?= python3
+CHECK_DIR ?= $(BUILD_DIR)/checks
+SIGNOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+OWN_CHECKS = scan-shift reset-x clock-tree utilization top-metal
+TYPICAL_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(PLATFORM_LIBS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+.PHONY: own-checks signoff $(addprefix check-,$(OWN_CHECKS))
+
+own-checks:
+	CHECK_DIR=$(CHECK_DIR) scripts/own_checks.sh $(OWN_CHECKS)
+
+check-scan-shift:
+	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --work $(CHECK_DIR)/scan_shift
+
+check-reset-x:
+	python3 scripts/reset_x.py --netlist $(BUILD_DIR)/final.v --work $(CHECK_DIR)/reset_x
+
+check-clock-tree:
+	python3 scripts/clock_tree.py --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --spef-dir $(SIGNOFF_SPEF_DIR) --rcx-rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(CHECK_DIR)/clock_tree \
+	  --libs "slow=$(SLOW_LIB_FILES)" --libs "typical=$(TYPICAL_LIB_FILES)" --libs "fast=$(FAST_LIB_FILES)"
+
+check-utilization:
+	python3 scripts/floorplan_utilization.py --results $(RESULTS)
+
+check-top-metal:
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(BUILD_DIR)/final.gds --def $(BUILD_DIR)/final.def
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the own scripts
+signoff: final
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	CHECK_DIR=$(CHECK_DIR) scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	exit $$status
