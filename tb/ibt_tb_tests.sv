@@ -988,13 +988,13 @@ package ibt_tb_tests_pkg;
       send_events_of_band(4, 1);
       boundary(1);
 
-      progress("1,100 events in band 0 at p 0.9375, so that T passes 1,024");
+      progress("1,100 events in band 0 at p 0.9375, so that T passes 1,024 in both intervals");
       configure(REG_BAND0_SIGNIFICANCE, 32'h0050_F000);
       for (int part = 0; part < 4; part++) begin
         send_events_of_band(275, 0);
         settle();
       end
-      boundary(0);
+      boundary(1);
       finish_test();
     endtask
 
