@@ -220,9 +220,17 @@ package ibt_tb_bench_pkg;
 
     // Feed the model with the transfers seen at each clk edge
     task port_monitor();
+      int reset_edges = 0;
       forever begin
         @(posedge ports.clk);
         cycle++;
+
+        // Judge no output before the first core reset has acted, since a netlist starts from any state
+        if (reset_edges < 2) begin
+          if (ports.rst_n === 1'b0)
+            reset_edges++;
+          continue;
+        end
 
         // Reports taken at this edge
         if (ports.rpt_valid === 1'b1 && !report_offered) begin
@@ -275,8 +283,16 @@ package ibt_tb_bench_pkg;
 
     // Collect every valid word that leaves the node
     task ring_monitor();
+      int reset_edges = 0;
       forever begin
         @(posedge ports.ring_clk);
+
+        // Collect nothing before the first ring reset has acted
+        if (reset_edges < 2) begin
+          if (ports.ring_rst_n === 1'b0)
+            reset_edges++;
+          continue;
+        end
         if (ports.ring_out_valid === 1'b1)
           ring_received.push_back({ports.ring_out_start, ports.ring_out_data});
       end
