@@ -15,6 +15,11 @@ set ring_edge [list -clock ring_clk]
 set scan_core_edge $core_edge
 set scan_ring_edge [at_mean_arrival ring_clk]
 
+# Budget the ports as the readout, data handling and ring blocks need
+set evt_budget 2.9
+set rpt_budget 4.2
+set ring_budget 36.0
+
 source constraints/interfaces.sdc
 source constraints/scan_func.sdc
 source constraints/crossings.sdc

@@ -15,6 +15,11 @@ set ring_edge [at_mean_arrival ring_clk]
 set scan_core_edge [list -clock clk]
 set scan_ring_edge [list -clock ring_clk]
 
+# Budget every port as the scan ports, because the tester drives and samples them all in shift mode
+set evt_budget 10.0
+set rpt_budget 10.0
+set ring_budget 10.0
+
 source constraints/interfaces.sdc
 source constraints/scan.sdc
 source constraints/crossings.sdc
