@@ -6,5 +6,23 @@ source $::env(FLOW_SDC)
 
 # Repair setup and hold with both corners loaded, then legalize
 repair_timing_helper
+
+# Put a buffer back between each input port and its logic, since repair can hang
+# logic straight on a port net (rst_n's test bypass multiplexer, for one)
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_sources [$bterm getName]] >= 0} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  puts "Port [$bterm getName]: [llength $loads] loads without a port buffer, adding one"
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
+}
+
 detailed_placement
 check_placement -verbose
