@@ -19,7 +19,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_sources [$bterm getName]] >= 0} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 0} continue
+  set first_master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [$first_master getName]]} continue
   puts "Port [$bterm getName]: [llength $loads] loads without a port buffer, adding one"
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
 }

@@ -147,3 +147,7 @@ reason = "the mask read data is held with the status transfer, and the ring load
 scheme = "qualified"
 from = ["u_regs.status_snapshot"]
 reason = "the status snapshot is held unchanged from the request's rise to the acknowledge's fall, and the ring loads it on the synchronized request"
+
+# Main DRC rules only, as a release run of a block over 10,000 cells takes them
+[decks]
+extra_rules = false
