@@ -21,5 +21,8 @@ set rpt_budget 4.2
 set ring_budget 36.0
 
 source constraints/interfaces.sdc
-source constraints/scan_func.sdc
+# Budget the idle scan ports like the event port, since they carry no function here
+set scan_budget 2.9
+
+source constraints/scan.sdc
 source constraints/crossings.sdc

@@ -16,6 +16,9 @@ set rpt_budget 4.2
 set ring_budget 36.0
 
 source constraints/interfaces.sdc
+# Budget the scan ports as the tester needs, five functional periods apart
+set scan_budget 10.0
+
 source constraints/scan_func.sdc
 source constraints/crossings.sdc
 

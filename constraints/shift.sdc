@@ -21,5 +21,8 @@ set rpt_budget 10.0
 set ring_budget 10.0
 
 source constraints/interfaces.sdc
+# Budget the scan ports as the tester needs
+set scan_budget 10.0
+
 source constraints/scan.sdc
 source constraints/crossings.sdc

@@ -31,12 +31,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# Scan ports in functional mode, idle there, on their shift budgets
+# Scan ports in functional mode, idle there, on the event port's budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
