@@ -66,6 +66,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Repair and routing
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
