@@ -50,3 +50,7 @@ signoff: final
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Picture of the finished layout for the README
+doc/layout.png: build/flow/final.def scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl > build/flow/layout_image.log 2>&1 || (tail build/flow/layout_image.log; exit 1)
