@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/unit.mk
 
 # Reference model checks
 .PHONY: model-check ci

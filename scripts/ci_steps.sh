@@ -30,9 +30,12 @@ step() {
 # Check the reference model against the review figures
 step model python3 model/test_model.py
 
-# Run the bench and the mutants on the RTL
+# Run the unit benches of the threshold, the scan compare and the lane
+step unit make unit
+
+# Run the bench, coverage and the mutants on the RTL
 step function signoff run signoff/hortensia_ibt.toml -j "$threads" \
-  --only lock,design,bench,mutants --out build/signoff/function
+  --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Synthesize, place and check the placed design
 step place make THREADS="$threads" ci-place
