@@ -28,7 +28,7 @@ by their plusargs (``test=NAME``).
      - serious
      - T is kept and compared at full width (35 bits). At or above 65,535 nothing is flagged and the
        report's overflow bit is set. The valid range is stated in the specification.
-     - Model test of the DR-2 figures, unit bench of the threshold and compare
+     - Model test of the DR-2 figures, ``tests/unit/threshold_tb.sv`` and ``tests/unit/scan_tb.sv``
    * - DR-3
      - ``rst_n`` falling 0.4 ns before an edge clears ``evt_ready`` asynchronously inside the front end's
        setup window. The same holds for ``rpt_valid``, ``ring_out_*`` and a mask write at the macro pins.
@@ -41,7 +41,7 @@ by their plusargs (``test=NAME``).
      - serious
      - Four-phase level handshakes, request and acknowledge reset to idle, receiver acting on a rising
        request only, its previous-request register reset to one.
-     - ``test=resets`` (each reset in each cycle of a transfer)
+     - ``test=transfers`` (each reset stepped through configuration, status and mask transfers)
    * - DR-5
      - Imaging is disabled at step 0 of a sweep, and a mask write to word 63 is accepted 154 cycles later.
        The sweep fetches word 63 at step 224 with the new row, and can collide with the write.
@@ -62,7 +62,7 @@ by their plusargs (``test=NAME``).
      - serious
      - About two delay cells on each SRAM data input, bank clock pins scheduled about 0.2 ns early, hold
        repair with the slow and fast libraries loaded.
-     - Routed hold results at both corners in both modes (run record, pending)
+     - Sign-off hold at the slow, typical and fast corners in both modes (``runs/signoff_first.rst``)
    * - DR-8
      - Band 1 holds N = 800 with no further events, and k changes from 3 to 5. T stays 442.4 instead of
        470.7, and pixels 443 to 470 are flagged against the setting.
@@ -81,7 +81,7 @@ by their plusargs (``test=NAME``).
        flip-flop would need a ninth sink.
      - minor
      - The clock tree keeps a free sink on a leaf beside each rate trigger's decision register.
-     - Floorplan and clock tree check, second ECO's sign-off (pending)
+     - Not covered yet: the clock tree script does not reserve the sink (open item)
    * - R2-1
      - The next event is taken for prefetch, then imaging is disabled. If the core waits for "no event
        taken" while the taken event is never swept, a mask access hangs.
@@ -95,7 +95,7 @@ by their plusargs (``test=NAME``).
      - serious
      - Each image carries a sticky flag set when an increment carries out of 16 bits, reported as the
        ``full_scale`` bit.
-     - Unit bench of the update lane (pixel preset near full scale)
+     - ``tests/unit/lane_tb.sv`` (a pixel brought to 65,535, then wrapped)
    * - R2-3
      - ``rpt_ready`` held low for five short boundaries. The plan did not say whether a report without room
        stalls the scan, is dropped or overwrites.
@@ -116,4 +116,4 @@ by their plusargs (``test=NAME``).
      - serious
      - The new flip-flop is cleared at every bin end that is not compared and while the trigger is not
        armed, on the trigger's own clock, which runs at every bin end.
-     - Model's second-ECO mode, second ECO's bench (pending)
+     - The model's second-ECO mode and its checks. The ECO itself and its bench are not built yet
