@@ -419,7 +419,8 @@ transfer follows, so the last write always reaches the core. The core never sees
 six ring cycles.
 
 The core answers every configuration transfer with a status transfer, and it also sends one at the end of
-every boundary scan and when a mask access completes.
+every boundary scan and when a mask access completes. The end-of-scan transfer leaves with the scan's last
+report, so a report dropped at that boundary is counted in ``REPORTS_DROPPED`` by the next transfer.
 
 Mask access
 -----------

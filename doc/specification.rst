@@ -69,7 +69,8 @@ two sums are registered in the cycle after, and port B writes them back three cy
 word is read again at the earliest 256 cycles later, so no read can miss a pending write-back.
 
 The sequencer takes the next event from the queue before the last step of a sweep and prefetches its first
-mask row, so the next sweep starts in the cycle after the last step. Between boundaries the block takes one
+mask row, so the next sweep starts in the cycle after the last step. A sweep that starts from idle waits
+three cycles for its first row, and a boundary that arrives in those cycles is scanned first. Between boundaries the block takes one
 event every 256 cycles. The event counts of band b, one for each interval, increase by one when the sweep
 starts.
 

@@ -73,3 +73,27 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - 110 (global route)
      - 0 (router's check)
      - 2,016,740
+   * - `First sign-off <signoff_first.rst>`_, ``WINDOW`` 32, hold margin 0.1 ns (commit 4fa71c5)
+     - GDS, whole sign-off
+     - +0.910
+     - 0.00
+     - +0.060 slow, +0.057 fast; sign-off shift hold -1.820
+     - 2 (global route)
+     - 0 (router's check)
+     - 2,051,669
+   * - `First sign-off <signoff_first.rst>`_, port buffer and shift budgets (commit d073bac)
+     - GDS, sign-off slack
+     - +0.986; sign-off +0.420
+     - 0.00
+     - +0.061 slow, +0.019 fast; sign-off -0.013
+     - 2 (global route)
+     - 0 (router's check)
+     - 2,057,958
+   * - `First sign-off <signoff_first.rst>`_, hold margin 0.15 ns (commit ae5258a)
+     - GDS, whole sign-off
+     - +0.926; sign-off +0.609
+     - 0.00
+     - +0.148 slow, +0.063 fast; sign-off +0.002
+     - 2 (global route)
+     - 0 (router's check)
+     - 2,062,984
