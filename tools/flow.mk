@@ -16,7 +16,7 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_PARAMETERS ?=
 FLOW_SDC = constraints/hortensia_ibt.sdc
-SDC_FILES = $(wildcard constraints/*.sdc)
+SDC_FILES = $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
 
 ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
 RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/base
@@ -133,3 +133,40 @@ final-timing: $(BUILD_DIR)/final.def
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	$(LAYPNR) -exit scripts/report_timing.tcl > $(BUILD_DIR)/final_timing.log 2>&1 || (tail $(BUILD_DIR)/final_timing.log; exit 1)
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/final_timing.log
+
+# Hand-off views from the finished layout, each corner's timing in a session of its own, because a
+# session with several corners gives the fast model the slow clock-to-output
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_SDC = constraints/views.sdc
+VIEW_CORNERS = slow typical fast
+slow_VIEW_LIBS = $(SLOW_LIB_FILES)
+typical_VIEW_LIBS = $(TYPICAL_LIB_FILES)
+fast_VIEW_LIBS = $(FAST_LIB_FILES)
+VIEW_SOURCED_SDC = clocks_func.sdc clocks_shift.sdc ports.sdc interfaces.sdc scan.sdc scan_func.sdc crossings.sdc
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef) \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+             $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+
+.PHONY: views
+views: $(VIEW_FILES)
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(RESULTS)/6_final.odb scripts/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	LAYOUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(LAYPNR) -threads 2 -exit scripts/write_views.tcl > $(VIEWS_DIR)/layout.log 2>&1 || (tail $(VIEWS_DIR)/layout.log; exit 1)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDC) constraints/clocks_func.sdc constraints/crossings.sdc
+	LAYOUT_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$($*_VIEW_LIBS)" \
+	$(LAYPNR) -threads 2 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail $(VIEWS_DIR)/$*.log; exit 1)
+	grep -E "^wrote|VIOLATED" $(VIEWS_DIR)/$*.log
+
+# Mode constraints, with the files they source beside them
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(addprefix constraints/,$(VIEW_SOURCED_SDC))
+	mkdir -p $(VIEWS_DIR)/constraints
+	cp $(addprefix constraints/,$(VIEW_SOURCED_SDC)) $(VIEWS_DIR)/constraints/
+	cp $< $@
