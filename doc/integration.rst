@@ -8,8 +8,8 @@ register map are in the interface description.
 Views
 -----
 
-``make signoff`` rebuilds every view from the repository. The routed database and the views are written
-under ``build/flow``:
+``make signoff`` rebuilds the routed layout from the repository, and ``make views`` then writes the
+hand-off views from it into ``build/flow/views``:
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +17,29 @@ under ``build/flow``:
    * - View
      - File
    * - GDS
-     - ``build/flow/final.gds``
-   * - DEF and netlist
-     - ``build/flow/final.def``, ``build/flow/final.v``
+     - ``hortensia_ibt.gds``
+   * - Abstract (LEF)
+     - ``hortensia_ibt.lef``
+   * - Netlist
+     - ``hortensia_ibt.v`` (without fill cells)
    * - Parasitics
-     - ``build/flow/orfs/results/ihp-sg13g2/hortensia_ibt/base/6_final.spef``
+     - ``hortensia_ibt.spef``
+   * - Timing (Liberty)
+     - ``hortensia_ibt_slow.lib``, ``hortensia_ibt_typical.lib``, ``hortensia_ibt_fast.lib``
    * - Constraints
-     - ``constraints/func.sdc`` (functional mode) and ``constraints/shift.sdc`` (scan shift)
+     - ``func.sdc`` (functional mode) and ``shift.sdc`` (scan shift), with the files they source in
+       ``constraints/``
 
-The abstract (LEF) and the timing views (Liberty) for the top level are not written yet. They will be
-written one corner a session, from constraints without ``set_driving_cell``, because a session with several
-corners loaded gives the fast view the slow clock-to-output.
+The abstract has every signal pin on its edge and the supply pins ``VDD`` and ``VSS`` on TopMetal1, and
+blocks Metal1 to TopMetal1 over the whole block. The parasitics are extracted once with the PDK's
+extraction rules, which hold a single model, so the same SPEF serves every corner.
+
+Each Liberty view is written in a session with only its corner loaded, because with several corners
+loaded the fast view gets the slow clock-to-output. The views are timed from ``constraints/views.sdc``,
+which sets no driving cell on the ports, so your top level counts its own drivers exactly once. It also
+leaves ``scan_en`` and ``test_mode`` free, so the views hold the arcs of the scan ports too. Time those in
+shift mode at the top level, or cut them in functional mode. Note that the views leave out the path
+exceptions that are given with ``-to`` or ``-through``, which can only make them pessimistic.
 
 Placement and pins
 ------------------
