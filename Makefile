@@ -19,7 +19,7 @@ ci:
 PYTHON_EXE ?= python3
 CHECK_DIR ?= $(BUILD_DIR)/checks
 SIGNOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
-OWN_CHECKS = scan-shift reset-x clock-tree utilization top-metal
+OWN_CHECKS = scan-shift reset-x clock-tree utilization top-metal eco-room
 TYPICAL_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
                     $(PLATFORM_LIBS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -44,6 +44,9 @@ check-utilization:
 
 check-top-metal:
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(BUILD_DIR)/final.gds --def $(BUILD_DIR)/final.def
+
+check-eco-room:
+	LAYOUT_DB=$(RESULTS)/6_final.odb tools/layout.sh scripts/check_eco_room.tcl
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the own scripts
 signoff: final
