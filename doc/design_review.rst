@@ -81,7 +81,8 @@ by their plusargs (``test=NAME``).
        flip-flop would need a ninth sink.
      - minor
      - The clock tree keeps a free sink on a leaf beside each rate trigger's decision register.
-     - Not covered yet: the clock tree script does not reserve the sink (open item)
+     - ``scripts/check_eco_room.tcl`` in ``make own-checks`` fails a layout whose decision-register leaf
+       has 8 sinks. The tree script does not reserve the sink by construction
    * - R2-1
      - The next event is taken for prefetch, then imaging is disabled. If the core waits for "no event
        taken" while the taken event is never swept, a mask access hangs.

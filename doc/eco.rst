@@ -36,7 +36,9 @@ The lanes stand in channels A and B, whose placement density the floorplan check
 (49% to 51% in the current layout), so the saturation logic fits beside the lanes without moving more than
 a few cells. The trigger's new flip-flop must sit on a clock that runs at every bin end, so it joins the
 trigger's ungated clock leaf rather than the gated window clock, and the tree must keep a free sink on a
-leaf beside each trigger's decision register. That reservation is not yet made in the clock tree script.
+leaf beside each trigger's decision register. The clock tree script does not reserve it by construction,
+but ``make own-checks`` fails a layout where such a leaf already has 8 sinks, and reports the local
+density around every lane and trigger in 40 um bins.
 
 Script outline
 --------------

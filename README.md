@@ -62,12 +62,14 @@ Closed:
 - synthesis and the flow to GDS on the designed floorplan, with scan in eight chains, the clock tree, hold
   repair at both corners and the power grid;
 - the whole sign-off of the engineering-model database, and the project's own checks (scan shift through
-  every chain, four-state outputs after reset, clock insertion and skew, utilization, top metal layers).
+  every chain, four-state outputs after reset, clock insertion and skew, utilization, top metal layers,
+  and the room for the ECOs: free clock sinks and local density around the lanes and triggers).
 
 Open (each is listed in `signoff/pending` where it has a key):
 - the two functional ECOs, their databases and their sign-off (`doc/eco.rst` gives the plan);
-- the free clock sink beside each rate trigger's decision register (review item DR-10), and a density
-  measure of the trigger compare logic;
+- the free clock sink beside each rate trigger's decision register (review item DR-10) is checked on every
+  layout (`make own-checks`, 3 to 7 sinks on those leaves now), but the clock tree script does not reserve
+  it, so a later tree could fill a leaf and fail that check;
 - a sign-off of the hand-off views (`make views` writes them, and nothing checks them against the layout yet);
 - `hortensia_ibt` is the only level, so flat timing across a hierarchy does not apply.
 
