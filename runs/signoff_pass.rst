@@ -42,6 +42,36 @@ The project's own checks ran on the same layout with the sign-off parasitics (``
    * - Top metal layers
      - No TopMetal2 shape in the GDS
 
+Coverage reached 99.8% of lines and 99.5% of branches. Two lines of ``ibt_regs`` (581 and 582) and the
+test-mode arm of ``ibt_reset_sync`` are not reached by any run. Mutation testing caught 26 of 30 mutants
+over all modules and 14 of 20 in control logic, both at or just above their bars. The survivors, each with
+the reason no short run reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``u_scan.word_index`` never reset, ``u_lane_s3.wrapped`` never reset
+     - Both registers are written before they are read after every reset, and the bench starts from reset.
+       Only a random start state, which the gate-level runs use, would show them.
+   * - ``u_mask.served`` inverted
+     - It delays the start of a mask access by one cycle. No port shows the cycle.
+   * - ``u_threshold.multiplicand[94]`` stuck at 0
+     - It changes the long band-0 variance only when the open product passes 2^26 (over 1,092 events at
+       p = 0.9375). The science run reaches that, but no pixel then lies between the two thresholds.
+   * - ``u_sweep.interval_long`` stuck at 1 in the scan's threshold and full-scale latch (two mutants)
+     - The long images' thresholds and wrap flags are latched again at every short boundary, which changes
+       a report only after a pixel wraps, over 65,535 events.
+   * - ``u_trigger_s0.step`` bit inverted
+     - The trimmed-sum pass counts its steps differently but ends with the same sum on the runs' windows.
+   * - ``u_scan.word_valid`` stuck at 1 in the peak register
+     - The peak stage also loads in cycles without a word, where its inputs repeat the last word.
+   * - ``u_scan.pair_valid`` stuck at 0 in the scan clock enable
+     - The scan clock stays on from the earlier pipeline stages for the cycle it would drop.
+   * - ``mask_start`` stuck at 0 in the status start condition
+     - A status transfer may then start during a mask access, which the access's own done transfer follows.
+
 Not checked: the clock tree figures are nominal delays without the 5% derate (the derated latest insertion
 would be about 2.46 ns), hold has 2 ps of margin at its worst endpoint, and the hand-off views that
 ``make views`` writes are not compared with the layout by any check.

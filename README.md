@@ -35,6 +35,8 @@ extracted parasitics, 5% derates and 0.25 ns setup and 0.05 ns hold uncertainty.
 | Static IR drop | <= 3% per rail | 0.06% (VDD), from the block's TopMetal1 pins | sign-off `ir` |
 | Sustained sweep rate | >= 468,000 events/s | 468,769 events/s between boundaries | testbench `workload` |
 | Report latency, tick to last short report | <= 540 cycles | 520 cycles | testbench `latency` |
+| Coverage of the RTL by the testbench | >= 90% of lines and branches | 99.8% of lines, 99.5% of branches | sign-off `coverage` |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 86.7% and 70.0% (survivors in `runs/signoff_pass.rst`) | sign-off `mutants` |
 | Macro area | >= 1,255,000 um2 | 1,255,690 um2 | sign-off `placement` |
 | Size | about 31,000 cells, at most 62,000 | 26,067 cells after synthesis, 24,757 logic cells | synthesis, sign-off `size` |
 | Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make eqcheck` on the placed netlist |
