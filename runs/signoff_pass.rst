@@ -44,8 +44,9 @@ The project's own checks ran on the same layout with the sign-off parasitics (``
 
 Coverage reached 99.8% of lines and 99.5% of branches. Two lines of ``ibt_regs`` (581 and 582) and the
 test-mode arm of ``ibt_reset_sync`` are not reached by any run. Mutation testing caught 26 of 30 mutants
-over all modules and 14 of 20 in control logic, both at or just above their bars. The survivors, each with
-the reason no short run reaches it:
+over all modules and 14 of 20 in control logic, both at or just above their bars. The survivors follow,
+each with the reason read from the RTL why no run catches it. These reasons are not proved, and a better
+test for each is still owed:
 
 .. list-table::
    :header-rows: 1
