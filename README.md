@@ -81,11 +81,13 @@ The test command is
 
     make ci
 
-which runs what CI runs on every landing: the reference model checks, the testbench and mutation testing on
-the RTL (through the sign-off command), synthesis and layout through detailed placement with the checks of the
-placed design, the equivalence proof of the placed netlist against the RTL, and the early sign-off of the
-constraints. It takes about 12 minutes at 4 threads. `make signoff` rebuilds the layout from the RTL to GDS,
-runs the whole sign-off, then the project's own checks (`make own-checks`).
+which runs what CI runs on every landing: the reference model checks, the unit benches, the testbench with
+coverage and mutation testing on the RTL (through the sign-off command), synthesis and layout through
+detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
+the RTL, and the early sign-off of the constraints. It ends with a line "ci: N passed, N failed" and took
+12 minutes at 4 threads from a fresh clone (`THREADS` sets the count, 8 by default). `make signoff` rebuilds the layout from the RTL to GDS,
+runs the whole sign-off, then the project's own checks (`make own-checks`), in about 30 minutes at 8
+threads. `make views` then writes the hand-off views under `build/flow/views`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` names with their versions, OpenROAD-flow-scripts with its
