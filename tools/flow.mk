@@ -97,8 +97,8 @@ $(EQ_DIR)/job.yaml: tools/eqcheck.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(S
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|g" -e 's|@THREADS@|$(THREADS)|g' $< > $@
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/job.yaml
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 
