@@ -41,7 +41,7 @@ step function signoff run signoff/hortensia_ibt.toml -j "$threads" \
 step place make THREADS="$threads" ci-place
 
 # Prove the placed netlist equal to the RTL
-step eqcheck make THREADS="$threads" eqcheck
+step equivalence make THREADS="$threads" equivalence
 
 # Judge the constraints on the placed design
 step early make THREADS="$threads" early

@@ -39,7 +39,7 @@ extracted parasitics, 5% derates and 0.25 ns setup and 0.05 ns hold uncertainty.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 86.7% and 70.0% (survivors in `runs/signoff_pass.rst`) | sign-off `mutants` |
 | Macro area | >= 1,255,000 um2 | 1,255,690 um2 | sign-off `placement` |
 | Size | about 31,000 cells, at most 62,000 | 26,067 cells after synthesis, 24,757 logic cells | synthesis, sign-off `size` |
-| Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make eqcheck` on the placed netlist |
+| Equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `rtl`; `make equivalence` on the placed netlist |
 | DRC and LVS | no marker | DRC clean (main rules, as a release run of a block over 10,000 cells takes them); LVS clean | sign-off `drc`, `lvs` |
 | Power | none given | 80.75 mW on the `workload` run, typical corner | sign-off `power` |
 
