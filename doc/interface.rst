@@ -133,7 +133,7 @@ rising edge and outputs change only after a rising edge, with a register next to
      - south
      - Scan chain outputs (low until the chains are stitched in layout)
 
-``scan_en`` and ``test_mode`` must be low in functional operation. ``WINDOW`` (16 to 32, default 24) and
+``scan_en`` and ``test_mode`` must be low in functional operation. ``WINDOW`` (16 to 32, default 32, chosen after trial synthesis) and
 ``RING_NODE`` (0 to 63, default 1) are parameters of ``hortensia_ibt``.
 
 Event port
