@@ -65,7 +65,9 @@ test for each is still owed:
      - The long images' thresholds and wrap flags are latched again at every short boundary, which changes
        a report only after a pixel wraps, over 65,535 events.
    * - ``u_trigger_s0.step`` bit inverted
-     - The trimmed-sum pass counts its steps differently but ends with the same sum on the runs' windows.
+     - With bit 1 inverted the pass counter visits 0 to 31 in another order and still reaches 32 after 32
+       steps, and the pass uses the counter only for its length. The rate run with this mutant applied by
+       hand passed, which fits that reading.
    * - ``u_scan.word_valid`` stuck at 1 in the peak register
      - The peak stage also loads in cycles without a word, where its inputs repeat the last word.
    * - ``u_scan.pair_valid`` stuck at 0 in the scan clock enable

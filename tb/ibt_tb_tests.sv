@@ -920,6 +920,16 @@ package ibt_tb_tests_pkg;
       set_control(32'hF1);
       rate_bin(9, 9);
       rate_bin(9, 9);
+
+      progress("a SCALE with its top bit set keeps the armed triggers quiet");
+      foreach (fired_before[i])
+        fired_before[i] = model.fired_count[i];
+      for (int i = 0; i < 4; i++)
+        configure(REG_RATE_SCALE0 + 8'(i), 32'h0000_8003);
+      rate_bin(9, 9);
+      rate_bin(12, 12);
+      foreach (fired_before[i])
+        tb_check(model.fired_count[i] == fired_before[i], $sformatf("trigger %0d expected not to fire at SCALE 0x8003", i));
       progress($sformatf("fired %0d, %0d, %0d and %0d times", model.fired_count[0], model.fired_count[1],
                          model.fired_count[2], model.fired_count[3]));
       finish_test();
