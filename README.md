@@ -85,7 +85,8 @@ which runs what CI runs on every landing: the reference model checks, the unit b
 coverage and mutation testing on the RTL (through the sign-off command), synthesis and layout through
 detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
 the RTL, and the early sign-off of the constraints. It ends with a line "ci: N passed, N failed" and took
-12 minutes at 4 threads from a fresh clone (`THREADS` sets the count, 8 by default). `make signoff` rebuilds the layout from the RTL to GDS,
+12 minutes at 4 threads and 8 minutes at 8 from a fresh clone (`THREADS` sets the count, 8 by
+default). `make signoff` rebuilds the layout from the RTL to GDS,
 runs the whole sign-off, then the project's own checks (`make own-checks`), in about 30 minutes at 8
 threads. `make views` then writes the hand-off views under `build/flow/views`.
 
