@@ -100,3 +100,9 @@ max = 540
 [[goal]]
 figure = "macro_area_um2"
 min = 1255000
+
+# outline frozen at RTL freeze: die 2,369.28 x 1,701.00 um (core 2,349.12 x 1,678.32 um, aspect 1.400) at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4030000
+max = 4030300
