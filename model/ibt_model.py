@@ -65,6 +65,7 @@ OP_MASK_ROW = 0x02
 OP_EVENT = 0x03
 OP_TICK = 0x04
 OP_WAIT = 0x05
+OP_PRELOAD = 0x06
 
 REPORT_KIND_IMAGE = 0b01
 END_OF_REPORTS = 0xFFFF_FFFF_FFFF_FFFF
@@ -309,6 +310,14 @@ class IbtModel:
                 self.full_scale[interval][band] = True
         return band
 
+    # Bank contents written behind the ports, for the full-scale cases
+    def preload_word(self, interval, bank, address, word):
+        """Set one bank word: the pixel pair x = 8g + 2*bank and x + 1 of row y."""
+        band, y, group = address >> 8 & 1, address >> 3 & 0x1F, address & 7
+        index = COLUMNS * y + 8 * group + 2 * bank
+        self.images[interval][band][index] = word & PIXEL_MAX
+        self.images[interval][band][index + 1] = word >> 16 & PIXEL_MAX
+
     # Boundary scan
     def tick(self, long_boundary=False):
         """Process one boundary and return its report words in the order they leave."""
@@ -375,6 +384,8 @@ def run_stimulus(operations, model):
             model.event(data & 0xFFFFFFFF)
         elif op == OP_TICK:
             model.tick(bool(data & 1))
+        elif op == OP_PRELOAD:
+            model.preload_word(arg >> 12 & 1, arg >> 9 & 3, arg & 0x1FF, data & 0xFFFFFFFF)
         elif op != OP_WAIT:
             raise ValueError("unknown stimulus operation %02X" % op)
     return list(model.reports)

@@ -202,6 +202,42 @@ def test_consecutive_eco2():
         check("%s fires %s" % ("second ECO" if consecutive else "default", expected[consecutive]),
               decisions == expected[consecutive], decisions)
 
+    # A bin over the limit, a disable, a new warm-up and one bin over the limit
+    trigger = ibt.RateTrigger(window_length=24, consecutive=True)
+    for number in range(24):
+        trigger.close_bin(10, True, True, 228)
+    first = trigger.close_bin(11, True, True, 228)
+    trigger.disable()
+    warm_up = [trigger.close_bin(10, True, True, 228) for number in range(24)]
+    decisions = [first] + warm_up + [trigger.close_bin(11, True, True, 228), trigger.close_bin(11, True, True, 228)]
+    check("a re-armed trigger needs two new bins over the limit",
+          not any(decisions[:-1]) and decisions[-1], decisions)
+
+    # A bin of a disabled trigger is not compared and breaks the pair
+    trigger = ibt.RateTrigger(window_length=24, consecutive=True)
+    for number in range(24):
+        trigger.close_bin(10, True, True, 228)
+    decisions = [trigger.close_bin(11, True, True, 228), trigger.close_bin(11, True, False, 228),
+                 trigger.close_bin(11, True, True, 228), trigger.close_bin(11, True, True, 228)]
+    check("a bin closed while disabled breaks the pair", decisions == [False, False, False, True], decisions)
+
+    # The same through the registers: a pause of imaging inside one bin
+    model = ibt.IbtModel(window=16, consecutive=True)
+    # Bins of 2 give a trimmed sum of 20, so the limit is (20 * 491) >> 12 = 2
+    model.write_register(RATE_SCALE0, 491)
+    model.write_register(CONTROL, 0x11)
+    decisions = []
+    for number in range(16 + 1 + 5):
+        count = 4 if number > 16 else 2
+        for event in range(count):
+            model.event(ibt.encode_event(0, 0, 1000))
+        if number == 18:
+            model.write_register(CONTROL, 0x10)
+            model.write_register(CONTROL, 0x11)
+        decisions.append(report_fields(model.tick(), 0, 0)["fired"])
+    check("over, paused, over does not fire, the next over does", decisions[17:] == [0, 0, 0, 1, 1],
+          decisions[17:])
+
     model = ibt.IbtModel(consecutive=True)
     check("the model passes the second ECO option on",
           all(trigger.consecutive for trigger in model.triggers))
@@ -300,6 +336,46 @@ def test_full_scale_eco1():
               image[0] == value and short["full_scale"] == 1 and long["full_scale"] == 0,
               (image[0], short, long))
 
+    # Hold a high half of band 1 and a low half of band 0 at full scale, in both intervals
+    model = imaging_model(saturate=True)
+    model.mask[32 + 20] = 1 << 53
+    model.mask[7] = 1 << 26
+    model.preload_word(1, 2, 256 + 8 * 20 + 6, 0xFFFF_FFFF)
+    model.preload_word(0, 1, 8 * 7 + 3, 0x0000_FFFE)
+    check("a preloaded word lands on its pixel pair",
+          model.images[1][1][pixel(52, 20)] == 65_535 and model.images[1][1][pixel(53, 20)] == 65_535
+          and model.images[0][0][pixel(26, 7)] == 65_534 and model.images[0][0][pixel(27, 7)] == 0)
+    for count in range(3):
+        model.event(ibt.encode_event(0, 0, 3000))
+        model.event(ibt.encode_event(0, 0, 1000))
+    held = (model.images[1][1][pixel(53, 20)], model.images[1][1][pixel(52, 20)],
+            model.images[0][0][pixel(26, 7)], model.images[1][0][pixel(26, 7)])
+    check("held halves stay at 65,535, the others count on", held == (65_535, 65_535, 65_535, 3), held)
+    reports = model.tick(long_boundary=True)
+    flags = [report_fields(reports, interval, band)["full_scale"] for interval in range(2) for band in range(2)]
+    check("full_scale set for the short band 0 and long band 1 images only", flags == [1, 0, 0, 1], flags)
+    peak = report_fields(reports, 1, 1)
+    check("the lower index of two held pixels is the peak", (peak["peak"], peak["peak_x"], peak["peak_y"])
+          == (65_535, 52, 20), peak)
+
+    # Reaching 65,535 exactly loses nothing, and the next interval starts clear
+    model.preload_word(0, 1, 8 * 7 + 3, 0x0000_FFFE)
+    model.event(ibt.encode_event(0, 0, 1000))
+    fields = report_fields(model.tick(), 0, 0)
+    check("an increment onto 65,535 sets no full_scale", (fields["full_scale"], fields["peak"]) == (0, 65_535),
+          fields)
+    model.event(ibt.encode_event(0, 0, 1000))
+    fields = [ibt.decode_report(word) for word in model.tick(long_boundary=True)]
+    check("full_scale and the pixels are cleared by the scan",
+          all(field["full_scale"] == 0 and field["peak"] <= 2 for field in fields), fields)
+
+    # Replay the preload operation
+    operations = [(ibt.OP_PRELOAD, 1 << 12 | 3 << 9 | 256 + 8 * 31 + 7, 0x1234_5678), (ibt.OP_END, 0, 0)]
+    model = ibt.IbtModel()
+    ibt.run_stimulus(operations, model)
+    check("the preload operation writes pixels 62 and 63 of row 31 in long band 1",
+          model.images[1][1][pixel(62, 31)] == 0x5678 and model.images[1][1][pixel(63, 31)] == 0x1234)
+
 
 def test_cases_replay():
     for name in CASE_NAMES:
@@ -359,6 +435,34 @@ def test_case_sensitivity():
     check("significance case depends on the late k and p changes", changed[1] and changed[2], changed)
 
 
+def test_eco_cases():
+    with tempfile.TemporaryDirectory() as folder:
+        for level in (1, 2):
+            output = os.path.join(folder, "level%d" % level)
+            subprocess.run([sys.executable, os.path.join(MODEL, "gen_eco_cases.py"), "--level", str(level),
+                            "--output", output], check=True, stdout=subprocess.DEVNULL)
+            for name in sorted(os.listdir(output)):
+                if not name.endswith(".expect"):
+                    continue
+                case = name[:-len(".expect")]
+                stimulus = os.path.join(output if os.path.exists(os.path.join(output, case + ".stim"))
+                                        else CASES, case + ".stim")
+                operations = list(map(ibt.decode_operation, ibt.read_hex_words(stimulus)))
+                expected = ibt.read_hex_words(os.path.join(output, name))[:-1]
+                own = ibt.run_stimulus(operations, ibt.IbtModel(saturate=True, consecutive=level == 2))
+
+                # Turn off the change that the case is written for
+                saturating = case == "fullscale"
+                other = ibt.run_stimulus(operations, ibt.IbtModel(saturate=not saturating,
+                                                                  consecutive=level == 2 and saturating))
+                check("level %d case %s replays to its reports, and not without its ECO" % (level, case),
+                      own == expected and other != expected)
+        names = sorted(os.listdir(os.path.join(folder, "level2")))
+        check("level 2 writes the full-scale and consecutive cases and the changed rate case",
+              names == ["consecutive.expect", "consecutive.stim", "fullscale.expect", "fullscale.stim",
+                        "rate.expect"], names)
+
+
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
@@ -374,7 +478,7 @@ def test_cases_reproducible():
 TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_dr1,
          test_rate_arithmetic, test_consecutive_eco2, test_sustained_rate, test_tie_rule,
          test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
-         test_cases_replay, test_case_sensitivity, test_cases_reproducible)
+         test_cases_replay, test_case_sensitivity, test_eco_cases, test_cases_reproducible)
 
 
 def main():
