@@ -3,12 +3,11 @@
 source constraints/clocks_func.sdc
 source constraints/ports.sdc
 
-# Time the ports as in functional mode, with scan_en and test_mode left free, and the scan ports from
-# the clock pins as in shift mode, so that hold repair covers the chain inputs
+# Time setup as in functional mode, with scan_en and test_mode left free so that shift paths are timed too
 set core_edge [at_mean_arrival clk]
 set ring_edge [list -clock ring_clk]
-set scan_core_edge [list -clock clk]
-set scan_ring_edge [list -clock ring_clk]
+set scan_core_edge $core_edge
+set scan_ring_edge [at_mean_arrival ring_clk]
 
 # Budget the ports as the readout, data handling and ring blocks need
 set evt_budget 2.9
@@ -16,10 +15,17 @@ set rpt_budget 4.2
 set ring_budget 36.0
 
 source constraints/interfaces.sdc
-# Budget the scan ports as the tester needs, five functional periods apart
-set scan_budget 10.0
+# Budget the idle scan ports like the event port, as functional mode does
+set scan_budget 2.9
 
-source constraints/scan_func.sdc
+source constraints/scan.sdc
+
+# Add the hold views of shift mode where they are stricter. Shift mode times the scan inputs from the
+# clock pins and the ring outputs from the mean register clock, so both need hold repair from those edges.
+set_input_delay -clock clk -min 0.0 -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock ring_clk -min 0.0 -add_delay [get_ports {scan_in[7]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0.0 -add_delay [get_ports {ring_out_valid ring_out_start ring_out_data[*]}]
+
 source constraints/crossings.sdc
 
 # Cut scan_en from the core clock to ring_clk flip-flops, because shift mode times that path at 40 ns on both clocks
