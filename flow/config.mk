@@ -33,7 +33,7 @@ export CORE_ASPECT = 1.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_HALO_X = 10
 export MACRO_HALO_Y = 5
@@ -60,7 +60,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
 
 # Clock tree
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 600 -max_skew 0.4 -max_slew 0.2 \
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 600 -max_skew 0.3 -max_slew 0.2 \
                   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
@@ -69,3 +69,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

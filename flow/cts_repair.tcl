@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# Estimate the wires of each corner as sign-off extracts them
+source [file join [file dirname [info script]] corner_rc.tcl]
+
 # Repair setup and hold with both corners loaded, then legalize
 repair_timing_helper
 
