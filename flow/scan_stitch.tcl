@@ -136,3 +136,63 @@ foreach chain [lsort -integer [array names chains]] {
   $output connect $net
   puts "Scan: chain $chain has [llength $order] flip-flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# Group loads into clusters of at most eight by halving the longer side of their bounding box
+proc clusters {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]]] [clusters [lrange $sorted $half end]]]
+}
+
+# Build scan_en as a planned buffer tree, eight loads a buffer, since repair strings a net of 8,000
+# loads into a chain of about 28 levels. Larger buffers drive the wider upper levels.
+set enable_net [[$block findBTerm scan_en] getNet]
+set items {}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+    utl::error FLW 3 "scan_en is already buffered at [[$iterm getInst] getName]"
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  lappend items [list $x $y $iterm]
+}
+set enable_loads [llength $items]
+set level 0
+set enable_buffers 0
+while {[llength $items] > 1} {
+  set cell [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 3)}]]
+  set master [[ord::get_db] findMaster $cell]
+  set next {}
+  set index 0
+  foreach group [clusters $items] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $enable_net
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+    incr enable_buffers
+  }
+  puts "Scan: scan_en level $level has $index $cell buffers"
+  set items $next
+  incr level
+}
+global_connect
+puts "Scan: scan_en drives $enable_loads loads through $enable_buffers buffers in $level levels"
