@@ -127,11 +127,27 @@ $(BUILD_DIR)/final.def: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
 	cp $< $(BUILD_DIR)/final.gds
 
-# Timing of the finished layout on its extracted wires
-final-timing: $(BUILD_DIR)/final.def
-	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) PATH_COUNT=10 \
-	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
-	$(LAYPNR) -exit scripts/report_timing.tcl > $(BUILD_DIR)/final_timing.log 2>&1 || (tail $(BUILD_DIR)/final_timing.log; exit 1)
+# Parasitics of each corner, scaled from the flow's last extraction as sign-off scales its own
+FINAL_SPEF_DIR = $(BUILD_DIR)/spef
+slow_CAPACITANCE = 1.12
+typ_CAPACITANCE = 1
+fast_CAPACITANCE = 0.88
+FINAL_SPEF = $(foreach corner,slow typ fast,$(FINAL_SPEF_DIR)/$(corner).spef)
+.PHONY: final-spef
+final-spef: $(FINAL_SPEF)
+$(FINAL_SPEF_DIR)/%.spef: $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL_SPEF_DIR)
+	grep -q '^\*C_UNIT 1 PF' $(RESULTS)/6_final.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT $($*_CAPACITANCE) PF/' $(RESULTS)/6_final.spef > $@
+
+# Timing of the finished layout on its extracted wires, one session a corner
+final-timing: $(BUILD_DIR)/final.def $(FINAL_SPEF)
+	rm -f $(BUILD_DIR)/final_timing.log
+	for corner in slow fast; do \
+	  LAYOUT_DB=$(RESULTS)/6_final.odb SPEF=$(FINAL_SPEF_DIR)/$$corner.spef FLOW_SDC=$(FLOW_SDC) PATH_COUNT=10 CORNERS=$$corner \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(LAYPNR) -exit scripts/report_timing.tcl >> $(BUILD_DIR)/final_timing.log 2>&1 || (tail $(BUILD_DIR)/final_timing.log; exit 1); \
+	done
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/final_timing.log
 
 # Hand-off views from the finished layout, each corner's timing in a session of its own, because a
@@ -142,7 +158,7 @@ VIEW_CORNERS = slow typical fast
 slow_VIEW_LIBS = $(SLOW_LIB_FILES)
 typical_VIEW_LIBS = $(TYPICAL_LIB_FILES)
 fast_VIEW_LIBS = $(FAST_LIB_FILES)
-VIEW_SOURCED_SDC = clocks_func.sdc clocks_shift.sdc ports.sdc interfaces.sdc scan.sdc scan_func.sdc crossings.sdc
+VIEW_SOURCED_SDC = clocks_func.sdc clocks_shift.sdc ports.sdc interfaces.sdc scan.sdc crossings.sdc
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef) \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
              $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
