@@ -30,6 +30,47 @@ foreach pin [all_registers -clock_pins] {
   puts $output [join [list sink [get_full_name $pin] $master [join $names ,] [get_property $pin arrival_max_rise] $wire] "\t"]
 }
 
+# List the tree above every sink, each driver pin with its latest arrival and the driver above it
+set visited [dict create]
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return $driver
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+    return $port
+  }
+  return ""
+}
+
+foreach pin [all_registers -clock_pins] {
+  set driver [clock_driver $pin]
+  puts $output [join [list edge [get_full_name $pin] [get_full_name $driver]] "\t"]
+  while {$driver ne "" && ![dict exists $visited [get_full_name $driver]]} {
+    set name [get_full_name $driver]
+    set above ""
+    if {![catch {get_cells -of_objects $driver} cell] && $cell ne ""} {
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[llength [get_property $input clocks]] > 0} {
+          set above [clock_driver $input]
+          break
+        }
+      }
+    }
+    if {$above ne "" && [get_full_name $above] eq $name} {
+      set above ""
+    }
+    dict set visited $name 1
+    set arrival 0.0
+    catch {set arrival [get_property $driver arrival_max_rise]}
+    puts $output [join [list node $name [expr {$above eq "" ? "" : [get_full_name $above]}] $arrival] "\t"]
+    set driver $above
+  }
+}
+
 # List the flip-flops that capture each macro's read data straight from its pins
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

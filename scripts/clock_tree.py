@@ -12,6 +12,8 @@ ROOT = Path(__file__).resolve().parent.parent
 MAX_INSERTION_NS = 2.7
 MAX_SKEW_NS = 0.6
 MACRO_CLOCK_PINS = 17
+LATE_DERATE = 1.05
+EARLY_DERATE = 0.95
 MODES = ["func", "shift"]
 CORNERS = ["slow", "typical", "fast"]
 
@@ -25,10 +27,12 @@ def measure(mode, corner, libraries, spef, args, work):
         result = subprocess.run([str(ROOT / "tools" / "layout.sh"), str(ROOT / "scripts" / "clock_arrivals.tcl")],
                                 env=environment, stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not arrivals.exists():
-        return None, None, []
+        return None, None, [], {}, {}
     misfits = [line.strip() for line in open(log) if "WARNING" in line and ("spef" in line or "parasitics" in line)]
     sinks = defaultdict(dict)
     captures = defaultdict(list)
+    parents = {}
+    arrivals_at = {}
     for line in open(arrivals):
         words = line.rstrip("\n").split("\t")
         if words[0] == "sink":
@@ -36,10 +40,63 @@ def measure(mode, corner, libraries, spef, args, work):
             sinks[clocks][pin] = (master, float(arrival))
             if float(wire) <= 0.0:
                 misfits.append(f"no wire capacitance on the net of {pin}")
+        elif words[0] == "edge":
+            parents[words[1]] = words[2]
+        elif words[0] == "node":
+            _, name, above, arrival = words
+            parents[name] = above
+            arrivals_at[name] = float(arrival)
         elif words[0] == "capture":
             _, read_clock, _, arrival = words
             captures[read_clock].append(float(arrival))
-    return sinks, captures, misfits
+    return sinks, captures, misfits, parents, arrivals_at
+
+
+def derated_skew(pins, parents, arrivals_at):
+    """Largest late-minus-early arrival between two sinks, common path pessimism removed"""
+    children = defaultdict(list)
+    for pin in pins:
+        children[parents.get(pin, "")].append(pin)
+    # Collect every driver above the sinks
+    above = set()
+    for pin in pins:
+        node = parents.get(pin, "")
+        while node and node not in above:
+            above.add(node)
+            node = parents.get(node, "")
+    for node in above:
+        children[parents.get(node, "")].append(node)
+    spans = {}
+    worst = (float("-inf"), "", "")
+
+    def span(node):
+        nonlocal worst
+        if node in pins:
+            arrival = pins[node][1]
+            spans[node] = (arrival, node, arrival, node)
+            return spans[node]
+        parts = [span(child) for child in children.get(node, [])]
+        parts = [part for part in parts if part is not None]
+        if not parts:
+            return None
+        # Pair the latest sink of one branch with the earliest of another
+        common = arrivals_at.get(node, 0.0) * (LATE_DERATE - EARLY_DERATE)
+        if len(parts) > 1:
+            by_latest = sorted(range(len(parts)), key=lambda k: -parts[k][0])
+            for j, part in enumerate(parts):
+                i = by_latest[0] if by_latest[0] != j else by_latest[1]
+                skew = LATE_DERATE * parts[i][0] - EARLY_DERATE * part[2] - common
+                if skew > worst[0]:
+                    worst = (skew, parts[i][1], part[3])
+        latest = max(parts, key=lambda part: part[0])
+        earliest = min(parts, key=lambda part: part[2])
+        spans[node] = (latest[0], latest[1], earliest[2], earliest[3])
+        return spans[node]
+
+    sys.setrecursionlimit(100000)
+    for root in children.get("", []):
+        span(root)
+    return worst
 
 
 def main():
@@ -70,15 +127,17 @@ def main():
             print(f"  {corner} corner parasitics: {parasitics[corner]}")
         else:
             print(f"  {corner} corner parasitics: extracted with {args.rcx_rules}, since {parasitics[corner]} is missing")
-    print(f"Limits: insertion {MAX_INSERTION_NS} ns, skew {MAX_SKEW_NS} ns, nominal delays without derates")
-    print(f"{'mode':6} {'corner':8} {'clock':9} {'sinks':>6} {'macro':>6} {'earliest':>9} {'latest':>8} {'skew':>6}  latest sink")
+    print(f"Limits: insertion {MAX_INSERTION_NS} ns (latest sink, late-derated by {LATE_DERATE}), skew {MAX_SKEW_NS} ns "
+          f"(late arrival by {LATE_DERATE} less early by {EARLY_DERATE}, common path pessimism removed)")
+    print(f"{'mode':6} {'corner':8} {'clock':9} {'sinks':>6} {'macro':>6} {'earliest':>9} {'latest':>8} {'skew':>6} "
+          f"{'insertion':>9} {'ocv_skew':>7}  latest sink")
 
     for mode in MODES:
         for corner in CORNERS:
             if corner not in libraries:
                 faults.append(f"no Liberty files for the {corner} corner")
                 continue
-            sinks, captures, misfits = measure(mode, corner, libraries[corner], parasitics[corner], args, work)
+            sinks, captures, misfits, parents, arrivals_at = measure(mode, corner, libraries[corner], parasitics[corner], args, work)
             if sinks is None:
                 faults.append(f"{mode} at {corner}: the timing session failed, see {work}/{mode}_{corner}.log")
                 continue
@@ -96,11 +155,18 @@ def main():
                 earliest = min(arrival for _, arrival in pins.values())
                 latest_pin, (_, latest) = max(pins.items(), key=lambda item: item[1][1])
                 skew = latest - earliest
-                print(f"{mode:6} {corner:8} {clock:9} {len(pins):6} {macros:6} {earliest:9.3f} {latest:8.3f} {skew:6.3f}  {latest_pin}")
-                if latest > MAX_INSERTION_NS:
-                    faults.append(f"{mode} at {corner}: {clock} reaches {latest_pin} after {latest:.3f} ns")
-                if skew > MAX_SKEW_NS:
-                    faults.append(f"{mode} at {corner}: {clock} has {skew:.3f} ns of skew")
+                insertion = LATE_DERATE * latest
+                derated, late_pin, early_pin = derated_skew(pins, parents, arrivals_at)
+                if not late_pin:
+                    faults.append(f"{mode} at {corner}: the tree of {clock} could not be traced")
+                    continue
+                print(f"{mode:6} {corner:8} {clock:9} {len(pins):6} {macros:6} {earliest:9.3f} {latest:8.3f} {skew:6.3f} "
+                      f"{insertion:9.3f} {derated:7.3f}  {latest_pin}")
+                print(f"{'':6} {'':8} {'':9} derated skew from {late_pin} (late) to {early_pin} (early)")
+                if insertion > MAX_INSERTION_NS:
+                    faults.append(f"{mode} at {corner}: {clock} reaches {latest_pin} after {insertion:.3f} ns late-derated")
+                if derated > MAX_SKEW_NS:
+                    faults.append(f"{mode} at {corner}: {clock} has {derated:.3f} ns of skew with derates")
             if macro_pins != MACRO_CLOCK_PINS:
                 faults.append(f"{mode} at {corner}: {macro_pins} macro clock pins found, not {MACRO_CLOCK_PINS}")
 
