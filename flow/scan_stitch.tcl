@@ -157,10 +157,6 @@ set enable_net [[$block findBTerm scan_en] getNet]
 set items {}
 foreach iterm [$enable_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  set master [[$iterm getInst] getMaster]
-  if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
-    utl::error FLW 3 "scan_en is already buffered at [[$iterm getInst] getName]"
-  }
   lassign [[$iterm getInst] getLocation] x y
   lappend items [list $x $y $iterm]
 }
