@@ -998,6 +998,14 @@ package ibt_tb_tests_pkg;
       send_events_of_band(4, 1);
       boundary(1);
 
+      // Open 15 of 16 elements of band 0, so that most pixels end a few counts below T. The open product
+      // then passes 2^26, and only the exact variance keeps these pixels unflagged.
+      progress("band 0 mask reloaded with about 15 of 16 elements open");
+      set_control(32'h0);
+      for (int mask_row = 0; mask_row < 32; mask_row++)
+        mask_write(mask_row, ~(random64() & random64() & random64() & random64()));
+      set_control(32'h1);
+
       progress("1,100 events in band 0 at p 0.9375, so that T passes 1,024 in both intervals");
       configure(REG_BAND0_SIGNIFICANCE, 32'h0050_F000);
       for (int part = 0; part < 4; part++) begin
