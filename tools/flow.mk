@@ -77,13 +77,14 @@ early: $(BUILD_DIR)/placed.def
 
 ci-place: place-check place-targets place-timing
 
-# Equivalence of the placed netlist with the RTL, scan held off. The checker
-# refuses paths through links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one level down.
+# Equivalence of the placed netlist (or EQ_LAYOUT) with the RTL, scan held off.
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
 EQ_DIR = $(BUILD_DIR)/eqcheck
+EQ_LAYOUT ?= $(RESULTS)/3_place.odb
 comma = ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIB_FILES)))
-$(EQ_DIR)/in/net.v: $(RESULTS)/3_place.odb tools/write_eq_netlist.tcl
+$(EQ_DIR)/in/net.v: $(EQ_LAYOUT) tools/write_eq_netlist.tcl
 	mkdir -p $(EQ_DIR)/in
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYPNR) -exit tools/write_eq_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1
 
@@ -150,39 +151,61 @@ final-timing: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	done
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/final_timing.log
 
-# Hand-off views from the finished layout, each corner's timing in a session of its own, because a
-# session with several corners gives the fast model the slow clock-to-output
-VIEWS_DIR = $(BUILD_DIR)/views
+# Hand-off views of one database level, named by its results folder (base is the engineering model), each
+# corner's timing in a session of its own, because a session with several corners gives the fast model
+# the slow clock-to-output
+LEVEL ?= base
+VIEW_RESULTS ?= $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(LEVEL)
+VIEWS_DIR ?= $(BUILD_DIR)/views$(patsubst %,_%,$(filter-out base,$(LEVEL)))
+VIEW_SIGNOFF ?= build/signoff/$(TOP)
 VIEW_SDC = constraints/views.sdc
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 slow_VIEW_LIBS = $(SLOW_LIB_FILES)
 typical_VIEW_LIBS = $(TYPICAL_LIB_FILES)
 fast_VIEW_LIBS = $(FAST_LIB_FILES)
-VIEW_SOURCED_SDC = clocks_func.sdc clocks_shift.sdc ports.sdc interfaces.sdc scan.sdc crossings.sdc
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef) \
-             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
-             $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+slow_VIEW_C_SCALE = 1.12
+typical_VIEW_C_SCALE = 1
+fast_VIEW_C_SCALE = 0.88
+VIEW_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+OPENROAD ?= openroad
+STA ?= sta
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+             $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
 
 .PHONY: views
 views: $(VIEW_FILES)
-	ls -l $(VIEWS_DIR)
+	ls -l $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(RESULTS)/6_final.odb scripts/write_views.tcl
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEW_RESULTS)/6_final.odb scripts/write_views.tcl
 	mkdir -p $(VIEWS_DIR)
-	LAYOUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	LAYOUT_DB=$< VIEWS_DIR=$(VIEWS_DIR) \
 	$(LAYPNR) -threads 2 -exit scripts/write_views.tcl > $(VIEWS_DIR)/layout.log 2>&1 || (tail $(VIEWS_DIR)/layout.log; exit 1)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDC) constraints/clocks_func.sdc constraints/crossings.sdc
-	LAYOUT_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$($*_VIEW_LIBS)" \
+# Parasitics as sign-off extracts them, in OpenROAD from the DEF, because the router's own extraction
+# gives 3% more wire capacitance than sign-off's; each corner scales the capacitance by its C_UNIT
+$(VIEWS_DIR)/extracted.spef: $(VIEW_RESULTS)/6_final.def scripts/extract_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW_DEF=$< VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$@ \
+	$(OPENROAD) -threads 2 -no_splash -exit scripts/extract_views.tcl > $(VIEWS_DIR)/extract.log 2>&1 || (tail $(VIEWS_DIR)/extract.log; exit 1)
+	grep -qx '\*C_UNIT 1 PF' $@
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/extracted.spef
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $($*_VIEW_C_SCALE) PF/' $< > $@
+	grep -x '\*C_UNIT $($*_VIEW_C_SCALE) PF' $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_RESULTS)/6_final.odb $(VIEW_SDC) constraints/clocks_func.sdc constraints/crossings.sdc
+	LAYOUT_DB=$(VIEW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$($*_VIEW_LIBS)" \
 	$(LAYPNR) -threads 2 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail $(VIEWS_DIR)/$*.log; exit 1)
 	grep -E "^wrote|VIOLATED" $(VIEWS_DIR)/$*.log
 
-# Mode constraints, with the files they source beside them
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(addprefix constraints/,$(VIEW_SOURCED_SDC))
-	mkdir -p $(VIEWS_DIR)/constraints
-	cp $(addprefix constraints/,$(VIEW_SOURCED_SDC)) $(VIEWS_DIR)/constraints/
-	cp $< $@
+# Mode constraints in OpenSTA at the typical corner, with the reference pins resolved as sign-off resolves them
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_typical.spef scripts/time_views.tcl
+	VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_typical.spef \
+	VIEW_MODE_SDC=$< VIEW_WRITE_SDC=$@ \
+	$(STA) -no_splash -threads 2 -exit scripts/time_views.tcl > $(VIEWS_DIR)/$*_sdc.log 2>&1 || (tail $(VIEWS_DIR)/$*_sdc.log; exit 1)
