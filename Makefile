@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/sim.mk
 include tools/unit.mk
+include tools/eco.mk
 
 # Reference model checks
 .PHONY: model-check ci
