@@ -213,6 +213,15 @@ Clocks and modes
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes, with 5% derates early and late.
 There are no generated clocks.
 
+Sign-off times each mode on its own, with ``scan_en`` and ``test_mode`` held by case analysis. The layout
+flow has one set of constraints for both modes, because it builds one layout: it times setup as functional
+mode does, with ``scan_en`` and ``test_mode`` left free so that the shift paths along the chains are timed
+and repaired too, and it adds the two hold views of shift mode that are stricter than the functional ones.
+These are ``scan_in`` timed from the clock pins, and the ring outputs timed from the mean ring register
+clock. The flow has no multicycle path. Its only exception beyond the crossings is a false path from
+``clk`` through ``scan_en`` to ``ring_clk`` registers, a path between clocks that shift mode times at
+40 ns.
+
 Resets
 ------
 
@@ -332,7 +341,10 @@ and a large root buffer. Branches run along channels A and B to the bank clock p
 each half-channel, and across the north and south bands to the regions. Leaves hold at most eight sinks,
 the kit's fanout limit. The requirement allows 2.7 ns of insertion delay and 0.6 ns of skew at every corner,
 and the neighbouring blocks build their trees to the same insertion, because data is exchanged
-system-synchronously. The bank clock pins sit ahead of the lane clock gates, so they are clocked a few
+system-synchronously. Both figures include the 5% on-chip variation. Insertion delay is the arrival at the
+latest sink with the late derate. Skew is the largest difference between any two sinks of one clock, the 17
+SRAM clock pins among them, with the later arrival late-derated, the earlier one early-derated, and the
+pessimism of their common path removed at the pin where the two paths part. The bank clock pins sit ahead of the lane clock gates, so they are clocked a few
 hundred picoseconds before their capture flip-flops, which helps the binding bank read.
 
 Timing budgets
