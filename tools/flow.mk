@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk
+FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk tools/route_repair.tcl
 
 # Synthesis
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
