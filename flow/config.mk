@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = hortensia_ibt
 export PLATFORM = ihp-sg13g2
 
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
-PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -68,5 +68,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Repair and routing
 export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.06
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
