@@ -142,12 +142,15 @@ def case_consecutive(level):
     first_compared = ibt.WINDOW + 2
     normal = lambda: case.rng.randint(2, 3)
     high = 7
+    # The paused bin and the last bin before the re-armed trigger compares are high too, but neither is
+    # compared, so neither may count as the first of a pair
     band0 = {first_compared + offset: count for offset, count in
-             enumerate((high, None, high, high, None, high, None, high, high))}
+             enumerate((high, None, high, high, None, high, high, high, high))}
     band1 = {first_compared: high, first_compared + 1: high, first_compared + 3: high}
     pause = first_compared + 6
     rearm = first_compared + 4
     rearmed = rearm + ibt.WINDOW + 1
+    band1[rearmed - 1] = high
     band1[rearmed] = high
     band1[rearmed + 1] = high
     bins = rearmed + 1
@@ -192,27 +195,31 @@ def case_consecutive(level):
 
 
 def write_level(level, folder):
+    """Write the new case of a level, and the expected reports of older cases that it changes."""
     os.makedirs(folder, exist_ok=True)
-    for build in (case_fullscale, case_consecutive)[:level]:
-        case, purpose = build(level)
-        length = case.finish()
-        case.write(folder, purpose)
-        print("case %-12s %4d events %3d boundaries %3d reports  about %7d clk cycles"
-              % (case.name, case.events, case.ticks, len(case.model.reports), length))
+    case, purpose = NEW_CASES[level - 1](level)
+    length = case.finish()
+    case.write(folder, purpose)
+    print("case %-12s %4d events %3d boundaries %3d reports  about %7d clk cycles"
+          % (case.name, case.events, case.ticks, len(case.model.reports), length))
 
-    # Expected reports of the base cases that change at this level
-    for build in gen_cases.CASES:
-        case, purpose = build()
-        eco = EcoCase(case.name, case.seed, level)
+    older = [build() for build in gen_cases.CASES]
+    older += [build(earlier) for earlier, build in enumerate(NEW_CASES[:level - 1], start=1)]
+    for case, purpose in older:
         operations = [ibt.decode_operation(int(line, 16)) for line in case.lines]
+        before = ibt.run_stimulus(operations, ibt.IbtModel(saturate=level > 1, consecutive=level > 2))
+        eco = EcoCase(case.name, case.seed, level)
         ibt.run_stimulus(operations, eco.model)
-        if eco.model.reports != case.model.reports:
+        if eco.model.reports != before:
             header = ["// Hortensia-IBT model vectors, case %s: %s" % (case.name, purpose),
-                      "// Written by %s --level %d from the stimulus of model/gen_cases.py (seed %d). "
-                      "Regenerate, do not edit." % (GENERATOR, level, case.seed)]
+                      "// Expected reports written by %s --level %d from the case's stimulus. "
+                      "Regenerate, do not edit." % (GENERATOR, level)]
             eco.write_expect(folder, header)
             print("case %-12s expected reports change at level %d" % (case.name, level))
     return 0
+
+
+NEW_CASES = (case_fullscale, case_consecutive)
 
 
 def main():

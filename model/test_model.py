@@ -4,6 +4,7 @@
 import filecmp
 import os
 import random
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -458,9 +459,24 @@ def test_eco_cases():
                 check("level %d case %s replays to its reports, and not without its ECO" % (level, case),
                       own == expected and other != expected)
         names = sorted(os.listdir(os.path.join(folder, "level2")))
-        check("level 2 writes the full-scale and consecutive cases and the changed rate case",
-              names == ["consecutive.expect", "consecutive.stim", "fullscale.expect", "fullscale.stim",
-                        "rate.expect"], names)
+        check("level 2 writes the consecutive case and the changed rate case",
+              names == ["consecutive.expect", "consecutive.stim", "rate.expect"], names)
+
+        # Apply the test patches to a copy of the cases, one level after the other
+        patched = os.path.join(folder, "patched")
+        shutil.copytree(os.path.join(REPOSITORY, "tests"), os.path.join(patched, "tests"))
+        shutil.copytree(os.path.join(REPOSITORY, "tb"), os.path.join(patched, "tb"))
+        for level, name in ((1, "eco1_tests.patch"), (2, "eco2_tests.patch")):
+            with open(os.path.join(REPOSITORY, "eco", name)) as patch:
+                applied = subprocess.run(["patch", "-p1", "-s", "-d", patched], stdin=patch,
+                                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            check("eco/%s applies" % name, applied.returncode == 0, applied.stdout)
+            output = os.path.join(folder, "level%d" % level)
+            names = sorted(os.listdir(output))
+            _, mismatch, errors = filecmp.cmpfiles(output, os.path.join(patched, "tests", "cases"), names,
+                                                   shallow=False)
+            check("the level %d cases in eco/%s equal the regenerated ones" % (level, name),
+                  not mismatch and not errors, mismatch + errors)
 
 
 def test_cases_reproducible():
