@@ -4,8 +4,10 @@ Hortensia-IBT interface
 Hortensia-IBT sits between the front-end readout and the data-handling block. It takes detector events on
 a valid/ready port, back-projects them into sky images, and at each interval boundary sends report words
 on a second valid/ready port. Software configures it and reads its status through a daisy-chained register
-ring. This page gives everything that is visible at the ports and in the registers. The specification
-gives the internal organization and the arithmetic.
+ring. This page gives everything that is visible at the ports and in the registers, for both databases:
+the engineering model (``hortensia_ibt``) and the flight database (``hortensia_ibt_flight``, with both
+functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
+same in both. The specification gives the internal organization and the arithmetic.
 
 Ports
 -----
@@ -174,45 +176,66 @@ A report word is transferred at a rising edge where ``rpt_valid`` and ``rpt_read
 ``rpt_valid`` is high, it stays high and ``rpt_data`` stays unchanged until the transfer. ``rpt_valid`` is
 low while the core is in reset.
 
-.. list-table:: Report word
+Only kind ``01``, the image report, is sent. The codes ``00``, ``10`` and ``11`` are reserved and never sent,
+so they define no other bits. Every bit of the image report is listed below.
+
+.. list-table:: Image report word
    :header-rows: 1
+   :widths: 8 11 45 36
 
    * - Bits
      - Field
      - Meaning
+     - Flight database
    * - 63:62
      - kind
-     - ``01``: image report. Other codes are reserved and never sent.
+     - ``01``
+     - Same
    * - 61
      - interval
      - 0: short interval (64 ms), 1: long interval (512 ms)
+     - Same
    * - 60
      - band
      - Energy band, 0 or 1
+     - Same
    * - 59
      - fired
-     - The rate trigger of this band and interval fired on the bin that just ended
+     - The rate trigger of this band and interval compared the bin that just ended and found it over its
+       limit
+     - Set only when the compared bin before it was over the limit too (two consecutive compared bins)
    * - 58
      - overflow
      - The threshold T was 65,535 or more, so no pixel was flagged
+     - Same
    * - 57:46
      - flagged
      - Number of pixels above the threshold, 0 to 2,048
+     - Same rule. A pixel held at 65,535 stays flagged
    * - 45:30
      - peak
-     - Largest pixel value of the image
+     - Largest pixel value of the image. A pixel that wrapped counts with its value after the wrap
+     - A pixel held at full scale counts as 65,535
    * - 29:24
      - peak_x
      - Sky column of the peak, 0 to 63
+     - Same
    * - 23:19
      - peak_y
      - Sky row of the peak, 0 to 31
+     - Same
    * - 18
      - full_scale
-     - A pixel increment of this image passed 65,535 during the interval
+     - An increment of this image found its pixel at 65,535 during the interval and wrapped it to 0
+     - An increment of this image found its pixel at 65,535 during the interval and was lost
    * - 17:0
      - events
      - Events swept into this band's image during the interval, saturating at 262,143
+     - Same
+
+An increment that takes a pixel from 65,534 to 65,535 is not at full scale and does not set
+``full_scale``. The bit is collected for each image from the start of its interval to the start of its
+scan, and cleared there.
 
 At a short boundary two reports are sent, for band 0 and then band 1. At a long boundary four are sent, in
 the order (short, band 0), (long, band 0), (short, band 1), (long, band 1). When several pixels share the
@@ -299,113 +322,225 @@ command passes unchanged.
 Register map
 ------------
 
-Every register is 32 bits and is held in the ring domain. Bits not listed read as zero. Reset values are
-those after a ring reset. A core reset leaves every register unchanged except the live bits of ``STATUS``.
+Every register is 32 bits and is held in the ring domain. Bits not listed read as zero and ignore writes.
+Reset values are those after a ring reset. A core reset leaves every register unchanged except the live
+bits of ``STATUS``. Addresses 0x14 to 0xFF are undefined: a read returns zero with error set, and a write
+is refused. The map, the access and the reset values are the same in both databases. The flight column
+marks the only effects that differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 20 8 10 54
+   :widths: 7 15 12 6 10 32 18
 
    * - Addr
      - Name
+     - Field
      - Access
      - Reset
-     - Fields
+     - Effect
+     - Flight database
    * - 0x00
      - ``ID``
+     - [31:0]
      - RO
      - 0x49425401
      - Block identifier and version
+     - Same value
    * - 0x01
      - ``CONTROL``
+     - [0] ``IMAGING``
      - RW
      - 0
-     - [0] ``IMAGING``: imaging enable. [7:4] ``RATE_ENABLE``: rate trigger enables, bit 4 + i for trigger i
+     - Imaging enable. The core takes the events and sweeps them while its copy is set, and drops them
+       while it is clear
+     - Same
+   * -
+     -
+     - [7:4] ``RATE_ENABLE``
+     - RW
+     - 0
+     - Bit 4 + i enables trigger i. Clearing a bit empties that trigger's window, and it arms again after
+       ``WINDOW`` complete bins
+     - Clearing a bit also forgets the last compared bin, so the trigger fires again only on two new
+       compared bins over the limit after it is armed
    * - 0x02
      - ``ENERGY_WINDOW``
+     - [11:0] ``E_MIN``
      - RW
-     - 0x0FFF0000
-     - [11:0] ``E_MIN``, [27:16] ``E_MAX``. An event is kept when ``E_MIN <= energy <= E_MAX``
+     - 0x000
+     - An event is kept when ``E_MIN <= energy <= E_MAX``
+     - Same
+   * -
+     -
+     - [27:16] ``E_MAX``
+     - RW
+     - 0xFFF
+     - See ``E_MIN``
+     - Same
    * - 0x03
      - ``ENERGY_SPLIT``
+     - [11:0] ``E_SPLIT``
      - RW
-     - 0x00000800
-     - [11:0] ``E_SPLIT``. A kept event is band 1 when ``energy >= E_SPLIT``, else band 0
+     - 0x800
+     - A kept event is band 1 when ``energy >= E_SPLIT``, else band 0
+     - Same
    * - 0x04
      - ``BAND0_SIGNIFICANCE``
+     - [15:0] ``OPEN_FRACTION``
      - RW
-     - 0x00508000
-     - [15:0] ``OPEN_FRACTION`` P, p = P / 65536. [23:16] ``SIGMA`` K, k = K / 16
+     - 0x8000
+     - P of band 0, p = P / 65536
+     - Same
+   * -
+     -
+     - [23:16] ``SIGMA``
+     - RW
+     - 0x50
+     - K of band 0, k = K / 16
+     - Same
    * - 0x05
      - ``BAND1_SIGNIFICANCE``
+     - [15:0], [23:16]
      - RW
-     - 0x00508000
+     - 0x8000, 0x50
      - As ``BAND0_SIGNIFICANCE``, for band 1
+     - Same
    * - 0x06 to 0x09
      - ``RATE_SCALE0`` to ``RATE_SCALE3``
+     - [15:0] ``SCALE``
      - RW
-     - 0x00001000
-     - [15:0] ``SCALE`` of trigger i = address - 6
+     - 0x1000
+     - Scale of trigger i = address - 6. Its limit is ``(sum * SCALE) >> 12``, and it fires on a compared
+       bin over the limit
+     - Same limit. The trigger fires only on the second of two consecutive compared bins over it
    * - 0x0A
      - ``MASK_ROW``
+     - [5:0]
      - RW
      - 0
-     - [5:0] Mask word address. Words 0 to 31 are band 0's rows, 32 to 63 band 1's
+     - Mask word address. Words 0 to 31 are band 0's rows, 32 to 63 band 1's
+     - Same
    * - 0x0B
      - ``MASK_DATA_HIGH``
+     - [31:0]
      - RW
      - 0
      - Mask word bits 63:32. Loaded with the read data when a mask read completes
+     - Same
    * - 0x0C
      - ``MASK_DATA_LOW``
+     - [31:0]
      - RW
      - 0
      - Mask word bits 31:0. Loaded with the read data when a mask read completes
+     - Same
    * - 0x0D
      - ``MASK_COMMAND``
+     - [1:0]
      - WO
-     - 
-     - [1:0] ``01``: read the row, ``10``: write the row. Other values of [1:0] are refused, and bits
-       [31:2] are ignored. Reads as zero
+     - 0
+     - ``01`` reads the row, ``10`` writes it. Other values of [1:0] are refused, and bits [31:2] are ignored.
+       Reads as zero
+     - Same
    * - 0x0E
      - ``MASK_STATUS``
+     - [0] ``BUSY``
      - RO
      - 0
-     - [0] ``BUSY``: an access was accepted and is not done. [1] ``DONE``: the last access completed.
-       [2] ``ABORTED``: the last access was cancelled by a core reset
+     - An access was accepted and is not done
+     - Same
+   * -
+     -
+     - [1] ``DONE``
+     - RO
+     - 0
+     - The last access completed
+     - Same
+   * -
+     -
+     - [2] ``ABORTED``
+     - RO
+     - 0
+     - The last access was cancelled by a core reset
+     - Same
    * - 0x0F
      - ``SNAPSHOT``
+     - [31:0]
      - WO
-     - 
+     - 0
      - Any write requests a configuration transfer, which the core answers with a status transfer. Reads
        as zero
+     - Same
    * - 0x10
      - ``STATUS``
+     - [0] ``CORE_RESET``
+     - RO
+     - 1
+     - The core is in reset as the ring domain sees it (live). Clears a few ring cycles after a ring reset
+       when the core is running
+     - Same
+   * -
+     -
+     - [1] ``CONFIG_BUSY``
+     - RO
+     - 1
+     - A configuration transfer is pending or in flight (live). The transfer that follows a ring reset
+       clears it
+     - Same
+   * -
+     -
+     - [8] ``CLEARING``
      - RO
      - 0
-     - [0] ``CORE_RESET``: the core is in reset (live). [1] ``CONFIG_BUSY``: a configuration transfer is
-       pending (live). [8] ``CLEARING``: the bank clear after reset is running. [9] ``IDLE``: no event
-       taken, no sweep or scan. [10] ``IMAGING``: the core's copy of the enable. [31:16]
-       ``BOUNDARIES``: boundaries processed since the core reset, modulo 65,536
+     - The bank clear after a core reset is running
+     - Same
+   * -
+     -
+     - [9] ``IDLE``
+     - RO
+     - 0
+     - No event taken, no sweep and no scan
+     - Same
+   * -
+     -
+     - [10] ``IMAGING``
+     - RO
+     - 0
+     - The core's copy of ``CONTROL.IMAGING``
+     - Same
+   * -
+     -
+     - [31:16] ``BOUNDARIES``
+     - RO
+     - 0
+     - Boundaries processed since the core reset, modulo 65,536
+     - Same
    * - 0x11
      - ``DISCARDED``
+     - [15:0]
      - RO
      - 0
-     - [15:0] Events outside the energy window since the core reset, saturating
+     - Events outside the energy window since the core reset, saturating
+     - Same
    * - 0x12
      - ``IDLE_DROPPED``
+     - [15:0]
      - RO
      - 0
-     - [15:0] Events dropped while imaging was disabled, saturating
+     - Events dropped while imaging was disabled, saturating
+     - Same
    * - 0x13
      - ``REPORTS_DROPPED``
+     - [15:0]
      - RO
      - 0
-     - [15:0] Reports dropped at a full report queue, saturating
+     - Reports dropped at a full report queue, saturating
+     - Same
 
 Trigger i is (short, band 0) for i = 0, (short, band 1) for 1, (long, band 0) for 2 and (long, band 1) for
 3. Fields 0x11 to 0x13 and bits [31:8] of ``STATUS`` are copies from the core, updated by status
-transfers. A ring reset clears them until the next status transfer.
+transfers. A ring reset clears them until the next status transfer. ``ID`` reads the same in both
+databases, so software cannot tell them apart by it.
 
 Configuration and status transfers
 ----------------------------------

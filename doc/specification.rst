@@ -7,9 +7,10 @@ each interval boundary the block scans the images for pixels that stand k standa
 expected level, reports the peak, and runs a trimmed-mean rate trigger on the interval's event count.
 
 The block is one flat level, ``hortensia_ibt``, in IHP SG13G2 at 120 MHz, with eight two-port 512x32
-SRAM banks and one single-port 64x64 mask SRAM. The ports, report word and register map are in the
-interface document. This page covers the function, the pipeline, the arithmetic, clocks and resets, test,
-the floorplan and the budgets.
+SRAM banks and one single-port 64x64 mask SRAM. It is delivered as two databases: the engineering model,
+built from the RTL, and the flight database, which carries two functional ECOs on top of it (see Design
+levels). The ports, report word and register map are in the interface document. This page covers the
+function, the pipeline, the arithmetic, clocks and resets, test, the floorplan and the budgets.
 
 Data flow
 ---------
@@ -74,8 +75,10 @@ three cycles for its first row, and a boundary that arrives in those cycles is s
 event every 256 cycles. The event counts of band b, one for each interval, increase by one when the sweep
 starts.
 
-An increment that carries out of 16 bits wraps the pixel. The lane flags it, and the ``full_scale`` bit of
-that image's next report is set.
+An increment of a pixel that holds 65,535 is an increment at full scale. The lane flags it to the image
+scan, and the ``full_scale`` bit of that image's next report is set. What happens to the pixel depends on
+the level: the engineering model wraps it to 0, and the first ECO and the flight database hold it at
+65,535 (see Design levels). An increment from 65,534 to 65,535 is not at full scale and sets no flag.
 
 Imaging enable
 --------------
@@ -158,8 +161,10 @@ enable is taken at the bin end.
 
 When a bin ends while the trigger is enabled and the bin is complete:
 
-1. If the trigger is armed, it fires when ``count > (sum * SCALE) >> 12``, where sum is the total of the
-   window's sorted entries without the lowest 2 and the highest 4.
+1. If the trigger is armed, the bin is compared. It exceeds the limit when ``count > (sum * SCALE) >> 12``,
+   where sum is the total of the window's sorted entries without the lowest 2 and the highest 4. In the
+   engineering model the trigger fires on every compared bin that exceeds the limit. In the flight
+   database it fires only when the compared bin before it exceeded the limit too (see Design levels).
 2. The count is inserted into the window. When the window already holds ``WINDOW`` entries, the oldest is
    dropped.
 
@@ -177,8 +182,10 @@ Counter range
 -------------
 
 Pixels are 16-bit counters. At p = 0.5 a long image passes 65,535 in an average pixel above about 256,000
-events/s in one band, and a single bright source can wrap its own pixel at lower rates. A wrapped pixel is
-not detected, so the report's ``full_scale`` bit marks every image in which an increment wrapped. The
+events/s in one band, and a single bright source can reach full scale in its own pixel at lower rates. The
+report's ``full_scale`` bit marks every image in which an increment at full scale happened. In the
+engineering model such a pixel has wrapped and is not detected. In the flight database it stays at 65,535,
+so it is still flagged and still the peak, but its count is low by the increments that were lost. The
 overflow bit marks thresholds above the 16-bit range.
 
 Throughput and latency
@@ -289,16 +296,54 @@ and the scan unit. A lane's clock runs during sweep steps and the three-cycle wr
 boundary scans and during the clear after reset, and its enable rises one cycle ahead. Every SRAM is
 disabled while ``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers.
 
-Late changes
-------------
+Design levels
+-------------
 
-Two functional changes are planned after netlist freeze, as ECOs on the routed database. The first makes
-every pixel increment saturate at 65,535, and ``full_scale`` then marks an image in which an increment was
-lost. The second lets a rate trigger fire only when two consecutive compared bins exceed its threshold. Its
-new flip-flop holds whether the last compared bin exceeded, and is cleared at every bin end that is not
-compared and while the trigger is not armed, so that two bins with a skipped bin between them never count
-as consecutive. The increment and the trigger decision each sit in their own small always block, so that
-each patch stays local.
+The block is built at three levels from one RTL. Each ECO is a scripted change of the routed database of
+the level before, with its RTL change kept as a patch, as the ECO page (Functional ECOs) describes.
+Everything not listed here is the same at every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Level
+     - Design name
+     - Increment at full scale
+     - Rate trigger fires on
+   * - Engineering model
+     - ``hortensia_ibt``
+     - Wraps the pixel to 0
+     - Every compared bin over the limit
+   * - First ECO
+     - ``hortensia_ibt_eco1``
+     - Holds the pixel at 65,535
+     - Every compared bin over the limit
+   * - Flight
+     - ``hortensia_ibt_flight``
+     - Holds the pixel at 65,535
+     - The second of two consecutive compared bins over the limit
+
+Saturating pixels. At the first ECO and in the flight database, each of the two 16-bit increments in every
+update lane stops at 65,535. A pixel at 65,535 whose mask bit is set keeps 65,535, and the other pixel of
+the word is incremented as usual. The lost increment is flagged exactly as a wrap is in the engineering
+model, so ``full_scale`` keeps its place in the report and now means that an increment was lost. The flag
+of each image is collected from the lanes during the interval, taken by the image's scan when it starts,
+and cleared there, so it never carries into the next interval.
+
+Two consecutive bins. In the flight database each rate trigger keeps one more flip-flop, which holds
+whether the last compared bin exceeded the limit. At the decision of a compared bin the trigger fires when
+the bin exceeds the limit and the flip-flop is set, and the flip-flop then takes whether this bin exceeded.
+The flip-flop is cleared at every bin end that is not compared (an incomplete bin, a disabled trigger or a
+trigger that is not armed) and in every cycle in which the trigger is not armed. So two compared bins with
+a skipped bin between them never count as consecutive, and a trigger that was disabled needs two new
+compared bins over the limit after it is armed again. The window, the arming and the limit are those of the
+engineering model. The flip-flop is clocked by the ungated ``clk``, since it must run at every bin end.
+
+Note that the trigger's own enable is taken at the bin end, but the flip-flop also clears when the enable
+falls within the 17 cycles between a bin end and the trigger's decision. In the flight database that bin
+then does not fire, while the engineering model still decides it with the enable that it had at the bin
+end.
 
 Floorplan
 ---------
