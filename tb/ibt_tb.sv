@@ -35,7 +35,7 @@ module ibt_tb;
     .ring_out_start(ports.ring_out_start),
     .ring_out_data(ports.ring_out_data),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(ports.test_mode),
     .scan_in(8'h00),
     .scan_out(ports.scan_out)
   );
@@ -56,7 +56,8 @@ module ibt_tb;
     .ring_in_data(ports.ring_in_data),
     .ring_out_valid(ports.ring_out_valid),
     .ring_out_start(ports.ring_out_start),
-    .ring_out_data(ports.ring_out_data)
+    .ring_out_data(ports.ring_out_data),
+    .test_mode(ports.test_mode)
   );
 
   // Read the run's settings
@@ -113,6 +114,7 @@ module ibt_tb;
     ports.ring_in_valid = 1'b0;
     ports.ring_in_start = 1'b0;
     ports.ring_in_data = 16'h0;
+    ports.test_mode = 1'b0;
 
     tests = new(ports, test_name, period_ns, seed);
     tests.start();

@@ -19,5 +19,6 @@ interface ibt_tb_ports;
   logic ring_out_valid;
   logic ring_out_start;
   logic [15:0] ring_out_data;
+  logic test_mode;
   logic [7:0] scan_out;
 endinterface

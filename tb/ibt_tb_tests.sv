@@ -226,7 +226,111 @@ package ibt_tb_tests_pkg;
       wait_ring_cycles(40);
       check_register(REG_MASK_DATA_HIGH, data[63:32]);
       check_register(REG_MASK_DATA_LOW, data[31:0]);
+      ring_reset_against_waiting_write();
+      test_mode_resets();
       finish_test();
+    endtask
+
+    // Ring reset at a fixed ring edge while a mask write waits behind a scan that starts one clk cycle later in
+    // each trial, so that the reset reaches the core after, during and before the write
+    task ring_reset_against_waiting_write();
+      int reset_edge = 53;
+      real reset_seen_ns;
+      bit [63:0] data;
+      bit [63:0] row_old;
+      bit [63:0] seen;
+      bit accepted;
+      int row;
+
+      // The ring's reset asserts at its second edge, and the core sees it within three clk edges. The write
+      // cannot start before the scan's start cycle, its 512 reads and the write-back of the last word have
+      // passed, and the core may still start it in the cycle in which it sees the reset.
+      reset_seen_ns = (reset_edge + 2) * ring_period_ns + 3 * period_ns;
+      progress("ring reset in each of 24 clk cycles around the start of a mask write held by a scan");
+      for (int offset = 0; offset < 24; offset++) begin
+        realtime trial_start;
+        real earliest_start_ns;
+        row = random_below(64);
+        row_old = model.mask_now[row];
+        data = random64();
+        @(posedge ports.ring_clk);
+        trial_start = $realtime;
+        fork
+          begin
+            wait_cycles(offset);
+            tick(0);
+            earliest_start_ns = $realtime - 1.0 - trial_start + (1 + 512 + 3) * period_ns;
+            mask_command(row, data, 1, accepted);
+            tb_check(accepted, $sformatf("trial %0d: mask write of row %0d refused during a scan", offset, row));
+          end
+          begin
+            wait_ring_cycles(reset_edge);
+            #2;
+            ring_reset(4, 0);
+          end
+        join
+        wait_config();
+        wait_reports();
+        model.resolve_unsure();
+        check_register(REG_MASK_STATUS, 32'h0);
+        mask_read(row, seen);
+        if (earliest_start_ns > reset_seen_ns + 2 * period_ns)
+          tb_check(seen == row_old,
+                   $sformatf("trial %0d: the core saw the ring reset %0.1f ns before the write could start, but row %0d holds the new %h, not the old %h",
+                             offset, earliest_start_ns - reset_seen_ns, row, seen, row_old));
+        else
+          tb_check(seen == row_old || seen == data,
+                   $sformatf("trial %0d: row %0d holds %h, neither old %h nor new %h", offset, row, seen, row_old,
+                             data));
+        model.write_mask(row, seen);
+      end
+    endtask
+
+    // Both resets through the test-mode bypass, asserted and released between clock edges
+    task test_mode_resets();
+      progress("core and ring reset with test_mode high act without a clock edge");
+      wait_evt_ready(2000);
+      take_ring();
+      ring_drive(1'b1, 1'b0, 16'(random64()));
+      ring_drive(1'b1, 1'b0, 16'(random64()));
+      @(posedge ports.clk);
+      #(period_ns / 2.0);
+      tb_check(ports.evt_ready === 1'b1 && ports.ring_out_valid === 1'b1,
+               "evt_ready and ring_out_valid expected high before the test-mode resets");
+      ports.test_mode = 1'b1;
+      #1;
+      ports.rst_n = 1'b0;
+      ports.ring_rst_n = 1'b0;
+      core_reset_pending = 1;
+      model.core_reset(cycle);
+      ring_resets++;
+      model.ring_reset();
+      reset_shadow();
+      #1;
+      tb_check(ports.evt_ready === 1'b0, "evt_ready still high 1 ns after rst_n fell with test_mode high");
+      tb_check(ports.ring_out_valid === 1'b0, "ring_out_valid still high 1 ns after ring_rst_n fell with test_mode high");
+      ring_drive(1'b0, 1'b0, 16'h0);
+      ring_lock = 0;
+
+      // Release both between edges, then leave test mode once the synchronizers are high
+      wait_cycles(40);
+      #(period_ns / 2.0);
+      ports.rst_n = 1'b1;
+      ports.ring_rst_n = 1'b1;
+      model.sweep_free = cycle + CLEAR_CYCLES + SCAN_SLACK;
+      core_reset_pending = 0;
+      wait_ring_cycles(3);
+      #(period_ns / 2.0);
+      ports.test_mode = 1'b0;
+      check_register(REG_ID, ID_VALUE);
+      wait_evt_ready(2000);
+      wait_config();
+
+      progress("imaging after the test-mode resets");
+      set_control(32'h1);
+      send_events_of_band(3, 0);
+      send_events_of_band(2, 1);
+      boundary(0);
     endtask
 
     // Reset at a given delay after the ring samples word 2 of the numbered frame
