@@ -60,7 +60,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
 
 # Clock tree
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 600 -max_skew 0.3 -max_slew 0.2 \
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 600 -max_skew 0.2 -max_slew 0.2 \
                   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
