@@ -49,6 +49,14 @@ check-top-metal:
 check-eco-room:
 	LAYOUT_DB=$(RESULTS)/6_final.odb tools/layout.sh scripts/check_eco_room.tcl
 
+# Hand-off views against the layout they were written from and against sign-off's port timing
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEW_RESULTS)/6_final.def --top $(TOP) \
+	  --signoff $(VIEW_SIGNOFF) --lefs "$(VIEW_LEFS)" --work $(VIEWS_DIR)/check --openroad $(OPENROAD) \
+	  $(foreach corner,$(VIEW_CORNERS),--scale $(corner)=$($(corner)_VIEW_C_SCALE)) \
+	  --libs "slow=$(SLOW_LIB_FILES)" --libs "fast=$(FAST_LIB_FILES)"
+
 # Whole sign-off: the layout to GDS, the sign-off command, then the own scripts
 signoff: final
 	status=0; \
