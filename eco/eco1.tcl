@@ -14,7 +14,10 @@ puts "ECO: lanes $lanes"
 # Per lane and half: detect a full-scale pixel with its increment, outside a clear, and force
 # every write-back bit of that half high. The old write-back logic already zeroes a clear.
 foreach lane $lanes {
-  set clear [output_net $lane.capture_clear]
+  # Copy the clear for the four new loads, since its register drives up to six already
+  set clear [new_net eco1_${lane}_clear]
+  add_cell sg13g2_buf_1 eco1_${lane}_clear [dict create A [output_net $lane.capture_clear] X $clear] \
+    [[register $lane.capture_clear] getLocation]
   foreach half {0 1} side {low high} {
     set first [expr {16 * $half}]
     set prefix eco1_${lane}_$side

@@ -160,7 +160,7 @@ extra_rules = false
 [frozen]
 start = "$before/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_trigger_s0.last_exceeded", "u_trigger_s1.last_exceeded", "u_trigger_l0.last_exceeded", "u_trigger_l1.last_exceeded"]
+except = ["u_trigger_s0.last_exceeded*", "u_trigger_s1.last_exceeded*", "u_trigger_l0.last_exceeded*", "u_trigger_l1.last_exceeded*"]
 reason = "the second ECO adds one flip-flop to each rate trigger, on the ungated clock leaf of the trigger's decision register"
 
 # Cells of the stage before that the ECO may move

@@ -1,0 +1,141 @@
+# ECO 2: two consecutive bins over the threshold
+
+source eco/stage.tcl
+
+# Read the window length from the top of the patched RTL, for the armed compare
+set top [open $::env(ECO_RTL_TOP)]
+regexp {parameter\s+int\s+WINDOW\s*=\s*(\d+)} [read $top] -> window
+close $top
+puts "ECO: window of $window bins"
+
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Pick the nearest of some flip-flops whose net on a pin has room for one more sink
+proc nearest_with_room {origin flops pin} {
+  set best ""
+  foreach flop $flops {
+    set net [[$flop findITerm $pin] getNet]
+    if {$net eq "NULL" || [sinks $net] >= 8} continue
+    if {$best eq "" || [distance $origin $flop] < [distance $origin $best]} {
+      set best $flop
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 4 "no flip-flop near [$origin getName] has room on $pin"
+  }
+  return $best
+}
+
+# Buffer the bin end beside its registers, which stand far from the triggers
+set bin_start [new_net eco2_bin_start]
+add_cell sg13g2_buf_4 eco2_bin_start [dict create A [output_net u_sweep.interval_start] X $bin_start] \
+  [[register u_sweep.interval_start] getLocation]
+set bin_long [new_net eco2_bin_long]
+add_cell sg13g2_buf_2 eco2_bin_long [dict create A [output_net u_sweep.interval_long] X $bin_long] \
+  [[register u_sweep.interval_long] getLocation]
+
+foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
+  set fired [register $trigger.fired]
+  set point [$fired getLocation]
+  set prefix eco2_$trigger
+  set decision [[$fired findITerm D] getNet]
+  set compare_next [[[register $trigger.compared] findITerm D] getNet]
+
+  # Add the flip-flop on the decision register's clock leaf, named as synthesis names it
+  set leaf [[$fired findITerm CLK] getNet]
+  if {[sinks $leaf] >= 8} {
+    utl::error ECO 5 "the clock leaf [$leaf getName] of [$fired getName] has no free sink"
+  }
+  set own [list]
+  foreach name [array names ::registers $trigger.*] {
+    lappend own $::registers($name)
+  }
+  set reset [[[nearest_with_room $fired $own RESET_B] findITerm RESET_B] getNet]
+  set last [odb::dbNet_create $block $trigger.last_exceeded]
+  touch $last
+  set flop [add_cell sg13g2_sdfrbp_1 "$trigger.last_exceeded\$_DFFE_PP0P_" \
+    [dict create CLK $leaf RESET_B $reset Q $last] $point]
+
+  # Stitch it into the chain ahead of the nearest scan flip-flop on the same leaf, on that one's enable
+  set leaf_flops {}
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $flop && [$inst findITerm SCD] ne "NULL"} {
+      lappend leaf_flops $inst
+    }
+  }
+  set next [nearest_with_room $fired $leaf_flops SCE]
+  set scan_in [$next findITerm SCD]
+  [$flop findITerm SCD] connect [$scan_in getNet]
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  touch [$scan_in getNet]
+  touch [[$next findITerm SCE] getNet]
+  reconnect $scan_in $last
+  puts "ECO: [$flop getName] on leaf [$leaf getName], scan link into [$next getName]"
+
+  # Decode the decision state and the bin end
+  set state0 [output_net $trigger.state\[0\]]
+  set state1 [output_net $trigger.state\[1\]]
+  set decide [new_net ${prefix}_decide]
+  add_cell sg13g2_nor2b_1 ${prefix}_decide [dict create A $state0 B_N $state1 Y $decide] $point
+  if {[string match u_trigger_s* $trigger]} {
+    set bin_end $bin_start
+  } else {
+    set bin_end [new_net ${prefix}_bin_end]
+    add_cell sg13g2_and2_1 ${prefix}_bin_end [dict create A $bin_start B $bin_long X $bin_end] $point
+  }
+
+  # Keep the flip-flop while armed: fill equal to the window, from nor gates on its zero bits
+  set ones {}
+  set zeros {}
+  for {set bit 0} {$bit < 6} {incr bit} {
+    if {($window >> $bit) & 1} {
+      lappend ones [output_net $trigger.fill\[$bit\]]
+    } else {
+      lappend zeros [output_net $trigger.fill\[$bit\]]
+    }
+  }
+  if {[llength $ones] != 1 || [llength $zeros] != 5} {
+    utl::error ECO 6 "the armed compare is built for a window of one set bit, not $window"
+  }
+  set low [new_net ${prefix}_fill_low]
+  add_cell sg13g2_nor3_1 ${prefix}_fill_low [dict create A [lindex $zeros 0] B [lindex $zeros 1] \
+    C [lindex $zeros 2] Y $low] $point
+  set high [new_net ${prefix}_fill_high]
+  add_cell sg13g2_nor2_1 ${prefix}_fill_high [dict create A [lindex $zeros 3] B [lindex $zeros 4] Y $high] $point
+  set kept [new_net ${prefix}_kept]
+  add_cell sg13g2_and4_1 ${prefix}_kept [dict create A $low B $high C [lindex $ones 0] D $last X $kept] $point
+
+  # Next state: at a bin end keep it only if that bin is compared, at the decision take the old
+  # decision's value, else keep it while armed
+  set bin_kept [new_net ${prefix}_bin_kept]
+  add_cell sg13g2_and2_1 ${prefix}_bin_kept [dict create A $last B $compare_next X $bin_kept] $point
+  set decided [new_net ${prefix}_decided]
+  add_cell sg13g2_mux2_1 ${prefix}_decided [dict create A0 $kept A1 $decision S $decide X $decided] $point
+  set next_state [new_net ${prefix}_next]
+  add_cell sg13g2_mux2_1 ${prefix}_next [dict create A0 $decided A1 $bin_kept S $bin_end X $next_state] $point
+  [$flop findITerm D] connect $next_state
+
+  # Fire only if the bin before exceeded too
+  set single [new_net ${prefix}_single]
+  add_cell sg13g2_nand2b_1 ${prefix}_single [dict create A_N $last B $decide Y $single] $point
+  set fire [new_net ${prefix}_fire]
+  add_cell sg13g2_and2_1 ${prefix}_fire [dict create A $decision B $single X $fire] $point
+  reconnect [$fired findITerm D] $fire
+}
+
+source eco/finish.tcl
