@@ -169,7 +169,6 @@ typical_VIEW_C_SCALE = 1
 fast_VIEW_C_SCALE = 0.88
 VIEW_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 OPENROAD ?= openroad
-STA ?= sta
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib) \
              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(mode).sdc)
@@ -204,8 +203,9 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_RESULTS)/6_final.od
 	$(LAYPNR) -threads 2 -exit scripts/write_views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || (tail $(VIEWS_DIR)/$*.log; exit 1)
 	grep -E "^wrote|VIOLATED" $(VIEWS_DIR)/$*.log
 
-# Mode constraints in OpenSTA at the typical corner, with the reference pins resolved as sign-off resolves them
+# Mode constraints at the typical corner, with the reference pins resolved as sign-off resolves them, in
+# OpenROAD because standalone OpenSTA picks other reference registers
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_typical.spef scripts/time_views.tcl
-	VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_typical.spef \
-	VIEW_MODE_SDC=$< VIEW_WRITE_SDC=$@ \
-	$(STA) -no_splash -threads 2 -exit scripts/time_views.tcl > $(VIEWS_DIR)/$*_sdc.log 2>&1 || (tail $(VIEWS_DIR)/$*_sdc.log; exit 1)
+	VIEW_LIB_FILES="$(TYPICAL_LIB_FILES)" VIEW_LEFS="$(VIEW_LEFS)" VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_typical.spef VIEW_MODE_SDC=$< VIEW_WRITE_SDC=$@ \
+	$(OPENROAD) -threads 2 -no_splash -exit scripts/time_views.tcl > $(VIEWS_DIR)/$*_sdc.log 2>&1 || (tail $(VIEWS_DIR)/$*_sdc.log; exit 1)
