@@ -151,13 +151,16 @@ final-timing: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	done
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/final_timing.log
 
-# Hand-off views of one database level, named by its results folder (base is the engineering model), each
-# corner's timing in a session of its own, because a session with several corners gives the fast model
-# the slow clock-to-output
+# Hand-off views of one database level (base is the engineering model), each corner's timing in a
+# session of its own, because a session with several corners gives the fast model the slow clock-to-output
 LEVEL ?= base
-VIEW_RESULTS ?= $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/$(LEVEL)
-VIEWS_DIR ?= $(BUILD_DIR)/views$(patsubst %,_%,$(filter-out base,$(LEVEL)))
-VIEW_SIGNOFF ?= build/signoff/$(TOP)
+base_VIEW_BUILD = $(BUILD_DIR)
+eco1_VIEW_BUILD = build/eco1
+flight_VIEW_BUILD = build/flight
+VIEW_BUILD = $($(LEVEL)_VIEW_BUILD)
+VIEW_RESULTS ?= $(abspath $(VIEW_BUILD)/orfs)/results/ihp-sg13g2/$(TOP)/base
+VIEWS_DIR ?= $(VIEW_BUILD)/views
+VIEW_SIGNOFF ?= build/signoff/$(TOP)$(patsubst %,_%,$(filter-out base,$(LEVEL)))
 VIEW_SDC = constraints/views.sdc
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
