@@ -20,14 +20,14 @@ $(ECO1_DIR)/rtl/.patched: eco/eco1_rtl.patch $(DESIGN_RTL)
 	rm -rf $(ECO1_DIR)/rtl
 	mkdir -p $(ECO1_DIR)
 	cp -r rtl $(ECO1_DIR)/rtl
-	cd $(ECO1_DIR) && patch -p1 -s < $(CURDIR)/eco/eco1_rtl.patch
+	cd $(ECO1_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/eco1_rtl.patch
 	touch $@
 
 $(FLIGHT_DIR)/rtl/.patched: eco/eco1_rtl.patch eco/eco2_rtl.patch $(DESIGN_RTL)
 	rm -rf $(FLIGHT_DIR)/rtl
 	mkdir -p $(FLIGHT_DIR)
 	cp -r rtl $(FLIGHT_DIR)/rtl
-	cd $(FLIGHT_DIR) && patch -p1 -s < $(CURDIR)/eco/eco1_rtl.patch && patch -p1 -s < $(CURDIR)/eco/eco2_rtl.patch
+	cd $(FLIGHT_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/eco1_rtl.patch && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/eco2_rtl.patch
 	touch $@
 
 $(ECO1_RTL): $(ECO1_DIR)/rtl/.patched
@@ -38,7 +38,7 @@ $(ECO1_DIR)/tb/.patched: $(wildcard eco/eco1_tests.patch) $(BENCH_SOURCES)
 	rm -rf $(ECO1_DIR)/tb $(ECO1_DIR)/tests
 	mkdir -p $(ECO1_DIR)
 	cp -r tb tests $(ECO1_DIR)/
-	if [ -f eco/eco1_tests.patch ]; then cd $(ECO1_DIR) && patch -p1 -s < $(CURDIR)/eco/eco1_tests.patch; fi
+	if [ -f eco/eco1_tests.patch ]; then cd $(ECO1_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/eco1_tests.patch; fi
 	touch $@
 
 $(FLIGHT_DIR)/tb/.patched: $(wildcard eco/eco1_tests.patch eco/eco2_tests.patch) $(BENCH_SOURCES)
@@ -46,7 +46,7 @@ $(FLIGHT_DIR)/tb/.patched: $(wildcard eco/eco1_tests.patch eco/eco2_tests.patch)
 	mkdir -p $(FLIGHT_DIR)
 	cp -r tb tests $(FLIGHT_DIR)/
 	for patch in eco/eco1_tests.patch eco/eco2_tests.patch; do \
-	  if [ -f $$patch ]; then (cd $(FLIGHT_DIR) && patch -p1 -s < $(CURDIR)/$$patch) || exit 1; fi; \
+	  if [ -f $$patch ]; then (cd $(FLIGHT_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; fi; \
 	done
 	touch $@
 
