@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resets",
-      "+test=transfers",
-      "+test=backpressure",
-      "+test=ticks",
-      "+test=ring",
-      "+test=mask",
-      "+test=energy",
-      "+test=rate",
-      "+test=science",
-      "+test=vectors"
+      "+test=workload +vector_root=build/eco1/",
+      "+test=latency +vector_root=build/eco1/",
+      "+test=resets +vector_root=build/eco1/",
+      "+test=transfers +vector_root=build/eco1/",
+      "+test=backpressure +vector_root=build/eco1/",
+      "+test=ticks +vector_root=build/eco1/",
+      "+test=ring +vector_root=build/eco1/",
+      "+test=mask +vector_root=build/eco1/",
+      "+test=energy +vector_root=build/eco1/",
+      "+test=rate +vector_root=build/eco1/",
+      "+test=science +vector_root=build/eco1/",
+      "+test=vectors +vector_root=build/eco1/"
     ]
   },
   "spec": "doc/specification.rst",

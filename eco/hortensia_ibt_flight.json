@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resets",
-      "+test=transfers",
-      "+test=backpressure",
-      "+test=ticks",
-      "+test=ring",
-      "+test=mask",
-      "+test=energy",
-      "+test=rate",
-      "+test=science",
-      "+test=vectors"
+      "+test=workload +vector_root=build/flight/",
+      "+test=latency +vector_root=build/flight/",
+      "+test=resets +vector_root=build/flight/",
+      "+test=transfers +vector_root=build/flight/",
+      "+test=backpressure +vector_root=build/flight/",
+      "+test=ticks +vector_root=build/flight/",
+      "+test=ring +vector_root=build/flight/",
+      "+test=mask +vector_root=build/flight/",
+      "+test=energy +vector_root=build/flight/",
+      "+test=rate +vector_root=build/flight/",
+      "+test=science +vector_root=build/flight/",
+      "+test=vectors +vector_root=build/flight/"
     ]
   },
   "spec": "doc/specification.rst",
