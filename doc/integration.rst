@@ -8,63 +8,166 @@ register map are in the interface description.
 Views
 -----
 
-``make signoff`` rebuilds the routed layout from the repository, and ``make views`` then writes the
-hand-off views from it into ``build/flow/views``:
+``make views`` writes the hand-off views of one database level, and ``make check-views`` then checks them
+against the layout and against sign-off's timing (see the run record of the views check). ``LEVEL`` picks
+the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LEVEL``
+     - Database
+     - Views folder
+   * - ``base`` (the default)
+     - Engineering model, ``make final``
+     - ``build/flow/views``
+   * - ``eco1``
+     - After the first functional ECO
+     - ``build/eco1/views``
+   * - ``flight``
+     - Flight database, after both ECOs
+     - ``build/flight/views``
+
+``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Use it for
    * - GDS
      - ``hortensia_ibt.gds``
+     - The chip's GDS merge, DRC and LVS
    * - Abstract (LEF)
      - ``hortensia_ibt.lef``
+     - Floorplan, placement and routing of the top level
    * - Netlist
      - ``hortensia_ibt.v`` (without fill cells)
+     - Flat timing, gate-level simulation, LVS of the top level's netlist
    * - Parasitics
-     - ``hortensia_ibt.spef``
+     - ``hortensia_ibt_slow.spef``, ``hortensia_ibt_typical.spef``, ``hortensia_ibt_fast.spef``
+     - Flat timing, one file for each corner, with the netlist
    * - Timing (Liberty)
      - ``hortensia_ibt_slow.lib``, ``hortensia_ibt_typical.lib``, ``hortensia_ibt_fast.lib``
+     - Timing of the top level with the block as one cell, and the top level's clock tree
    * - Constraints
-     - ``func.sdc`` (functional mode) and ``shift.sdc`` (scan shift), with the files they source in
-       ``constraints/``
+     - ``func.sdc`` (functional mode), ``shift.sdc`` (scan shift)
+     - Flat timing of the block inside the top level
 
-The abstract has every signal pin on its edge and the supply pins ``VDD`` and ``VSS`` on TopMetal1, and
-blocks Metal1 to TopMetal1 over the whole block. The parasitics are extracted once with the PDK's
-extraction rules, which hold a single model, so the same SPEF serves every corner.
+The parasitics are extracted once, as sign-off extracts them, with the PDK's OpenRCX rules and its via
+resistances (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm). Each corner's file then scales the
+capacitance in its ``*C_UNIT`` line: 1.12 at the slow corner (maximum RC), 1 at the typical and 0.88 at the
+fast corner (minimum RC). Read each corner's SPEF with that corner's libraries only. For the engineering
+model the three files equal sign-off's parasitics line for line.
 
-Each Liberty view is written in a session with only its corner loaded, because with several corners
-loaded the fast view gets the slow clock-to-output. The views are timed from ``constraints/views.sdc``,
-which sets no driving cell on the ports, so your top level counts its own drivers exactly once. It also
-leaves ``scan_en`` and ``test_mode`` free, so the views hold the arcs of the scan ports too. Time those in
-shift mode at the top level, or cut them in functional mode. Note that the views leave out the path
-exceptions that are given with ``-to`` or ``-through``, which can only make them pessimistic.
+Each Liberty view is written in a session with only its corner's libraries and its own SPEF loaded,
+because with several corners loaded the fast view gets the slow clock-to-output. The views are timed from
+``constraints/views.sdc``, which sets no driving cell on the ports, so your top level counts its own
+drivers exactly once. It also leaves ``scan_en`` and ``test_mode`` free, so the views hold the arcs of the
+scan ports too. Time those in shift mode at the top level, or cut them in functional mode. The views hold
+no on-chip variation derate. Apply your top level's derate to the block's cell as to any other cell, and
+the result matches the block's own sign-off, which used 5% late and early on cells and nets. Note that the
+views leave out the path exceptions that are given with ``-to`` or ``-through``, which can only make them
+pessimistic.
+
+Each output pin's capacitance in the Liberty views stands for the wire inside the block between the
+output buffer and the pin, and your timer must add it to the pin's load, as OpenSTA does. It reaches
+168 fF (fast) to 214 fF (slow) at ``scan_out[7]``, whose buffer sits far from its pin. Checked against sign-off's own timing of the
+outputs, every clock-to-output arc of the slow and fast views lies 2 to 11 ps later than the flat figure
+(views of commit 514031f on the signed-off layout).
+
+The mode constraints are the ones that sign-off timed, written out with their reference registers
+resolved at the typical corner. Ports are budgeted from the mean arrival of the register clock, so
+``func.sdc`` and ``shift.sdc`` name the ``clk`` register nearest that mean (``u_trigger_l0.window[70]``)
+as ``-reference_pin``. Sign-off resolves the reference again at each corner, and picks
+``u_trigger_s1.window[164]`` at the slow corner and ``u_trigger_l0.window[138]`` at the fast one. Read the
+files after the block's netlist and SPEF, and propagate the clocks, since the tree is built.
 
 Placement and pins
 ------------------
 
-The block is a landscape rectangle of about 2,370 by 1,700 um. The event port is on the west edge, the
-report and boundary ports on the east edge, the ring on the north edge, and ``clk``, ``rst_n`` and the test
-ports on the south edge at the middle. Pins are on Metal3 (east and west) and Metal4 (north and south).
-Signals are routed on Metal2 to Metal5 only, and TopMetal2 is left free for the chip, so you can route the
-top level's TopMetal2 over the whole block.
+The block is a landscape rectangle of 2,369.28 by 1,701.00 um, with its origin at the lower left corner.
+Place it unrotated (``N``), so that its pins face the blocks they connect to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, from the lower left corner
+   * - West
+     - Metal3
+     - ``evt_data`` (y 251.58 to 1,294.02 um), ``evt_valid`` and ``evt_ready`` (y 1,273.86 and 1,274.70 um)
+   * - East
+     - Metal3
+     - ``rpt_data``, ``rpt_ready`` and ``rpt_valid`` (y 251.58 to 306.18 um), ``bnd_tick`` and
+       ``bnd_long`` (y 1,293.18 and 1,294.02 um)
+   * - North
+     - Metal4
+     - Ring ports, ``ring_clk`` and ``ring_rst_n`` (x 845.28 to 1,103.52 um)
+   * - South
+     - Metal4
+     - ``clk`` (x 1,176.48 um), ``rst_n`` (x 1,164.96 um), ``test_mode`` (x 1,106.40 um), ``scan_en``
+       (x 293.28 um), and ``scan_in`` and ``scan_out`` spread from x 257.76 to 2,085.60 um
+
+Each signal pin is 0.72 by 0.20 um (Metal3) or 0.20 by 0.72 um (Metal4) at the edge, and the LEF gives the
+exact rectangles. Signals are routed on Metal2 to Metal5 only, and the abstract blocks Metal1 to TopMetal1
+over the whole block. TopMetal2 is left free for the chip, so you can route the top level's TopMetal2 over
+the whole block.
 
 Power
 -----
 
-The block's grid uses Metal5 and TopMetal1. Its supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps,
-which you join from TopMetal2. The requirement gives the whole static IR drop budget of 3% per rail to
-this level. If your top level takes part of it, the block's share must shrink by the same amount, because
-the drops add.
+The block's grid uses Metal5 and TopMetal1. Its supply pins are 31 ``VDD`` and 31 ``VSS`` straps on
+TopMetal1, each 2.2 um wide and running from y 11 to y 1,690 um, at a pitch of 75.6 um per net. The first
+``VSS`` strap is centred at x 23.68 um and the first ``VDD`` strap at x 61.48 um. Join every strap from
+TopMetal2. The requirement gives the whole static IR drop budget of 3% per rail to this level. If your top
+level takes part of it, the block's share must shrink by the same amount, because the drops add. The
+block's sign-off read a static drop of 0.07% (0.84 mV), with the supply taken at every TopMetal1 strap, so
+the drop of your own grid down to the straps comes on top of it.
 
 Clocks and timing
 -----------------
 
 ``clk`` is the 120 MHz core clock, four times the front end's 30 MHz sample clock, and ``ring_clk`` the
-12.5 MHz ring clock, asynchronous to it. The block's tree has at most 2.7 ns of insertion delay and 0.6 ns
-of skew at every corner. The readout and data-handling blocks must build their trees to the same insertion,
-because data is exchanged with both system-synchronously. The port budgets assume it:
+12.5 MHz ring clock, asynchronous to it. The requirement caps the block's insertion delay at 2.7 ns and its
+skew at 0.6 ns at every corner. Data is exchanged system-synchronously with the readout and data-handling
+blocks, so their trees must reach their port registers with the insertion that the block's port budgets
+are measured from, the mean arrival at the block's ``clk`` registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the registers
+     - ``clk``, earliest to latest sink
+     - ``ring_clk``, mean at the registers
+     - ``ring_clk``, earliest to latest sink
+   * - Slow (1.08 V, 125 C)
+     - 2.202 ns
+     - 1.708 to 2.232 ns
+     - 1.103 ns
+     - 0.861 to 0.930 ns
+   * - Typical (1.20 V, 25 C)
+     - 1.382 ns
+     - 1.058 to 1.410 ns
+     - 0.691 ns
+     - 0.539 to 0.594 ns
+   * - Fast (1.32 V, -40 C)
+     - 0.912 ns
+     - 0.699 to 0.939 ns
+     - 0.452 ns
+     - 0.356 to 0.408 ns
+
+The means are sign-off's, with the 5% derate and a ``sg13g2_buf_2`` driving each clock pin (the passing
+sign-off of the engineering model, layout of commit e97ae4f). The earliest and latest sinks are the
+Liberty views' clock tree paths for a rising clock at zero slew, without derate (views of commit 514031f
+on the same layout), and include the SRAM clock pins, which are clocked ahead of the flip-flops. The
+project's own clock tree check read the same tree at 1.815 to 2.339 ns at the slow corner, with a skew of
+0.525 ns slow, 0.352 ns typical and 0.240 ns fast. For ``LEVEL=eco1`` and ``flight`` these figures are
+measured again by the level's sign-off and by ``make views``, whose Liberty files give the clock tree
+paths. The port budgets assume that alignment:
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +175,9 @@ because data is exchanged with both system-synchronously. The port budgets assum
    * - Ports
      - Outside the block
    * - ``evt_*``
-     - 2.9 ns in and out
+     - 2.9 ns in and out, from the mean ``clk`` register arrival
    * - ``rpt_*``, ``bnd_*``
-     - 4.2 ns in and out
+     - 4.2 ns in and out, from the mean ``clk`` register arrival
    * - ``ring_in_*``, ``ring_out_*``
      - 36 ns in and out, from the ``ring_clk`` pin
    * - ``scan_*``
@@ -94,10 +197,14 @@ are cleared.
 Test
 ----
 
-The block has eight scan chains (``scan_in[i]`` to ``scan_out[i]``). Chains 0 to 6 hold the ``clk``
-flip-flops and chain 7 the ``ring_clk`` flip-flops. In shift mode hold ``test_mode`` and ``scan_en`` high
-and run both clocks at 25 MHz. In functional operation both must be low. The SRAMs are disabled while
-``scan_en`` is high, and their built-in self-test inputs are tied inactive.
+The block has eight scan chains (``scan_in[i]`` to ``scan_out[i]``), stitched by location after
+placement. Chains 0 to 6 hold 1,059 ``clk`` flip-flops each and chain 7 holds 599 ``ring_clk``
+flip-flops. Connect the eight chains to the chip's scan ports or its test controller as they are, because
+each chain stays inside one clock domain. In shift mode hold ``test_mode`` and ``scan_en`` high and run
+both clocks at 25 MHz. ``test_mode`` also bypasses both reset synchronizers, so that the tester drives the
+registers' resets directly from ``rst_n`` and ``ring_rst_n``. In functional operation both must be low.
+``scan_en`` is buffered inside the block, so a single driver at the pin serves. The SRAMs are disabled
+while ``scan_en`` is high, and their built-in self-test inputs are tied inactive.
 
 Ring node
 ---------
