@@ -1,0 +1,175 @@
+Mutation survivors and coverage
+===============================
+
+The sign-off run of commit e97ae4f caught 26 of 30 mutants over all modules and 14 of 20 in control logic,
+and its runs reached 99.8% of the RTL's lines and 99.5% of its branches. Ten mutants survived, with reasons
+read from the RTL, and three places were never reached: lines 581 and 582 of ``ibt_regs`` (an access that
+the core has started when it sees the ring go into reset) and the ``test_mode`` arm of ``ibt_reset_sync``.
+The RTL is frozen, so only the testbench changed. The bench keeps its twelve runs, and the new checks sit
+in the ``science`` and ``resets`` runs.
+
+Results
+-------
+
+The figures before are from the whole sign-off run of commit e97ae4f, and those after from
+``signoff run signoff/hortensia_ibt.toml --only design,bench,coverage,mutants -j 4`` on commit 973e3aa.
+The mutants are drawn from the RTL's text, which did not change, so both runs judge the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit e97ae4f)
+     - After (commit 973e3aa)
+   * - Mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - Mutants caught, control logic
+     - 14 of 20 (70.0%)
+     - 14 of 20 (70.0%)
+   * - Lines covered
+     - 1,009 of 1,011 (99.8%)
+     - 1,011 of 1,011 (100%)
+   * - Branches covered
+     - 391 of 393 (99.5%)
+     - 393 of 393 (100%)
+   * - Bench simulation time, twelve runs (``rtl_simulation_s``)
+     - 21.0 s
+     - 18.2 s
+
+The bench's budget is 40 s for all twelve runs.
+
+New tests
+---------
+
+Science run, long band-0 variance. Mutant 26 clears bit 26 of the long band-0 multiplicand in the
+variance product, which matters only once the open product N P passes 2^26, that is above 1,092 events at
+p = 0.9375. The science run already sweeps 1,100 such events, but with a random mask its pixels lie near
+550 and both thresholds (1,071 exact, 1,034 with the mutant) are far above them. The run now loads band 0's
+32 mask rows with about 15 of 16 elements open before that step, so that the pixels end near 1,031 and
+most of them lie between the two thresholds. The bench's model flags none of them, and the reference
+model's threshold gives the same T16 of 70,214,700 (T = 1,071) for 1,100 events.
+
+Resets run, ring reset against a waiting mask write. Each of 24 trials registers a tick one ``clk`` cycle
+later than the last, relative to a fixed ring edge, and then issues a mask write, which waits for the
+scan. The ring reset falls at ring edge 53 of the trial, so across the trials the core sees it after the
+write, in its three cycles, and before it. Every trial then reads ``MASK_STATUS`` as zero and reads the row
+back. The row must hold the old or the new data, and it must hold the old data in every trial where the
+specification's timing (the reset asserts at the second ring edge and the core sees it within three
+``clk`` edges, and the write cannot start before the scan's start cycle, its 512 reads and the last
+write-back) puts the reset in the core more than two cycles before the write could start. A probe in a debug build
+(not committed) showed that trials 11 to 13 reach the orphaned-access branch of ``ibt_regs``.
+
+Resets run, test mode. With ``test_mode`` high, both resets are asserted and released between clock
+edges. ``evt_ready`` and ``ring_out_valid`` must be low 1 ns after the resets fall, before any edge. Both
+domains then leave reset, ``test_mode`` falls once the synchronizers are high, and a short-boundary image
+is checked against the model. The port checks accept an output change between edges only while
+``test_mode`` is high.
+
+Each new check was seen to fail once on a copy of the RTL with a fault applied by hand (not committed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Fault
+     - Run and first error
+   * - Mutant 26
+     - ``science``: ``boundary 10 report 28: report field flagged expected 0, seen 1517``
+   * - ``mask_waiting`` not cleared when the core sees the ring in reset
+     - ``resets``: ``trial 16: the core saw the ring reset 24.8 ns before the write could start, but row 32
+       holds the new 0b6dbfdafe61dd9c, not the old 77906dc91dbd4b79``, and trials 17 to 23 alike
+   * - ``ibt_reset_sync`` without its test-mode bypass
+     - ``resets``: ``evt_ready still high 1 ns after rst_n fell with test_mode high``
+
+Survivors
+---------
+
+Mutant 26 is now caught by the ``science`` run. The other nine survive. None of them is proved by a tool;
+each reason below is a plain argument from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Mutant
+     - Verdict
+     - Argument
+   * - 18, ``u_scan.word_index`` never reset
+     - Equivalent
+     - A lost reset ties the register's reset pin inactive, so it loads at every scan clock edge.
+       ``word_index`` reaches a register only through ``peak_x_next`` in a cycle with ``word_valid`` high,
+       and ``word_valid`` and ``word_index`` are loaded at the same edge from the quad stage. The first
+       edge that sets ``word_valid`` after a reset therefore also overwrites ``word_index``.
+   * - 27, ``u_lane_s3.wrapped`` never reset
+     - Equivalent while ``clk`` runs in reset
+     - The sequencer resets into ``CLEAR``, so ``read_short`` keeps the lane clock running during every
+       core reset, and the register then loads ``capture_valid & ...``, which is 0 because
+       ``capture_valid`` is reset. From the first edge inside a reset it holds 0, and ``wrapped_sticky``,
+       which is reset, never sees another value. The specification requires ``clk`` to run during a core
+       reset. A random start cannot show the mutant, because the sign-off command already runs every
+       mutant from all ones, and a copy of the RTL with the reset removed passed the ``latency`` run in
+       Verilator from all ones and from a random start.
+   * - 91 and 100, ``interval_long`` stuck at 1 in the scan's threshold and full-scale latch
+     - Equivalent
+     - Entries 2 and 3 of ``limit`` and ``full_scale`` are then latched again at every short boundary.
+       They reach the ports only in a long report, which leaves only after a long scan, and that scan's
+       first cycle latches them in the design too, from the same thresholds and from ``wrapped_sticky``,
+       which a short boundary does not clear for the long images. A pixel that wraps does not change this,
+       so a bank preloaded near full scale would not catch them either.
+   * - 92, ``u_trigger_s0.step[1]`` inverted in the pass increment
+     - Equivalent at ``WINDOW`` 32
+     - The pass counts 0, 3, 2, 1, 4, 7, 6, 5 and so on up to 29, then 32, because the flipped bit
+       permutes each aligned group of four and carries at the same place. The pass uses ``step`` only for
+       ``step < WINDOW`` and ``step == WINDOW``, which change on the same cycles when ``WINDOW`` is a
+       multiple of four. The multiply phase has its own adder.
+   * - 109, ``word_valid`` stuck at 1 as the load enable of ``peak_x``
+     - Equivalent
+     - ``peak_x`` then also loads in the scan clock cycles without a word. Each scan reads its 512 words in
+       consecutive cycles, so the word stage is valid in 512 consecutive scan clock cycles. ``peak_x`` is
+       not read at a band's first word (words 0 and 256), and in every other valid cycle it holds the value
+       loaded in the cycle before, which was valid, as in the design.
+   * - 110, ``pair_valid`` stuck at 0 in the scan clock enable
+     - Equivalent
+     - ``pair_valid`` can be the only high term of the enable only when ``data_valid`` and ``quad_valid``
+       are both low beside it, which needs a scan of a single read cycle. Every scan reads for 512 cycles.
+   * - 20, ``u_mask.served`` inverted
+     - Timing only
+     - A waiting access starts in the same cycle as in the design or one cycle later, because the inverted
+       flag toggles while the request waits. It still runs once, with one done. The ports show only a later
+       ``MASK_STATUS.DONE``, by one ``clk`` cycle, or by a whole scan when a tick ends the sequencer's idle
+       time in exactly that cycle. The interface description fixes neither the start cycle nor which of a tick and an access
+       that meet in one cycle goes first, so no test that follows it can tell the two apart.
+   * - 112, ``mask_start`` stuck at 0 in the status transfer's start
+     - Timing only
+     - A status transfer that falls due in the first cycle of a mask access may then leave in that cycle,
+       without the done, and the done follows in the next transfer, about six ring cycles later. The ring
+       loads a read's data only with a transfer that carries the done, which starts after the data register
+       was loaded, so the data is never torn. The ports show only a later ``MASK_STATUS.DONE``, which the
+       specification does not bound.
+
+Commands and times
+------------------
+
+The bench was built with ``make sim-build SIM_DIR=build/h1/tb`` and run with ``make sim SIM_DIR=build/h1/tb``
+(Verilator) and ``make -j2 sim-poppy SIM_DIR=build/h1/tb`` (Poppy, four states). All twelve runs passed
+in both, in 26.6 s one after the other in Verilator on a machine loaded by other jobs, and in 22 s wall time
+in Poppy with two runs side by side. The sign-off run took 11 minutes at 4 threads:
+
+::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        16 of 16 items passed, 90 s
+  PASS  coverage     3 of 3 items passed, 96 s
+  PASS  mutants      2 of 2 items passed, 644 s
+  figures: bench_events_per_s=4.6877e+05 bench_report_latency_cycles=520
+  SIGNOFF PARTIAL hortensia_ibt (not signed off): 4 passed; not run: lock, gatesim, size, ...
+
+  coverage lines: 100 % (at least 90), 1011 of 1011 covered
+  coverage branches: 100 % (at least 90), 393 of 393 covered
+  mutants all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+  mutants control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent, 1 set aside)
+
+Not checked: the nine survivors are argued, not proved, and mutants 20 and 112 do change the timing of
+``MASK_STATUS.DONE`` at the ports. The gate-level runs of the bench (sign-off ``gatesim``) were not
+repeated, so the new checks have not yet run on the netlists.
