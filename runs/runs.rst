@@ -97,6 +97,14 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - 2 (global route)
      - 0 (router's check)
      - 2,062,984
+   * - `Mutation survivors <mutation_survivors.rst>`_, bench of commit 973e3aa on the frozen RTL
+     - RTL, sign-off design, bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
    * - `Hand-off views check <views_check.rst>`_, views of commit 514031f on the signed-off layout
      - GDS, views and their check
      - sign-off +0.609 (session equal to 0.00 ps at every output)
