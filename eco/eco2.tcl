@@ -24,6 +24,27 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error ECO 7 "net [$net getName] has no driver"
+}
+
+# Tell whether a clock net comes from the clk port through buffers alone
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[driver $net] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
 # Pick the nearest of some flip-flops whose net on a pin has room for one more sink
 proc nearest_with_room {origin flops pin} {
   set best ""
@@ -33,9 +54,6 @@ proc nearest_with_room {origin flops pin} {
     if {$best eq "" || [distance $origin $flop] < [distance $origin $best]} {
       set best $flop
     }
-  }
-  if {$best eq ""} {
-    utl::error ECO 4 "no flip-flop near [$origin getName] has room on $pin"
   }
   return $best
 }
@@ -48,6 +66,23 @@ set bin_long [new_net eco2_bin_long]
 add_cell sg13g2_buf_2 eco2_bin_long [dict create A [output_net u_sweep.interval_long] X $bin_long] \
   [[register u_sweep.interval_long] getLocation]
 
+# List the leaves of the ungated core clock
+set ungated_leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && [ungated $net]} {
+    lappend ungated_leaves $net
+  }
+}
+set ungated_flops {}
+foreach net $ungated_leaves {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+      lappend ungated_flops [$iterm getInst]
+    }
+  }
+}
+puts "ECO: [llength $ungated_leaves] ungated leaves of clk, [llength $ungated_flops] scan flip-flops on them"
+
 foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
   set fired [register $trigger.fired]
   set point [$fired getLocation]
@@ -55,16 +90,34 @@ foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
   set decision [[$fired findITerm D] getNet]
   set compare_next [[[register $trigger.compared] findITerm D] getNet]
 
-  # Add the flip-flop on the decision register's clock leaf, named as synthesis names it
+  # Add the flip-flop on the decision register's clock leaf, or on the nearest ungated leaf with a
+  # free sink where that one is full, named as synthesis names it
   set leaf [[$fired findITerm CLK] getNet]
   if {[sinks $leaf] >= 8} {
-    utl::error ECO 5 "the clock leaf [$leaf getName] of [$fired getName] has no free sink"
+    set full [$leaf getName]
+    set leaf ""
+    foreach candidate $ungated_leaves {
+      if {[sinks $candidate] >= 8} continue
+      set buffer [[driver $candidate] getInst]
+      if {$leaf eq "" || [distance $fired $buffer] < [distance $fired [[driver $leaf] getInst]]} {
+        set leaf $candidate
+      }
+    }
+    if {$leaf eq ""} {
+      utl::error ECO 5 "no ungated clock leaf has a free sink for [$fired getName]"
+    }
+    set far [ord::dbu_to_microns [distance $fired [[driver $leaf] getInst]]]
+    puts "ECO: leaf $full of [$fired getName] is full, [$leaf getName] taken, its buffer $far um away"
   }
   set own [list]
   foreach name [array names ::registers $trigger.*] {
     lappend own $::registers($name)
   }
-  set reset [[[nearest_with_room $fired $own RESET_B] findITerm RESET_B] getNet]
+  set reset_flop [nearest_with_room $fired $own RESET_B]
+  if {$reset_flop eq ""} {
+    utl::error ECO 4 "no flip-flop of $trigger has room on its reset net"
+  }
+  set reset [[$reset_flop findITerm RESET_B] getNet]
   set last [odb::dbNet_create $block $trigger.last_exceeded]
   touch $last
   set flop [add_cell sg13g2_sdfrbp_1 "$trigger.last_exceeded\$_DFFE_PP0P_" \
@@ -78,7 +131,14 @@ foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
       lappend leaf_flops $inst
     }
   }
+  # Fall back to the scan flip-flops of every ungated leaf where those of this leaf have full enables
   set next [nearest_with_room $fired $leaf_flops SCE]
+  if {$next eq ""} {
+    set next [nearest_with_room $fired $ungated_flops SCE]
+  }
+  if {$next eq ""} {
+    utl::error ECO 4 "no scan flip-flop near [$fired getName] has room on its enable net"
+  }
   set scan_in [$next findITerm SCD]
   [$flop findITerm SCD] connect [$scan_in getNet]
   [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
