@@ -170,6 +170,9 @@ in Poppy with two runs side by side. The sign-off run took 11 minutes at 4 threa
   mutants all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
   mutants control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent, 1 set aside)
 
+The gate-level runs passed too (``signoff run signoff/hortensia_ibt.toml --only gatesim -j 4``, 24 of
+24 items in 273 s), on the synthesized and final netlists that the build folder held at the time, which
+were built from the frozen RTL.
+
 Not checked: the nine survivors are argued, not proved, and mutants 20 and 112 do change the timing of
-``MASK_STATUS.DONE`` at the ports. The gate-level runs of the bench (sign-off ``gatesim``) were not
-repeated, so the new checks have not yet run on the netlists.
+``MASK_STATUS.DONE`` at the ports.
