@@ -51,6 +51,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Scan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export SCAN_CHAINS = 8
 
 # Placement
