@@ -150,7 +150,7 @@
      endfunction
  
      // Sustained sweep rate with a saturated event port
-@@ -1027,8 +1029,8 @@
+@@ -1131,8 +1133,8 @@
          stimulus[i] = {8'hFF, 88'h0};
          expected[i] = 64'h0;
        end
@@ -161,7 +161,7 @@
        if (stimulus[0][95:88] == 8'hFF) begin
          tb_error($sformatf("case %s: no stimulus in tests/cases/%s.stim", name, name));
          return;
-@@ -1070,6 +1072,7 @@
+@@ -1174,6 +1176,7 @@
              tick(data[0]);
            end
            8'h05: wait_cycles(argument);
@@ -169,7 +169,7 @@
            default: begin
              tb_error($sformatf("case %s: unknown operation %h on line %0d", name, operation, line));
              break;
-@@ -1095,7 +1098,7 @@
+@@ -1199,7 +1202,7 @@
        int file;
        string name;
        int cases = 0;
@@ -178,7 +178,7 @@
        if (file == 0) begin
          tb_error("cannot open tb/vector_cases.txt");
          return;
-@@ -1124,6 +1127,7 @@
+@@ -1228,6 +1231,7 @@
          "rate": test_rate();
          "science": test_significance();
          "vectors": test_vectors();

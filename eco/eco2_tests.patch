@@ -51,7 +51,7 @@
  
 --- a/tb/ibt_tb_tests.sv
 +++ b/tb/ibt_tb_tests.sv
-@@ -896,10 +896,13 @@
+@@ -1000,10 +1000,13 @@
        foreach (fired_before[i])
          tb_check(model.fired_count[i] == 0, $sformatf("trigger %0d expected to stay unarmed", i));
  
