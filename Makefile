@@ -57,6 +57,26 @@ check-views:
 	  $(foreach corner,$(VIEW_CORNERS),--scale $(corner)=$($(corner)_VIEW_C_SCALE)) \
 	  --libs "slow=$(SLOW_LIB_FILES)" --libs "fast=$(FAST_LIB_FILES)"
 
+# Flow and sign-off hold slack on the worst sign-off endpoints of every mode and corner
+SIGNOFF_TIMING ?= build/signoff/$(TOP)/timing
+.PHONY: hold-compare
+hold-compare: $(FINAL_SPEF)
+	LAYOUT_DB=$(RESULTS)/6_final.odb SPEF=$(FINAL_SPEF_DIR)/typ.spef SLOW_SPEF=$(FINAL_SPEF_DIR)/slow.spef \
+	FAST_SPEF=$(FINAL_SPEF_DIR)/fast.spef FLOW_SDC=$(FLOW_SDC) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	python3 scripts/hold_compare.py --timing $(SIGNOFF_TIMING) --work $(CHECK_DIR)/hold_compare
+
+# The kit's DRC deck with its extra rules, which sign-off leaves out at this size, on four cores
+DRC_EXTRA_DIR ?= build/drc_extra
+.PHONY: drc-extra
+drc-extra: $(BUILD_DIR)/final.gds
+	rm -rf $(DRC_EXTRA_DIR)
+	mkdir -p $(DRC_EXTRA_DIR)
+	cp $< $(DRC_EXTRA_DIR)/$(TOP).gds
+	taskset -c 0-3 $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	  --path=$(DRC_EXTRA_DIR)/$(TOP).gds --topcell=$(TOP) --run_dir=$(DRC_EXTRA_DIR)/run --mp=4 \
+	  > $(DRC_EXTRA_DIR)/run.log 2>&1 || (tail $(DRC_EXTRA_DIR)/run.log; exit 1)
+	tail -5 $(DRC_EXTRA_DIR)/run.log
+
 # Whole sign-off: the layout to GDS, the sign-off command, then the own scripts
 signoff: final
 	status=0; \
