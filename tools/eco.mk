@@ -78,7 +78,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 define eco_layout
 	rm -rf $(2)/orfs
 	mkdir -p $(4)
-	ECO_NAME=$(1) ECO_START=$(abspath $(3)) ECO_OUT=$(4) ECO_RTL_TOP=$(5)/$(TOP).sv $(ECO_ENV) \
+	ECO_NAME=$(1) ECO_START=$(abspath $(3)) ECO_OUT=$(4) ECO_RTL_TOP=$(5)/$(TOP).sv ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_ENV) \
 	$(LAYPNR) -threads $(ECO_THREADS) -exit eco/$(1).tcl > $(2)/$(1).log 2>&1 || (tail -30 $(2)/$(1).log; exit 1)
 	ECO_NAME=$(1)_hold ECO_OUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_ENV) \
 	$(LAYPNR) -threads $(ECO_THREADS) -exit eco/hold.tcl > $(2)/$(1)_hold.log 2>&1 || (tail -30 $(2)/$(1)_hold.log; exit 1)
