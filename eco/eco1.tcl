@@ -16,7 +16,7 @@ puts "ECO: lanes $lanes"
 foreach lane $lanes {
   # Copy the clear for the four new loads, since its register drives up to six already
   set clear [new_net eco1_${lane}_clear]
-  add_cell sg13g2_buf_1 eco1_${lane}_clear [dict create A [output_net $lane.capture_clear] X $clear] \
+  add_cell sg13g2_buf_1 eco1_${lane}_clear [dict create A [tap [output_net $lane.capture_clear]] X $clear] \
     [[register $lane.capture_clear] getLocation]
   foreach half {0 1} side {low high} {
     set first [expr {16 * $half}]
@@ -31,7 +31,7 @@ foreach lane $lanes {
       foreach pin {A B C D} offset {0 1 2 3} {
         set bit [expr {$first + 4 * $group + $offset}]
         lappend flops [register "$lane.pixel_pair\[$bit\]"]
-        dict set pins $pin [output_net "$lane.pixel_pair\[$bit\]"]
+        dict set pins $pin [tap [output_net "$lane.pixel_pair\[$bit\]"]]
       }
       set net [new_net ${prefix}_zero_$group]
       dict set pins Y $net
@@ -45,7 +45,7 @@ foreach lane $lanes {
     add_cell sg13g2_nor4_1 ${prefix}_full [dict create A [lindex $zero_nets 0] B [lindex $zero_nets 1] \
       C [lindex $zero_nets 2] D [lindex $zero_nets 3] Y $full] $point
     set carry [new_net ${prefix}_carry]
-    add_cell sg13g2_and2_1 ${prefix}_carry [dict create A $full B [output_net "$lane.capture_mask\[$half\]"] \
+    add_cell sg13g2_and2_1 ${prefix}_carry [dict create A $full B [tap [output_net "$lane.capture_mask\[$half\]"]] \
       X $carry] $point
 
     # Hold the half at full scale, eight write-back bits a driver to keep within the fanout limit

@@ -8,16 +8,6 @@ regexp {parameter\s+int\s+WINDOW\s*=\s*(\d+)} [read $top] -> window
 close $top
 puts "ECO: window of $window bins"
 
-proc sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -45,12 +35,23 @@ proc ungated {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
+# List the buffers from a clock leaf up to the port
+proc tree_path {net} {
+  set path {}
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[driver $net] getInst]
+    lappend path $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
 # Pick the nearest of some flip-flops whose net on a pin has room for one more sink
 proc nearest_with_room {origin flops pin} {
   set best ""
   foreach flop $flops {
     set net [[$flop findITerm $pin] getNet]
-    if {$net eq "NULL" || [sinks $net] >= 8} continue
+    if {$net eq "NULL" || [llength [sinks $net]] >= 8} continue
     if {$best eq "" || [distance $origin $flop] < [distance $origin $best]} {
       set best $flop
     }
@@ -60,10 +61,10 @@ proc nearest_with_room {origin flops pin} {
 
 # Buffer the bin end beside its registers, which stand far from the triggers
 set bin_start [new_net eco2_bin_start]
-add_cell sg13g2_buf_4 eco2_bin_start [dict create A [output_net u_sweep.interval_start] X $bin_start] \
+add_cell sg13g2_buf_4 eco2_bin_start [dict create A [tap [output_net u_sweep.interval_start]] X $bin_start] \
   [[register u_sweep.interval_start] getLocation]
 set bin_long [new_net eco2_bin_long]
-add_cell sg13g2_buf_2 eco2_bin_long [dict create A [output_net u_sweep.interval_long] X $bin_long] \
+add_cell sg13g2_buf_2 eco2_bin_long [dict create A [tap [output_net u_sweep.interval_long]] X $bin_long] \
   [[register u_sweep.interval_long] getLocation]
 
 # List the leaves of the ungated core clock
@@ -88,26 +89,34 @@ foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
   set point [$fired getLocation]
   set prefix eco2_$trigger
   set decision [[$fired findITerm D] getNet]
-  set compare_next [[[register $trigger.compared] findITerm D] getNet]
+  set compare_next [tap [[[register $trigger.compared] findITerm D] getNet]]
 
-  # Add the flip-flop on the decision register's clock leaf, or on the nearest ungated leaf with a
-  # free sink where that one is full, named as synthesis names it
+  # Add the flip-flop on the decision register's clock leaf, named as synthesis names it. Where that
+  # leaf is full, take the leaf with a free sink that branches off the tree closest to it, and of
+  # those the nearest, so that its clock arrives about when the decision register's does.
   set leaf [[$fired findITerm CLK] getNet]
-  if {[sinks $leaf] >= 8} {
+  if {[llength [sinks $leaf]] >= 8} {
     set full [$leaf getName]
-    set leaf ""
+    set own_path [tree_path $leaf]
+    set best ""
     foreach candidate $ungated_leaves {
-      if {[sinks $candidate] >= 8} continue
-      set buffer [[driver $candidate] getInst]
-      if {$leaf eq "" || [distance $fired $buffer] < [distance $fired [[driver $leaf] getInst]]} {
-        set leaf $candidate
+      if {[llength [sinks $candidate]] >= 8} continue
+      set path [tree_path $candidate]
+      set level 0
+      while {[lindex $own_path $level] ni $path} {
+        incr level
+      }
+      set far [distance $fired [[driver $candidate] getInst]]
+      if {$best eq "" || $level < [lindex $best 0] || ($level == [lindex $best 0] && $far < [lindex $best 1])} {
+        set best [list $level $far $candidate]
       }
     }
-    if {$leaf eq ""} {
+    if {$best eq ""} {
       utl::error ECO 5 "no ungated clock leaf has a free sink for [$fired getName]"
     }
-    set far [ord::dbu_to_microns [distance $fired [[driver $leaf] getInst]]]
-    puts "ECO: leaf $full of [$fired getName] is full, [$leaf getName] taken, its buffer $far um away"
+    lassign $best level far leaf
+    puts "ECO: leaf $full of [$fired getName] is full, [$leaf getName] taken, [expr {$level + 1}] levels up,\
+      its buffer [ord::dbu_to_microns $far] um away"
   }
   set own [list]
   foreach name [array names ::registers $trigger.*] {
@@ -148,8 +157,8 @@ foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
   puts "ECO: [$flop getName] on leaf [$leaf getName], scan link into [$next getName]"
 
   # Decode the decision state and the bin end
-  set state0 [output_net $trigger.state\[0\]]
-  set state1 [output_net $trigger.state\[1\]]
+  set state0 [tap [output_net $trigger.state\[0\]]]
+  set state1 [tap [output_net $trigger.state\[1\]]]
   set decide [new_net ${prefix}_decide]
   add_cell sg13g2_nor2b_1 ${prefix}_decide [dict create A $state0 B_N $state1 Y $decide] $point
   if {[string match u_trigger_s* $trigger]} {
@@ -164,9 +173,9 @@ foreach trigger {u_trigger_s0 u_trigger_s1 u_trigger_l0 u_trigger_l1} {
   set zeros {}
   for {set bit 0} {$bit < 6} {incr bit} {
     if {($window >> $bit) & 1} {
-      lappend ones [output_net $trigger.fill\[$bit\]]
+      lappend ones [tap [output_net $trigger.fill\[$bit\]]]
     } else {
-      lappend zeros [output_net $trigger.fill\[$bit\]]
+      lappend zeros [tap [output_net $trigger.fill\[$bit\]]]
     }
   }
   if {[llength $ones] != 1 || [llength $zeros] != 5} {

@@ -15,6 +15,43 @@ proc output_net {name} {
   return $net
 }
 
+proc sinks {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# Give a net of the same value with room for one more sink under the fanout limit of 8: the net
+# itself, the output of a buffer that it drives, or a new buffer that takes over two of its sinks
+proc tap {net} {
+  set loads [sinks $net]
+  if {[llength $loads] < 8} {
+    return $net
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set copy [[$inst findITerm X] getNet]
+      if {[llength [sinks $copy]] < 8} {
+        return $copy
+      }
+    }
+  }
+  set name eco_tap_[llength $::eco_cells]
+  set copy [new_net $name]
+  set moved [lrange $loads 0 1]
+  set buffer [add_cell sg13g2_buf_1 $name [dict create A $net X $copy] [centre [lmap iterm $moved {$iterm getInst}]]]
+  foreach iterm $moved {
+    reconnect $iterm $copy
+  }
+  puts "ECO: [$net getName] is full, two of its sinks moved to [$buffer getName]"
+  return $copy
+}
+
 proc touch {net} {
   dict set ::eco_nets [$net getName] $net
 }
