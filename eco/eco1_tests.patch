@@ -1,35 +1,50 @@
 --- /dev/null
 +++ b/tb/ibt_fullscale_tb.sv
-@@ -0,0 +1,33 @@
+@@ -0,0 +1,48 @@
 +// Hortensia-IBT testbench with bank preload
 +
 +module ibt_fullscale_tb;
 +  timeunit 1ns;
 +  timeprecision 1ps;
 +
++  ibt_tb bench ();
++
++  // Give every bank model a port for preloaded words
++  bind SRAM_2P_behavioral_bm_bist ibt_tb_preload_tap tap (.clk(B_CLK));
++
++endmodule
++
++// Bank preload tap
++module ibt_tb_preload_tap (
++  input logic clk
++);
++  timeunit 1ns;
++  timeprecision 1ps;
++
 +  import ibt_tb_pkg::*;
 +
-+  ibt_tb bench ();
++  int bank = -1;
 +  preload_t request;
 +
-+  initial preload_backdoor = 1;
++  // Tell the bank by the lane in the instance path, which a flattened design keeps in its names
++  initial begin
++    string path;
++    path = $sformatf("%m");
++    for (int i = 0; i + 9 <= path.len(); i++)
++      if (path.substr(i, i + 6) == "u_lane_")
++        bank = (path[i + 7] == "l" ? 4 : 0) + (path[i + 8] - "0");
++    if (bank < 0)
++      tb_error($sformatf("preload tap %s names no lane", path));
++    preload_backdoor = 1;
++  end
 +
-+  // Write requested words straight into the bank models between clock edges
-+  always @(negedge bench.ports.clk) begin
-+    while (preload_requests.size() != 0) begin
++  // Write a word for this bank straight into the model between clock edges
++  always @(negedge clk) begin
++    if (preload_requests.size() != 0 && preload_requests[0].bank == bank) begin
 +      request = preload_requests.pop_front();
 +      $display("[%0.1f us] preload: bank %0d word %0d = %h", $realtime / 1000.0, request.bank, request.address,
 +               request.data);
-+      case (request.bank)
-+        0: bench.dut.u_lane_s0.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        1: bench.dut.u_lane_s1.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        2: bench.dut.u_lane_s2.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        3: bench.dut.u_lane_s3.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        4: bench.dut.u_lane_l0.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        5: bench.dut.u_lane_l1.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        6: bench.dut.u_lane_l2.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+        default: bench.dut.u_lane_l3.u_bank.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
-+      endcase
++      SRAM_2P_behavioral_bm_bist.mem_arr[request.address] = request.data;
 +    end
 +  end
 +
