@@ -94,13 +94,13 @@ proc add_cell {master name pins point} {
   }
   $cell setLocation {*}$point
   $cell setPlacementStatus PLACED
+  set ::eco_target($cell) $point
   lappend ::eco_cells $cell
   return $cell
 }
 
-# Clear the fill cells around each new cell, so that it finds free sites near its point, then
-# legalize the new cells with every other cell locked
-proc place_new_cells {} {
+# Clear the fill cells within a reach of some cells' points
+proc clear_fill {cells reach} {
   set block [ord::get_db_block]
   set bucket [ord::microns_to_dbu 20.0]
   foreach inst [$block getInsts] {
@@ -108,15 +108,16 @@ proc place_new_cells {} {
     lassign [$inst getLocation] x y
     lappend fill_grid([expr {$x / $bucket}],[expr {$y / $bucket}]) $inst
   }
-  set reach_y [ord::microns_to_dbu 4.0]
+  set reach_y [ord::microns_to_dbu [expr {$reach / 2.0}]]
   set removed 0
-  foreach cell $::eco_cells {
-    set box [$cell getBBox]
-    set reach_x [expr {[ord::microns_to_dbu 8.0] + [$box dx]}]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
+  foreach cell $cells {
+    lassign $::eco_target($cell) x y
+    set width [[$cell getMaster] getWidth]
+    set reach_x [expr {[ord::microns_to_dbu $reach] + $width}]
+    set x0 [expr {$x - $reach_x}]
+    set x1 [expr {$x + $width + $reach_x}]
+    set y0 [expr {$y - $reach_y}]
+    set y1 [expr {$y + [[$cell getMaster] getHeight] + $reach_y}]
     for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
       for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
         if {![info exists fill_grid($i,$j)]} continue
@@ -134,18 +135,47 @@ proc place_new_cells {} {
       }
     }
   }
-  puts "ECO: $removed fill cells removed around the new cells"
+  return $removed
+}
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::eco_cells} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Legalize the new cells with every other cell locked, clearing the fill around each one's point
+# first. A cell that lands over 20 um from its point goes back there, with a wider reach cleared.
+proc place_new_cells {} {
+  set block [ord::get_db_block]
+  foreach cell $::eco_cells {
+    if {![info exists ::eco_target($cell)]} {
+      set ::eco_target($cell) [$cell getLocation]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set limit [ord::microns_to_dbu 20.0]
+  set cells $::eco_cells
+  set reach 8.0
+  for {set round 1} {[llength $cells] > 0} {incr round} {
+    if {$round > 4} {
+      utl::error ECO 8 "[llength $cells] new cells stand over 20 um from their points"
+    }
+    puts "ECO: round $round, [clear_fill $cells $reach] fill cells removed within $reach um of [llength $cells] cells"
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::eco_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set cells {}
+    foreach cell $::eco_cells {
+      lassign [$cell getLocation] x y
+      lassign $::eco_target($cell) target_x target_y
+      if {abs($x - $target_x) + abs($y - $target_y) > $limit} {
+        lappend cells $cell
+        $cell setLocation $target_x $target_y
+      }
+    }
+    set reach [expr {$reach * 2.5}]
   }
   check_placement -verbose
 }
