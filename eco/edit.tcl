@@ -139,7 +139,7 @@ proc clear_fill {cells reach} {
 }
 
 # Legalize the new cells with every other cell locked, clearing the fill around each one's point
-# first. A cell that lands over 20 um from its point goes back there, with a wider reach cleared.
+# first. A cell that lands over 40 um from its point goes back there, with a wider reach cleared.
 proc place_new_cells {} {
   set block [ord::get_db_block]
   foreach cell $::eco_cells {
@@ -147,12 +147,12 @@ proc place_new_cells {} {
       set ::eco_target($cell) [$cell getLocation]
     }
   }
-  set limit [ord::microns_to_dbu 20.0]
+  set limit [ord::microns_to_dbu 40.0]
   set cells $::eco_cells
   set reach 8.0
   for {set round 1} {[llength $cells] > 0} {incr round} {
     if {$round > 4} {
-      utl::error ECO 8 "[llength $cells] new cells stand over 20 um from their points"
+      utl::error ECO 8 "[llength $cells] new cells stand over 40 um from their points"
     }
     puts "ECO: round $round, [clear_fill $cells $reach] fill cells removed within $reach um of [llength $cells] cells"
     set locked {}

@@ -11,6 +11,13 @@ synth = "build/eco1/synth/hortensia_ibt.v"
 def = "build/eco1/final.def"
 gds = "build/eco1/final.gds"
 
+# Full-scale pixels, reached by preloading the bank models, since 65,535 sweeps into one pixel take
+# 16.8 million cycles
+[[extra_bench]]
+top = "ibt_fullscale_tb"
+files = ["build/eco1/tb/ibt_tb_ports.sv", "build/eco1/tb/ibt_tb_pkg.sv", "build/eco1/tb/ibt_tb_bench.sv", "build/eco1/tb/ibt_tb_tests.sv", "build/eco1/tb/ibt_port_checks.sv", "build/eco1/tb/ibt_tb.sv", "build/eco1/tb/ibt_fullscale_tb.sv"]
+plusargs = ["+test=fullscale +vector_root=build/eco1/"]
+
 # Functional mode, test controls held inactive
 [[mode]]
 name = "func"

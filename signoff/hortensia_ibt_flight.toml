@@ -11,6 +11,13 @@ synth = "build/flight/synth/hortensia_ibt.v"
 def = "build/flight/final.def"
 gds = "build/flight/final.gds"
 
+# Full-scale pixels, reached by preloading the bank models, since 65,535 sweeps into one pixel take
+# 16.8 million cycles
+[[extra_bench]]
+top = "ibt_fullscale_tb"
+files = ["build/flight/tb/ibt_tb_ports.sv", "build/flight/tb/ibt_tb_pkg.sv", "build/flight/tb/ibt_tb_bench.sv", "build/flight/tb/ibt_tb_tests.sv", "build/flight/tb/ibt_port_checks.sv", "build/flight/tb/ibt_tb.sv", "build/flight/tb/ibt_fullscale_tb.sv"]
+plusargs = ["+test=fullscale +vector_root=build/flight/"]
+
 # Functional mode, test controls held inactive
 [[mode]]
 name = "func"
