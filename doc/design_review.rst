@@ -60,9 +60,12 @@ by their plusargs (``test=NAME``).
    * - DR-7
      - One delay cell on ``B_DIN`` misses hold by 0.16 ns at the slow corner and 0.05 ns at the fast one.
      - serious
-     - About two delay cells on each SRAM data input, bank clock pins scheduled about 0.2 ns early, hold
-       repair with the slow and fast libraries loaded.
-     - Sign-off hold at the slow, typical and fast corners in both modes (``runs/signoff_first.rst``)
+     - About two delay cells on each SRAM data input, bank clock pins clocked up to about 0.2 ns early,
+       hold repair with the slow and fast libraries loaded and the wires of each corner estimated as
+       sign-off extracts them, and a last hold repair on the routed layout.
+     - Sign-off hold at the slow, typical and fast corners in both modes, and ``make hold-compare``,
+       which holds the flow's last hold slack to sign-off's within 20 ps on the 20 worst endpoints of
+       every mode and corner (``runs/hold_margin.rst``)
    * - DR-8
      - Band 1 holds N = 800 with no further events, and k changes from 3 to 5. T stays 442.4 instead of
        470.7, and pixels 443 to 470 are flagged against the setting.
@@ -81,8 +84,9 @@ by their plusargs (``test=NAME``).
        flip-flop would need a ninth sink.
      - minor
      - The clock tree keeps a free sink on a leaf beside each rate trigger's decision register.
-     - ``scripts/check_eco_room.tcl`` in ``make own-checks`` fails a layout whose decision-register leaf
-       has 8 sinks. The tree script does not reserve the sink by construction
+     - The step after the tree (``flow/cts_repair.tcl``) moves a sink off any full decision-register
+       leaf, and ``scripts/check_eco_room.tcl`` in ``make own-checks`` fails a layout whose
+       decision-register leaf has 8 sinks
    * - R2-1
      - The next event is taken for prefetch, then imaging is disabled. If the core waits for "no event
        taken" while the taken event is never swept, a mask access hangs.
