@@ -113,3 +113,19 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not routed again
      - not routed again
      - 2,062,984
+   * - `ECO tests <eco_tests.rst>`_, first ECO RTL with its tests, function groups (commit ecf7b54)
+     - RTL: design, bench, coverage, mutants passed, also with the full-scale extra bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+   * - `ECO tests <eco_tests.rst>`_, flight RTL with both test patches, function groups (commit ecf7b54)
+     - RTL: design, bench, coverage, mutants passed, also with the full-scale extra bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
