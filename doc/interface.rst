@@ -7,7 +7,9 @@ on a second valid/ready port. Software configures it and reads its status throug
 ring. This page gives everything that is visible at the ports and in the registers, for both databases:
 the engineering model (``hortensia_ibt``) and the flight database (``hortensia_ibt_flight``, with both
 functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
-same in both. The specification gives the internal organization and the arithmetic.
+same in both. The intermediate database with the first ECO alone (``hortensia_ibt_eco1``) behaves as the
+flight database in the pixels, ``peak``, ``flagged`` and ``full_scale``, and as the engineering model in the
+rate triggers. The specification gives the internal organization and the arithmetic.
 
 Ports
 -----
