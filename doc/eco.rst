@@ -2,9 +2,9 @@ Functional ECOs
 ===============
 
 Two functional changes land after netlist freeze, on the routed database of the engineering model, in this
-order. Macros, pins and the clock tree stay frozen. Each change may add cells and move up to 500 existing
-ones, and its new flip-flops join existing clock leaves and scan chains. This page is the plan for both.
-Neither is carried out yet.
+order. The first is the ECO 1 database, and the second, built on top of it, is the flight database. Macros,
+pins, the outline and the clock tree stay frozen. Each change may add cells and move up to 500 existing
+ones, and its new flip-flops join existing clock leaves and scan chains.
 
 Changes
 -------
@@ -13,46 +13,145 @@ Changes
    :header-rows: 1
 
    * - ECO
-     - RTL change
-     - Logic touched
+     - RTL change (patch)
+     - Gates added by the stage
    * - 1, saturating pixels
      - In ``ibt_update_lane``, each of the two 16-bit increments stops at 65,535, and ``wrapped`` then marks
-       an increment that was lost at full scale
-     - The increment block of the eight lanes: two 16-bit adders a lane, about 40 cells a lane
+       an increment that was lost at full scale (``eco/eco1_rtl.patch``)
+     - 49 in each of the eight lanes, 392 in all, plus one buffer where a pixel register has no free sink
    * - 2, two consecutive bins
-     - In ``ibt_rate_trigger``, a new flip-flop keeps whether the last compared bin was over the threshold,
-       and ``fired`` needs both. The flip-flop clears at every bin end that is not compared and while the
-       trigger is not armed
-     - The decision block of the four triggers: one flip-flop and a few gates each
+     - In ``ibt_rate_trigger``, the flip-flop ``last_exceeded`` keeps whether the last compared bin was over
+       the threshold, and ``fired`` needs both. The flip-flop clears at every bin end that is not compared
+       and while the trigger is not armed (``eco/eco2_rtl.patch``)
+     - One scan flip-flop and nine gates in each short trigger, ten in each long one, and two bin-end
+       buffers, 44 cells in all
 
-The RTL keeps the increment and the trigger decision in their own small always blocks, so each patch stays
-local. Both changes are kept as patches in ``eco/``, which the build applies to a copy of ``rtl/``, so that
-``make`` still rebuilds the frozen database from the unchanged RTL.
+The frozen RTL, scripts and settings stay as they are, so ``make`` still rebuilds the engineering model.
+The build applies each patch to a copy of ``rtl/``: ECO 1 in ``build/eco1/rtl``, both in
+``build/flight/rtl``. The test patches (``eco/eco1_tests.patch``, ``eco/eco2_tests.patch``) are applied the
+same way to copies of ``tb/`` and ``tests/``.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco1``
+     - Patched RTL and bench, synthesis of the patched RTL with the frozen script, the ECO 1 stage on
+       ``6_final.odb`` of ``build/flow``, then the flow's final report and GDS merge, into ``build/eco1``
+   * - ``make flight``
+     - The same for ECO 2 on top of ECO 1, from the ECO 1 database, into ``build/flight``
+   * - ``make equivalence-eco1``, ``make equivalence-flight``
+     - Equivalence of each stage's netlist with its patched RTL, by the rules of ``make equivalence``
+   * - ``make check-eco-flops``
+     - Checks that the new flip-flops of the flight database are scan flip-flops on shared clock leaves of
+       at most 8 sinks, fed from ``clk`` through buffers alone, and that every chain runs from its
+       ``scan_in`` through each scan flip-flop once to its ``scan_out``
+
+``ECO1_START`` and ``FLIGHT_START`` name the results folder that a stage starts from, so that you can run a
+stage on a copy of the engineering model. Each stage runs at 4 threads (``ECO_THREADS``).
+
+The sign-off configurations are ``signoff/hortensia_ibt_eco1.toml`` and
+``signoff/hortensia_ibt_flight.toml``. They include the locked limits, take the patched RTL and bench from
+``eco/hortensia_ibt_eco1.json`` and ``eco/hortensia_ibt_flight.json``, and keep the modes, macros, port
+budgets and crossings of the engineering model. Their ``[frozen]`` table starts from the DEF of the stage
+before (``-D before=FOLDER`` points it at a copy) and keeps ports, pins, pin order, outline and clock tree.
+The four new flip-flops are the only listed exceptions, since each adds a sink to the tree. A goal holds
+``cells_moved`` to 500 at most.
+
+The stage
+---------
+
+Each stage is an OpenROAD script (``eco/eco1.tcl``, ``eco/eco2.tcl``) that finds every object by query,
+with the shared steps in ``eco/stage.tcl``, ``eco/edit.tcl`` and ``eco/finish.tcl``:
+
+1. Read the routed database of the stage before with both corners and its constraints, and index the
+   flip-flops by their RTL names.
+2. Open an incremental global route, add the new cells, each at the point of what it drives, and rewire
+   the data inputs that change. A source net that already has 8 sinks is tapped through a buffer.
+3. Remove the fill cells within 8 um of each new cell, legalize the new cells with every other cell
+   ``LOCKED``, and set them ``PLACED`` again.
+4. Destroy the wires of every touched net, close the incremental route, route in detail, check antennas,
+   fill the rows again and join the supplies.
+5. Extract with sign-off's via resistances, scale the capacitance by 1.12 for the slow corner and 0.88 for
+   the fast one, and repair hold under 0.06 ns at both corners with the flow's constraints, moving no
+   other cell.
+6. Repeat the hold repair at the fast corner in shift mode (``eco/hold.tcl``), which times the scan
+   inputs from the clock pins.
+7. Hand the database to the flow as ``6_1_fill.odb``, whose final report writes the DEF, netlist and
+   parasitics, and whose KLayout merge writes the GDS.
+
+The stages route nothing else again, build no clock tree and place no old cell anew.
+
+ECO 1 gates
+-----------
+
+The frozen write-back logic already zeroes the data on a clear. For each half of the word, the stage
+detects a full-scale pixel with its increment and forces every write-back bit of that half high, unless the
+word is cleared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells per half
+     - Function
+   * - 4 ``nand4``
+     - A zero among four bits of ``pixel_pair``
+   * - ``nor4``, ``and2``
+     - All 16 bits set, and the increment bit of ``capture_mask``: the carry out of the half
+   * - 2 ``nor2b``
+     - The carry without ``capture_clear``, each driving eight data bits
+   * - 16 ``or2``
+     - The old ``write_data`` input ORed with it
+
+One buffer a lane copies ``capture_clear``, since its register already drives up to six loads.
+``wrapped`` is unchanged, because the carry still marks an increment at full scale.
+
+ECO 2 gates
+-----------
+
+Each trigger gets the flip-flop ``u_trigger_*.last_exceeded`` and these gates, with the old input of
+``fired`` (``F``, the decision) and of ``compared`` (``G``, which at a bin end holds whether the bin is
+compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - ``nor2b``
+     - ``decide``, the decision state (state 2)
+   * - ``and2`` (long triggers)
+     - The long bin end, ``interval_start`` and ``interval_long``, each from a buffer beside its register
+   * - ``nor3``, ``nor2``, ``and4``
+     - The flip-flop while armed: ``fill`` equal to the window (32) and the flip-flop set
+   * - ``and2``, two ``mux2``
+     - The next state: ``Q`` and ``G`` at a bin end, ``F`` at the decision, else the armed term
+   * - ``nand2b``, ``and2``
+     - ``F`` held back at the decision unless ``Q`` is set, into ``fired``
+
+The flip-flop joins the clock leaf of its trigger's ``fired`` register, which comes from ``clk`` through
+buffers alone and so runs at every bin end. Where that leaf already has 8 sinks, the stage takes the leaf
+with a free sink that branches off the tree closest to it, and of those the nearest. The flip-flop is
+stitched into the chain ahead of the nearest scan flip-flop on its leaf whose enable net has a free sink,
+and takes that flip-flop's ``scan_en`` net. Its reset comes from the nearest register of the same trigger
+whose reset net has a free sink. It is named as synthesis of the patched RTL names it, so that the
+equivalence checks pair it by name.
 
 Room and clocking
 -----------------
 
-The lanes stand in channels A and B, whose placement density the floorplan check holds below 60%
-(49% to 51% in the current layout), so the saturation logic fits beside the lanes without moving more than
-a few cells. The trigger's new flip-flop must sit on a clock that runs at every bin end, so it joins the
-trigger's ungated clock leaf rather than the gated window clock, and the tree must keep a free sink on a
-leaf beside each trigger's decision register. The clock tree script does not reserve it by construction,
-but ``make own-checks`` fails a layout where such a leaf already has 8 sinks, and reports the local
-density around every lane and trigger in 40 um bins.
+The lanes stand in channels A and B, whose placement density stays below 60%, so the new cells of ECO 1
+find sites within about 20 um of their points. The trigger's flip-flop must sit on a clock that runs at
+every bin end, so it joins an ungated ``clk`` leaf rather than the gated window or work clock. After the
+clock tree is built, the flow keeps a free sink on the leaf of each decision register, and ``make
+own-checks`` (the ECO room check) fails a layout where such a leaf has 8 sinks. The stage's fallback to
+another leaf serves only a layout built without that step. Its leaf can stand over 100 um away, with a
+clock up to a tree level apart, so check hold at the new flip-flop's chain link there.
 
-Script outline
---------------
-
-Each ECO is a scripted stage on the routed database:
-
-1. Read the routed database of the stage before, and the sign-off parasitics of each corner.
-2. Apply the patch to a copy of the RTL and synthesize it with the frozen synthesis settings.
-3. Copy the fan-in cones of the changed registers from the new netlist into the database, matched by
-   register name, and remove the logic that no longer drives anything.
-4. Place the new cells with the existing cells locked, then let only new and resized cells move in
-   detailed placement.
-5. Stitch each new flip-flop into the nearest scan chain, and connect it to the reserved clock leaf.
-6. Remove fill, route the changed nets incrementally (global route with ``-start_incremental`` and
-   ``-end_incremental``, then detailed route), repair antennas, and fill again.
-7. Prove the new netlist equal to the changed RTL, and run the ECO's own sign-off configuration, with the
-   same limits and a ``[frozen]`` table that holds macros, pins, the clock tree and the outline.
+A new cell that lands over 40 um from its point, where the fill cleared around it left no gap of its
+width, goes back to its point, and the stage clears a wider reach (20, 50 and 125 um) before it legalizes
+again. A flip-flop far from its leaf buffer breaks the clock slew limit.
