@@ -129,3 +129,43 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not routed
      - not routed
      - not synthesized
+   * - `Hold margin <hold_margin.rst>`_, corner estimates and shift hold views, skew bound 0.3 ns (commit fb5c047)
+     - GDS, sign-off timing groups
+     - +0.578; sign-off +0.583
+     - 0.00
+     - +0.191 slow, +0.116 fast; sign-off +0.117
+     - not read
+     - not read
+     - 2,068,540
+   * - `Clock tree with OCV <clock_tree_ocv.rst>`_, skew bound 0.2 ns, trial
+     - GDS, flow timing
+     - +0.873
+     - 0.00
+     - +0.272 slow, +0.103 fast
+     - not read
+     - not read
+     - 2,073,959
+   * - `Hold margin <hold_margin.rst>`_, margin 0.08 ns before routing, trial (as commit 36011e2)
+     - GDS, flow timing
+     - +0.849
+     - 0.00
+     - +0.200 slow, +0.105 fast
+     - not read
+     - not read
+     - 2,067,886
+   * - `Scan enable tree <scan_enable_tree.rst>`_ before detailed placement (commit f1dede1)
+     - GDS, whole sign-off (all passed but the record of setup slack, which had moved)
+     - +0.781; sign-off +0.785
+     - 0.00
+     - +0.183 slow, +0.094 fast; sign-off +0.104
+     - not read
+     - not read
+     - 2,070,345
+   * - Engineering-model database, free sink kept by the decision registers (commit 4b48987)
+     - GDS, whole sign-off, SIGNOFF PASS in 36 minutes at 8 cores
+     - +0.653; sign-off +0.741
+     - 0.00
+     - +0.189 slow, +0.092 fast; sign-off +0.105
+     - 2 (global route)
+     - 0 (router's check)
+     - 2,068,124
