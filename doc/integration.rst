@@ -73,9 +73,10 @@ pessimistic.
 
 Each output pin's capacitance in the Liberty views stands for the wire inside the block between the
 output buffer and the pin, and your timer must add it to the pin's load, as OpenSTA does. It reaches
-168 fF (fast) to 214 fF (slow) at ``scan_out[7]``, whose buffer sits far from its pin. Checked against sign-off's own timing of the
-outputs, every clock-to-output arc of the slow and fast views lies 2 to 11 ps later than the flat figure
-(views of commit 514031f on the signed-off layout).
+110 fF (fast) to 140 fF (slow) at ``scan_out[6]``, whose buffer sits far from its pin. Checked against a
+session timed like sign-off, every clock-to-output arc of the slow views lies within 11.7 ps and of the
+fast views within 8.7 ps of the flat figure (``make check-views`` on the views of the engineering model,
+layout of commit 4b48987).
 
 The mode constraints are the ones that sign-off timed, written out with their reference registers
 resolved at the typical corner. Ports are budgeted from the mean arrival of the register clock, so
@@ -120,11 +121,12 @@ Power
 -----
 
 The block's grid uses Metal5 and TopMetal1. Its supply pins are 31 ``VDD`` and 31 ``VSS`` straps on
-TopMetal1, each 2.2 um wide and running from y 11 to y 1,690 um, at a pitch of 75.6 um per net. The first
-``VSS`` strap is centred at x 23.68 um and the first ``VDD`` strap at x 61.48 um. Join every strap from
+TopMetal1, each 2.2 um wide and running from y 11 to y 1,690 um, at a pitch of 76.36 um per net and
+alternating between the nets. The first strap is centred at x 20.15 um, the second at x 58.33 um and the
+last at x 2,349.13 um, each end strap 10.07 um inside the core. Join every strap from
 TopMetal2. The requirement gives the whole static IR drop budget of 3% per rail to this level. If your top
 level takes part of it, the block's share must shrink by the same amount, because the drops add. The
-block's sign-off read a static drop of 0.07% (0.84 mV), with the supply taken at every TopMetal1 strap, so
+block's sign-off read a static drop of 0.061% (0.73 mV, layout of commit 4b48987), with the supply taken at every TopMetal1 strap, so
 the drop of your own grid down to the straps comes on top of it.
 
 Clocks and timing
@@ -145,29 +147,30 @@ are measured from, the mean arrival at the block's ``clk`` registers:
      - ``ring_clk``, mean at the registers
      - ``ring_clk``, earliest to latest sink
    * - Slow (1.08 V, 125 C)
-     - 2.202 ns
-     - 1.708 to 2.232 ns
-     - 1.103 ns
-     - 0.861 to 0.930 ns
+     - 1.815 ns
+     - 1.622 to 2.024 ns
+     - 1.239 ns
+     - 1.225 to 1.251 ns
    * - Typical (1.20 V, 25 C)
-     - 1.382 ns
-     - 1.058 to 1.410 ns
-     - 0.691 ns
-     - 0.539 to 0.594 ns
+     - 1.158 ns
+     - 1.030 to 1.317 ns
+     - 0.778 ns
+     - 0.758 to 0.792 ns
    * - Fast (1.32 V, -40 C)
-     - 0.912 ns
-     - 0.699 to 0.939 ns
-     - 0.452 ns
-     - 0.356 to 0.408 ns
+     - 0.781 ns
+     - 0.688 to 0.905 ns
+     - 0.514 ns
+     - 0.495 to 0.533 ns
 
-The means are sign-off's, with the 5% derate and a ``sg13g2_buf_2`` driving each clock pin (the passing
-sign-off of the engineering model, layout of commit e97ae4f). The earliest and latest sinks are the
-Liberty views' clock tree paths for a rising clock at zero slew, without derate (views of commit 514031f
-on the same layout), and include the SRAM clock pins, which are clocked ahead of the flip-flops. The
-project's own clock tree check read the same tree at 1.815 to 2.339 ns at the slow corner, with a skew of
-0.525 ns slow, 0.352 ns typical and 0.240 ns fast. For ``LEVEL=eco1`` and ``flight`` these figures are
-measured again by the level's sign-off and by ``make views``, whose Liberty files give the clock tree
-paths. The port budgets assume that alignment:
+The means are sign-off's, with the 5% derate and a ``sg13g2_buf_2`` driving each clock pin, from the
+passing sign-off of the engineering model on the layout of commit 4b48987. The earliest and latest sinks
+are the project's own clock tree check (``make check-clock-tree``) on the same layout and sign-off's
+parasitics, without derate, and include the 17 SRAM clock pins, which are clocked 0.1 to 0.21 ns ahead of
+their capture flip-flops. With the 5% derate that check reads 2.125 ns of insertion and 0.555 ns of skew
+at the slow corner. The ECOs keep the clock tree, and add only the second ECO's four flip-flops to
+existing leaves, so these figures stand for all three levels. Each level's sign-off and ``make views``
+measure them again, and the Liberty files give the clock tree paths. The port budgets assume that
+alignment:
 
 .. list-table::
    :header-rows: 1
