@@ -169,3 +169,19 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - 2 (global route)
      - 0 (router's check)
      - 2,068,124
+   * - `ECO 1 <eco1.rst>`_, saturating pixels on the database of commit 4b48987 (scripts 0ed3e54)
+     - GDS, whole sign-off, SIGNOFF PASS in 42 minutes at 4 cores
+     - +0.653; sign-off +0.741
+     - 0.00
+     - +0.186 slow, +0.107 fast; sign-off +0.106
+     - not routed again globally
+     - 0 (router's check)
+     - 2,071,818
+   * - `ECO 2 <eco2.rst>`_, two consecutive bins on the ECO 1 database (scripts 0ed3e54)
+     - GDS, whole sign-off, SIGNOFF PASS in 43 minutes at 4 cores
+     - +0.652; sign-off +0.740
+     - 0.00
+     - +0.186 slow, +0.106 fast; sign-off +0.104
+     - not routed again globally
+     - 0 (router's check)
+     - 2,072,549

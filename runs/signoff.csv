@@ -14,3 +14,33 @@ hortensia_ibt,setup_slack_ns,0.740831
 hortensia_ibt,synth_cells,26061
 hortensia_ibt,timed_endpoints,48141
 hortensia_ibt,wire_length_um,2.25556e+06
+hortensia_ibt_eco1,bench_events_per_s,468769
+hortensia_ibt_eco1,bench_report_latency_cycles,520
+hortensia_ibt_eco1,cell_area_um2,816128
+hortensia_ibt_eco1,core_area_um2,3.94258e+06
+hortensia_ibt_eco1,die_area_um2,4.03015e+06
+hortensia_ibt_eco1,excepted_endpoints,16814
+hortensia_ibt_eco1,exceptions,12
+hortensia_ibt_eco1,hold_slack_ns,0.105597
+hortensia_ibt_eco1,max_delays_ns,8
+hortensia_ibt_eco1,period_ns,8.333
+hortensia_ibt_eco1,power_mw,80.9231
+hortensia_ibt_eco1,setup_slack_ns,0.740831
+hortensia_ibt_eco1,synth_cells,26123
+hortensia_ibt_eco1,timed_endpoints,48141
+hortensia_ibt_eco1,wire_length_um,2.28327e+06
+hortensia_ibt_flight,bench_events_per_s,468769
+hortensia_ibt_flight,bench_report_latency_cycles,520
+hortensia_ibt_flight,cell_area_um2,816859
+hortensia_ibt_flight,core_area_um2,3.94258e+06
+hortensia_ibt_flight,die_area_um2,4.03015e+06
+hortensia_ibt_flight,excepted_endpoints,16822
+hortensia_ibt_flight,exceptions,12
+hortensia_ibt_flight,hold_slack_ns,0.104009
+hortensia_ibt_flight,max_delays_ns,8
+hortensia_ibt_flight,period_ns,8.333
+hortensia_ibt_flight,power_mw,80.95
+hortensia_ibt_flight,setup_slack_ns,0.739982
+hortensia_ibt_flight,synth_cells,26144
+hortensia_ibt_flight,timed_endpoints,48165
+hortensia_ibt_flight,wire_length_um,2.29079e+06
