@@ -100,7 +100,10 @@ by their plusargs (``test=NAME``).
      - serious
      - Each image carries a sticky flag set when an increment carries out of 16 bits, reported as the
        ``full_scale`` bit.
-     - ``tests/unit/lane_tb.sv`` (a pixel brought to 65,535, then wrapped)
+     - ``tests/unit/lane_tb.sv`` (a pixel brought to 65,535, then wrapped). In the ECO 1 and flight
+       databases, where pixels hold at 65,535, the same bench with the ECO 1 test patch, and the
+       ``fullscale`` case of ``tb/ibt_fullscale_tb.sv`` (pixels preloaded near full scale in both halves,
+       bands and intervals, held, flagged and cleared after the scan)
    * - R2-3
      - ``rpt_ready`` held low for five short boundaries. The plan did not say whether a report without room
        stalls the scan, is dropped or overwrites.
@@ -121,4 +124,6 @@ by their plusargs (``test=NAME``).
      - serious
      - The new flip-flop is cleared at every bin end that is not compared and while the trigger is not
        armed, on the trigger's own clock, which runs at every bin end.
-     - The model's second-ECO mode and its checks. The ECO itself and its bench are not built yet
+     - The model's second-ECO mode and its checks, and in the flight database the ``consecutive`` case
+       of ``test=vectors`` (two compared bins over threshold fire; a lone bin, a bin over with a paused bin
+       between, and a bin over after a disable and re-arm do not), on all four triggers
