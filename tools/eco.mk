@@ -3,7 +3,7 @@
 # Stage folders and the database that each stage starts from
 ECO1_DIR ?= build/eco1
 FLIGHT_DIR ?= build/flight
-ECO1_START ?= build/flow/orfs/results/ihp-sg13g2/$(TOP)/base
+ECO1_START ?= $(RESULTS)
 FLIGHT_START ?= $(abspath $(ECO1_DIR)/orfs)/results/ihp-sg13g2/$(TOP)/base
 ECO1_RESULTS = $(abspath $(ECO1_DIR)/orfs)/results/ihp-sg13g2/$(TOP)/base
 FLIGHT_RESULTS = $(abspath $(FLIGHT_DIR)/orfs)/results/ihp-sg13g2/$(TOP)/base
@@ -97,6 +97,7 @@ endef
 ECO_SCRIPTS = eco/stage.tcl eco/edit.tcl eco/finish.tcl eco/hold.tcl
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.sdc: $(ECO1_DIR)/final.def
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(BUILD_DIR)/final.def
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.sdc eco/eco1.tcl $(ECO_SCRIPTS) \
 	$(ECO1_DIR)/rtl/.patched
