@@ -79,8 +79,9 @@ drc-extra: $(BUILD_DIR)/final.gds
 
 # Whole sign-off of the three levels (engineering model, ECO 1, flight): each database to GDS, the
 # sign-off command on it, then the project's own checks on it. The levels run side by side under
-# make -j 3; SIGNOFF_ARGS=--release applies the release bars.
+# make -j 3; SIGNOFF_JOBS sets each run's cores, and SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
 .PHONY: signoff signoff-base signoff-eco1 signoff-flight
@@ -91,14 +92,14 @@ signoff: signoff-base signoff-eco1 signoff-flight
 signoff-base: final
 	mkdir -p $(SIGNOFF_STATUS)
 	status=PASS; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
 	CHECK_DIR=$(CHECK_DIR) scripts/own_checks.sh $(OWN_CHECKS) || status=FAIL; \
 	echo "engineering model: $$status" > $(SIGNOFF_STATUS)/base.txt
 
 signoff-eco1: eco1
 	mkdir -p $(SIGNOFF_STATUS)
 	status=PASS; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
 	BUILD_DIR=$(ECO1_DIR) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_eco1/parasitics CHECK_DIR=$(ECO1_DIR)/checks \
 	  scripts/own_checks.sh $(LEVEL_CHECKS) || status=FAIL; \
 	echo "ECO 1: $$status" > $(SIGNOFF_STATUS)/eco1.txt
@@ -106,7 +107,7 @@ signoff-eco1: eco1
 signoff-flight: flight
 	mkdir -p $(SIGNOFF_STATUS)
 	status=PASS; \
-	signoff run signoff/$(TOP)_flight.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	signoff run signoff/$(TOP)_flight.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
 	BUILD_DIR=$(FLIGHT_DIR) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_flight/parasitics CHECK_DIR=$(FLIGHT_DIR)/checks \
 	  scripts/own_checks.sh $(LEVEL_CHECKS) eco-flops || status=FAIL; \
 	echo "flight: $$status" > $(SIGNOFF_STATUS)/flight.txt
