@@ -71,7 +71,7 @@ flight-synth: $(FLIGHT_DIR)/synth/$(TOP).v
 # database, then the flow's final report and GDS merge on it
 ECO_ENV = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ECO_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS)
 
 # $(call eco_layout,NAME,FOLDER,START,RESULTS,RTL FOLDER)

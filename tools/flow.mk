@@ -20,7 +20,8 @@ SDC_FILES = $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
 
 ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
 RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own rules are not safe to run in parallel, so they run one at a time under make -j
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
