@@ -129,6 +129,12 @@ level takes part of it, the block's share must shrink by the same amount, becaus
 block's sign-off read a static drop of 0.061% (0.73 mV, layout of commit 4b48987), with the supply taken at every TopMetal1 strap, so
 the drop of your own grid down to the straps comes on top of it.
 
+The block carries no metal or active fill, so its GDS alone breaks the kit's minimum-density rules for
+Activ, Metal1 to Metal5 and the top metals (``AFil.g``, ``M1Fil.h`` to ``M5Fil.h``, ``M1.j`` to ``M5.j``,
+``TM1.c``, ``TM2.c``). Run your chip's fill over the block, and check density at the chip level. The
+kit's mask SRAM gives 1,024 off-grid markers on its own Metal1 pins in the kit's full deck, which no
+change of this block can remove (``runs/drc_extra_rules.rst``).
+
 Clocks and timing
 -----------------
 
