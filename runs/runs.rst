@@ -185,3 +185,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not routed again globally
      - 0 (router's check)
      - 2,072,549
+   * - `Release 1.0 <release_1.0.rst>`_, all three levels from a clean clone (commit 354ef50)
+     - GDS of each level, whole sign-off with the release bars, SIGNOFF PASS on each, own checks
+     - sign-off +0.741, +0.741, +0.740
+     - 0.00
+     - sign-off +0.105, +0.106, +0.104
+     - not read
+     - 0 (router's check)
+     - not read
