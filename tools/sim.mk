@@ -18,6 +18,7 @@ SIM_KIT := $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_
 
 # Build the bench once in Verilator, as sign-off does
 $(SIM_DIR)/verilator/ibt_tb: $(SIM_RTL) $(SIM_BENCH)
+	mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_THREADS) \
 		--Mdir $(SIM_DIR)/verilator --top-module ibt_tb -o ibt_tb $(SIM_KIT) $(SIM_RTL) $(SIM_BENCH)
 
