@@ -19,8 +19,8 @@ these times are long.
 The last table, ``sg13g2_maximal``, holds the extra rules. It runs as one KLayout process in deep mode,
 and on neither layout did it report a single rule: its log ends at ``deep mode is enabled for
 sg13g2_maximal runset`` for the whole run. The first run was stopped after 3 hours 3 minutes in that step
-(157 minutes of processor time at 6.5 GB). The second was still in that step when the work was landed,
-after more than 1 hour 45 minutes. **The extra rules have therefore not been seen to finish on this
+(157 minutes of processor time at 6.5 GB). The second was stopped after 2 hours 15 minutes in that step
+(133 minutes of processor time), before the work was landed. **The extra rules have therefore not been seen to finish on this
 layout, and none of them has been checked.**
 
 Findings of the other tables
