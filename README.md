@@ -93,8 +93,10 @@ coverage and mutation testing on the RTL (through the sign-off command), synthes
 detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
 the RTL, and the early sign-off of the constraints. It ends with a line "ci: N passed, N failed" and took
 16 minutes at 4 threads from a fresh clone on a loaded machine (`THREADS` sets the count, 8 by default).
-`make -j 3 signoff THREADS=4` rebuilds all three levels from the RTL to GDS, runs the whole sign-off on
-each, then the project's own checks on each; add `SIGNOFF_ARGS=--release` for the release bars.
+`make -j 3 signoff THREADS=8 SIGNOFF_JOBS=4` rebuilds all three levels from the RTL to GDS, runs the whole
+sign-off on each (three runs side by side at 4 cores each), then the project's own checks on each, in
+about 50 minutes; add `SIGNOFF_ARGS=--release` for the release bars. The layouts repeat exactly only at
+the same thread counts.
 `make views LEVEL=base` (or `eco1`, `flight`) then writes a level's hand-off views, and `make check-views`
 checks them.
 
