@@ -42,6 +42,10 @@ MASK_DATA_LOW = 0x0C
 MASK_COMMAND = 0x0D
 SNAPSHOT = 0x0F
 
+# Identifier, changed only by the flight database's metal revision A1
+ID_VALUE = 0x4942_5401
+ID_VALUE_A1 = 0x4942_5402
+
 # Writable registers as (reset value, writable bits)
 REGISTERS = {
     CONTROL: (0x00000000, 0x000000F1),
@@ -213,8 +217,9 @@ class RateTrigger:
 
 class IbtModel:
 
-    def __init__(self, window=WINDOW, saturate=False, consecutive=False):
+    def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False):
         self.saturate = saturate
+        self.identifier = ID_VALUE_A1 if metal_a1 else ID_VALUE
         self.registers = {address: reset for address, (reset, _) in REGISTERS.items()}
         self.mask = [0] * MASK_WORDS
         self.images = [[[0] * PIXELS for band in range(2)] for interval in range(2)]
@@ -262,6 +267,12 @@ class IbtModel:
         if address == CONTROL:
             self.control_changed(previous)
         return True
+
+    def read_register(self, address):
+        """Read ID or a writable register, the only ones that the model keeps."""
+        if address == ID:
+            return self.identifier
+        return self.registers[address]
 
     def control_changed(self, previous):
         # Mark the running bins incomplete when imaging stops

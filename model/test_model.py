@@ -4,6 +4,7 @@
 import filecmp
 import os
 import random
+import re
 import shutil
 import subprocess
 import sys
@@ -479,6 +480,62 @@ def test_eco_cases():
                   not mismatch and not errors, mismatch + errors)
 
 
+def identifier_of(path):
+    """The ID_VALUE localparam of an RTL or bench file."""
+    with open(path) as file:
+        values = re.findall(r"ID_VALUE = 32'h([0-9A-Fa-f_]+);", file.read())
+    return int(values[0].replace("_", ""), 16) if len(values) == 1 else None
+
+
+def test_identifier_a1():
+    # ID of each level, with A1 on the flight database only
+    flight = {"saturate": True, "consecutive": True}
+    levels = (("engineering model", {}, 0x4942_5401), ("first ECO", {"saturate": True}, 0x4942_5401),
+              ("flight", flight, 0x4942_5401), ("flight A1", dict(flight, metal_a1=True), 0x4942_5402))
+    for name, options, value in levels:
+        model = ibt.IbtModel(**options)
+        refused = not model.write_register(ibt.ID, 0)
+        check("%s reads ID 0x%08X and refuses a write" % (name, value),
+              model.read_register(ibt.ID) == value and refused, "0x%08X" % model.read_register(ibt.ID))
+
+    # Replay every case on the flight level with and without A1
+    for name in CASE_NAMES:
+        stimulus = os.path.join(CASES, name + ".stim")
+        operations = list(map(ibt.decode_operation, ibt.read_hex_words(stimulus)))
+        before = ibt.run_stimulus(operations, ibt.IbtModel(**flight))
+        after = ibt.run_stimulus(operations, ibt.IbtModel(metal_a1=True, **flight))
+        check("A1 leaves the reports of case %s unchanged" % name, before == after)
+
+    # Apply the patches of both ECOs, then those of A1, to a copy of the RTL and bench
+    with tempfile.TemporaryDirectory() as folder:
+        for part in ("rtl", "tb", "tests"):
+            shutil.copytree(os.path.join(REPOSITORY, part), os.path.join(folder, part))
+        files = (os.path.join(folder, "rtl", "ibt_regs.sv"), os.path.join(folder, "tb", "ibt_tb_pkg.sv"))
+        metal_a1 = ibt.IbtModel(metal_a1=True, **flight).identifier
+        stages = (("flight", ("eco1_rtl.patch", "eco2_rtl.patch", "eco1_tests.patch", "eco2_tests.patch"),
+                   0x4942_5401),
+                  ("flight A1", ("a1_rtl.patch", "a1_tests.patch"), metal_a1))
+        for name, patches, value in stages:
+            for patch_name in patches:
+                with open(os.path.join(REPOSITORY, "eco", patch_name)) as patch:
+                    applied = subprocess.run(["patch", "-p1", "-s", "-d", folder], stdin=patch,
+                                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+                check("eco/%s applies" % patch_name, applied.returncode == 0, applied.stdout)
+            found = [identifier_of(path) for path in files]
+            check("%s RTL and bench hold ID 0x%08X" % (name, value), found == [value, value],
+                  ["0x%08X" % number if number is not None else None for number in found])
+
+    # Check that each A1 patch changes exactly one line
+    for patch_name in ("a1_rtl.patch", "a1_tests.patch"):
+        with open(os.path.join(REPOSITORY, "eco", patch_name)) as patch:
+            lines = patch.read().splitlines()
+        removed = [line for line in lines if line.startswith("-") and not line.startswith("---")]
+        added = [line for line in lines if line.startswith("+") and not line.startswith("+++")]
+        check("eco/%s changes only the ID_VALUE line" % patch_name,
+              len(removed) == len(added) == 1 and "ID_VALUE" in removed[0] and "ID_VALUE" in added[0],
+              removed + added)
+
+
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
@@ -494,7 +551,8 @@ def test_cases_reproducible():
 TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_dr1,
          test_rate_arithmetic, test_consecutive_eco2, test_sustained_rate, test_tie_rule,
          test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
-         test_cases_replay, test_case_sensitivity, test_eco_cases, test_cases_reproducible)
+         test_cases_replay, test_case_sensitivity, test_eco_cases, test_identifier_a1,
+         test_cases_reproducible)
 
 
 def main():
