@@ -155,3 +155,16 @@ clock up to a tree level apart, so check hold at the new flip-flop's chain link 
 A new cell that lands over 40 um from its point, where the fill cleared around it left no gap of its
 width, goes back to its point, and the stage clears a wider reach (20, 50 and 125 um) before it legalizes
 again. A flip-flop far from its leaf buffer breaks the clock slew limit.
+
+Metal revision A1
+-----------------
+
+A1 is the first metal-only revision of the flight database. It changes the value that ``ID`` reads from
+0x49425401 to 0x49425402 and leaves every other function of the flight database as it is. The RTL change
+is the one ``ID_VALUE`` localparam in ``ibt_regs`` (``eco/a1_rtl.patch``), and the bench change is the
+bench's own ``ID_VALUE`` (``eco/a1_tests.patch``). Both apply to copies that already carry both ECOs, in
+the order ECO 1, ECO 2, A1. Every ``ID`` read of the bench then checks the A1 value, while the benches of
+the other levels still check 0x49425401. No case in ``tests/cases`` changes, because neither a stimulus
+nor an expected report holds ``ID``. In the reference model, ``IbtModel(metal_a1=True)`` reads the A1
+value, and ``make model-check`` applies the patches and compares their values with the model. The
+revision is signed off as ``hortensia_ibt_flight_a1``.

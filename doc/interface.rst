@@ -7,9 +7,11 @@ on a second valid/ready port. Software configures it and reads its status throug
 ring. This page gives everything that is visible at the ports and in the registers, for both databases:
 the engineering model (``hortensia_ibt``) and the flight database (``hortensia_ibt_flight``, with both
 functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
-same in both. The intermediate database with the first ECO alone (``hortensia_ibt_eco1``) behaves as the
-flight database in the pixels, ``peak``, ``flagged`` and ``full_scale``, and as the engineering model in the
-rate triggers. The specification gives the internal organization and the arithmetic.
+same in both. The flight database's metal revision A1 (``hortensia_ibt_flight_a1``) differs from the
+flight database only in the value of ``ID``. The intermediate database with the first ECO alone
+(``hortensia_ibt_eco1``) behaves as the flight database in the pixels, ``peak``, ``flagged`` and
+``full_scale``, and as the engineering model in the rate triggers and ``ID``. The specification gives the
+internal organization and the arithmetic.
 
 Ports
 -----
@@ -327,8 +329,8 @@ Register map
 Every register is 32 bits and is held in the ring domain. Bits not listed read as zero and ignore writes.
 Reset values are those after a ring reset. A core reset leaves every register unchanged except the live
 bits of ``STATUS``. Addresses 0x14 to 0xFF are undefined: a read returns zero with error set, and a write
-is refused. The map, the access and the reset values are the same in both databases. The flight column
-marks the only effects that differ.
+is refused. The map and the access are the same in both databases, and so is every reset value except
+that of ``ID``. The flight column marks the only values and effects that differ.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,7 @@ marks the only effects that differ.
      - RO
      - 0x49425401
      - Block identifier and version
-     - Same value
+     - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401
    * - 0x01
      - ``CONTROL``
      - [0] ``IMAGING``
@@ -541,8 +543,9 @@ marks the only effects that differ.
 
 Trigger i is (short, band 0) for i = 0, (short, band 1) for 1, (long, band 0) for 2 and (long, band 1) for
 3. Fields 0x11 to 0x13 and bits [31:8] of ``STATUS`` are copies from the core, updated by status
-transfers. A ring reset clears them until the next status transfer. ``ID`` reads the same in both
-databases, so software cannot tell them apart by it.
+transfers. A ring reset clears them until the next status transfer. ``ID`` differs between the
+engineering model and metal revision A1 of the flight database, so software can tell them apart by it.
+The first ECO and the flight database before A1 read the engineering model's value.
 
 Configuration and status transfers
 ----------------------------------

@@ -8,8 +8,8 @@ expected level, reports the peak, and runs a trimmed-mean rate trigger on the in
 
 The block is one flat level, ``hortensia_ibt``, in IHP SG13G2 at 120 MHz, with eight two-port 512x32
 SRAM banks and one single-port 64x64 mask SRAM. It is delivered as two databases: the engineering model,
-built from the RTL, and the flight database, which carries two functional ECOs on top of it (see Design
-levels). The ports, report word and register map are in the interface document. This page covers the
+built from the RTL, and the flight database, which carries two functional ECOs on top of it and a first
+metal revision, A1 (see Design levels). The ports, report word and register map are in the interface document. This page covers the
 function, the pipeline, the arithmetic, clocks and resets, test, the floorplan and the budgets.
 
 Data flow
@@ -299,30 +299,39 @@ disabled while ``scan_en`` is high, and ``test_mode`` bypasses the reset synchro
 Design levels
 -------------
 
-The block is built at three levels from one RTL. Each ECO is a scripted change of the routed database of
-the level before, with its RTL change kept as a patch, as the ECO page (Functional ECOs) describes.
-Everything not listed here is the same at every level.
+The block is built at three levels from one RTL, and the flight level has one metal revision. Each ECO
+is a scripted change of the routed database of the level before, with its RTL change kept as a patch, as
+the ECO page (Functional ECOs) describes. Everything not listed here is the same at every level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 28 28
+   :widths: 20 24 20 24 12
 
    * - Level
      - Design name
      - Increment at full scale
      - Rate trigger fires on
+     - ``ID``
    * - Engineering model
      - ``hortensia_ibt``
      - Wraps the pixel to 0
      - Every compared bin over the limit
+     - 0x49425401
    * - First ECO
      - ``hortensia_ibt_eco1``
      - Holds the pixel at 65,535
      - Every compared bin over the limit
+     - 0x49425401
    * - Flight
      - ``hortensia_ibt_flight``
      - Holds the pixel at 65,535
      - The second of two consecutive compared bins over the limit
+     - 0x49425401
+   * - Flight, metal revision A1
+     - ``hortensia_ibt_flight_a1``
+     - Holds the pixel at 65,535
+     - The second of two consecutive compared bins over the limit
+     - 0x49425402
 
 Saturating pixels. At the first ECO and in the flight database, each of the two 16-bit increments in every
 update lane stops at 65,535. A pixel at 65,535 whose mask bit is set keeps 65,535, and the other pixel of
@@ -344,6 +353,12 @@ Note that the trigger's own enable is taken at the bin end, but the flip-flop al
 falls within the 17 cycles between a bin end and the trigger's decision. In the flight database that bin
 then does not fire, while the engineering model still decides it with the enable that it had at the bin
 end.
+
+Metal revision A1. Once the flight database is signed off, its base layers are taken as taped out, so a
+later change to it may change only the wiring. A1 is the first such revision. It changes the value that
+``ID`` reads and nothing else, so that software can tell the flight part from the engineering model. The
+ports, reports, timing, resets and every other register of A1 are those of the flight database. From A1
+on, the flight database that is handed over is ``hortensia_ibt_flight_a1``.
 
 Floorplan
 ---------
