@@ -168,7 +168,7 @@ extra_rules = false
 [frozen]
 start = "$before/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Cont", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal revision A1 rewires spare gates of the flight database on Metal1 to Metal3 and moves, adds, removes or resizes no cell"
 
 [[goal]]
