@@ -24,7 +24,7 @@ OWN_CHECKS = scan-shift reset-x clock-tree utilization top-metal eco-room
 TYPICAL_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
                     $(PLATFORM_LIBS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-.PHONY: own-checks signoff $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks signoff check-spares $(addprefix check-,$(OWN_CHECKS))
 
 own-checks:
 	CHECK_DIR=$(CHECK_DIR) scripts/own_checks.sh $(OWN_CHECKS)
@@ -77,15 +77,21 @@ drc-extra: $(BUILD_DIR)/final.gds
 	  > $(DRC_EXTRA_DIR)/run.log 2>&1 || (tail $(DRC_EXTRA_DIR)/run.log; exit 1)
 	tail -5 $(DRC_EXTRA_DIR)/run.log
 
-# Whole sign-off of the three levels (engineering model, ECO 1, flight): each database to GDS, the
-# sign-off command on it, then the project's own checks on it. The levels run side by side under
-# make -j 3; SIGNOFF_JOBS sets each run's cores, and SIGNOFF_ARGS=--release applies the release bars.
+# Spare gate clusters of a database against the plan's minimums
+check-spares:
+	python3 scripts/count_spares.py --def $(BUILD_DIR)/final.def --table $(CHECK_DIR)/spares.rst
+
+# Whole sign-off of the four levels (engineering model, ECO 1, flight and its metal revision A1): each
+# database to GDS, the sign-off command on it, then the project's own checks on it. The levels run
+# side by side under make -j 4; SIGNOFF_JOBS sets each run's cores, and SIGNOFF_ARGS=--release applies
+# the release bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO stages)
+# are those that built the recorded flight database, whose digest the metal revision checks.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
-.PHONY: signoff signoff-base signoff-eco1 signoff-flight
-signoff: signoff-base signoff-eco1 signoff-flight
+.PHONY: signoff signoff-base signoff-eco1 signoff-flight signoff-flight_a1
+signoff: signoff-base signoff-eco1 signoff-flight signoff-flight_a1
 	cat $(SIGNOFF_STATUS)/*.txt
 	! grep -q FAIL $(SIGNOFF_STATUS)/*.txt
 
@@ -109,8 +115,16 @@ signoff-flight: flight
 	status=PASS; \
 	signoff run signoff/$(TOP)_flight.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
 	BUILD_DIR=$(FLIGHT_DIR) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_flight/parasitics CHECK_DIR=$(FLIGHT_DIR)/checks \
-	  scripts/own_checks.sh $(LEVEL_CHECKS) eco-flops || status=FAIL; \
+	  scripts/own_checks.sh $(LEVEL_CHECKS) eco-flops spares || status=FAIL; \
 	echo "flight: $$status" > $(SIGNOFF_STATUS)/flight.txt
+
+signoff-flight_a1: flight_a1
+	mkdir -p $(SIGNOFF_STATUS)
+	status=PASS; \
+	signoff run signoff/$(TOP)_flight_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
+	BUILD_DIR=$(A1_DIR) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_flight_a1/parasitics CHECK_DIR=$(A1_DIR)/checks \
+	  scripts/own_checks.sh $(LEVEL_CHECKS) spares || status=FAIL; \
+	echo "flight A1: $$status" > $(SIGNOFF_STATUS)/flight_a1.txt
 
 # Picture of the finished layout for the README
 doc/layout.png: build/flow/final.def scripts/layout_image.tcl
