@@ -152,12 +152,30 @@ final-timing: $(BUILD_DIR)/final.def $(FINAL_SPEF)
 	done
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/final_timing.log
 
+# Timing into the read-data bits that metal revision A1 changes, on a level's finished layout
+# (LEVEL as for the views), one session a corner
+.PHONY: ring-timing
+ring-timing:
+	mkdir -p $(VIEW_BUILD)/ring_timing
+	rm -f $(VIEW_BUILD)/ring_timing/ring_timing.log
+	grep -q '^\*C_UNIT 1 PF' $(VIEW_RESULTS)/6_final.spef
+	for corner in slow fast; do \
+	  scale=$$(case $$corner in slow) echo $(slow_CAPACITANCE);; fast) echo $(fast_CAPACITANCE);; esac); \
+	  sed "s/^\*C_UNIT 1 PF/*C_UNIT $$scale PF/" $(VIEW_RESULTS)/6_final.spef > $(VIEW_BUILD)/ring_timing/$$corner.spef; \
+	  LAYOUT_DB=$(VIEW_RESULTS)/6_final.odb SPEF=$(VIEW_BUILD)/ring_timing/$$corner.spef FLOW_SDC=$(FLOW_SDC) CORNER=$$corner \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(LAYPNR) -exit scripts/ring_path_timing.tcl >> $(VIEW_BUILD)/ring_timing/ring_timing.log 2>&1 \
+	  || (tail $(VIEW_BUILD)/ring_timing/ring_timing.log; exit 1); \
+	done
+	grep -E "^Slack" $(VIEW_BUILD)/ring_timing/ring_timing.log
+
 # Hand-off views of one database level (base is the engineering model), each corner's timing in a
 # session of its own, because a session with several corners gives the fast model the slow clock-to-output
 LEVEL ?= base
 base_VIEW_BUILD = $(BUILD_DIR)
 eco1_VIEW_BUILD = build/eco1
 flight_VIEW_BUILD = build/flight
+flight_a1_VIEW_BUILD = build/flight_a1
 VIEW_BUILD = $($(LEVEL)_VIEW_BUILD)
 VIEW_RESULTS ?= $(abspath $(VIEW_BUILD)/orfs)/results/ihp-sg13g2/$(TOP)/base
 VIEWS_DIR ?= $(VIEW_BUILD)/views
