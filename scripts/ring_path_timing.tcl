@@ -18,5 +18,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts "Read-data bit [$inst getName], $corner corner, $delay paths"
   report_checks -path_delay $delay -to [get_pins [$inst getName]/D] -format full_clock_expanded -digits 3
   puts [format "Slack %s %s %s %.3f" $corner $delay [$inst getName] \
-    [get_property [get_pins [$inst getName]/D] [expr {$delay eq "max" ? "max_slack" : "min_slack"}]]]
+    [get_property [get_pins [$inst getName]/D] [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]]
 }
