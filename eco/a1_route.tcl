@@ -57,4 +57,12 @@ source flow/fastroute.tcl
 set_routing_layers -signal $::env(A1_ROUTING_LAYERS)
 global_route -verbose
 detailed_route -output_drc $out/a1_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Stop where the router left markers on the touched nets
+set report [open $out/a1_route_drc.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+  utl::error ECO 41 "the router left $markers markers (a1_route_drc.rpt)"
+}
 write_def $out/a1_routed.def

@@ -213,5 +213,13 @@ foreach cell $::eco_cells {
   $cell setDoNotTouch 1
 }
 reroute $out/spares_route_drc.rpt
+
+# Stop where the router left markers, since the spares' tie nets then short or crowd their neighbours
+set report [open $out/spares_route_drc.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+if {$markers > 0} {
+  utl::error ECO 21 "the router left $markers markers around the spares (spares_route_drc.rpt)"
+}
 puts "ECO: [llength $::eco_cells] spare cells in $count clusters, [dict size $::eco_nets] nets routed"
 write_db $out/6_1_fill.odb
