@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
-through it. A second review of the plan added five cases (R2-1 to R2-5). Each row gives the failing case,
+through it. A second review of the plan added five cases (R2-1 to R2-5), and the plan's section on spare
+cells and metal-only changes brought five more (DR-11 to DR-15). Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
 
@@ -127,3 +128,44 @@ by their plusargs (``test=NAME``).
      - The model's second-ECO mode and its checks, and in the flight database the ``consecutive`` case
        of ``test=vectors`` (two compared bins over threshold fire; a lone bin, a bin over with a paused bin
        between, and a bin over after a disable and re-arm do not), on all four triggers
+   * - DR-11
+     - About 40 spare ``sg13g2_sdfrbp_1`` left off the chains fail the scan shift check on every level that
+       carries them, and the second ECO could link its new flip-flop ahead of a spare whose scan input is a
+       tie net, so that the new flip-flop joins no chain.
+     - serious
+     - No spare flip-flops. A late change that needs a register is a placement ECO.
+     - The scan shift check (``make check-scan-shift``) on the flight database and on A1, which shifts
+       through every chain at the flight chain lengths and fails on a scan flip-flop on no chain;
+       ``make check-eco-flops`` on the flight database; ``make check-spares``, which fails a spare
+       flip-flop
+   * - DR-12
+     - Spares created between global placement and the clock tree change the engineering model's scripts
+       after netlist freeze, rebuild its tree with about 40 more sinks, and force both ECOs and every
+       sign-off figure to be redone.
+     - serious
+     - The engineering model stays as released. The spares are added by a last step of the flight stage,
+       on the routed database after ECO 2, with every other cell LOCKED.
+     - The flight level's sign-off: ``frozen`` (clock tree with only the four ECO 2 flip-flops as
+       exceptions, pins, pin order, outline) and the ``cells_moved`` goal at 0. The release record compares
+       the DEFs of the engineering model and ECO 1 with those of release 1.0
+   * - DR-13
+     - ``[frozen]`` of ``hortensia_ibt_flight_a1`` starts from a rebuilt flight database. Built at another
+       thread count or with an updated tool, it comes out different and the revision still passes against
+       it, so its masks would not fit the base layers already made.
+     - serious
+     - A committed digest of the taped-out flight database's cells (``eco/hortensia_ibt_flight.cells``,
+       ``scripts/cell_digest.py``). The metal-only stage stops where the rebuilt database differs.
+     - The digest check at the start of ``make flight_a1``, seen to stop on a flight database whose ECO
+       stages ran at 8 threads (run record of the flight digest)
+   * - DR-14
+     - The spares are ``dont_touch``, so the metal-only stage cannot connect their pins.
+     - minor
+     - The stage clears ``dont_touch`` on exactly the spares that it connects (11 in A1).
+     - A1's sign-off checks ``equiv`` and ``rtl``, and ``make equivalence-flight_a1``
+   * - DR-15
+     - With a flip-flop a cluster held 13 cells of about 178 um2, not 12 of 160. The identifier change
+       needs about nine gates, which take both XOR and all four NOR gates of two ring-region clusters.
+     - minor
+     - 12 cells and 109 um2 a cluster, about 40 clusters (4,400 um2), at least four in the ring region.
+     - ``make check-spares`` on the flight database and A1: 39 clusters, 468 cells, 8 in the ring region
+       and 8 in the rate-trigger region. A1 takes 11 gates of two ring-region clusters

@@ -43,8 +43,11 @@ Building
      - Patched RTL and bench, synthesis of the patched RTL with the frozen script, the ECO 1 stage on
        ``6_final.odb`` of ``build/flow``, then the flow's final report and GDS merge, into ``build/eco1``
    * - ``make flight``
-     - The same for ECO 2 on top of ECO 1, from the ECO 1 database, into ``build/flight``
-   * - ``make equivalence-eco1``, ``make equivalence-flight``
+     - The same for ECO 2 on top of ECO 1, from the ECO 1 database, then the spare gates, into
+       ``build/flight``
+   * - ``make flight_a1``
+     - Metal revision A1 on the flight database, after its digest check, into ``build/flight_a1``
+   * - ``make equivalence-eco1``, ``make equivalence-flight``, ``make equivalence-flight_a1``
      - Equivalence of each stage's netlist with its patched RTL, by the rules of ``make equivalence``
    * - ``make check-eco-flops``
      - Checks that the new flip-flops of the flight database are scan flip-flops on shared clock leaves of
@@ -168,3 +171,108 @@ the other levels still check 0x49425401. No case in ``tests/cases`` changes, bec
 nor an expected report holds ``ID``. In the reference model, ``IbtModel(metal_a1=True)`` reads the A1
 value, and ``make model-check`` applies the patches and compares their values with the model. The
 revision is signed off as ``hortensia_ibt_flight_a1``.
+
+The flight database carries the spare gates that A1 rewires (see below), so A1 changes wiring only: no
+cell is added, removed, moved or resized.
+
+Spare gates
+-----------
+
+The flight database's base layers are fixed once it is signed off, so a later fix to it must be
+metal-only. The last step of the flight stage (``eco/spares.tcl``) therefore adds spare gates on the
+routed ECO 2 database, after its hold passes. A cluster holds 12 cells of about 109 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+   * - ``spare_NN_inv_a``, ``spare_NN_inv_b``
+     - ``sg13g2_inv_2``
+   * - ``spare_NN_nand_a``, ``spare_NN_nand_b``
+     - ``sg13g2_nand2_1``
+   * - ``spare_NN_nor_a``, ``spare_NN_nor_b``
+     - ``sg13g2_nor2_1``
+   * - ``spare_NN_a21oi``, ``spare_NN_o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+   * - ``spare_NN_mux``, ``spare_NN_xor``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+   * - ``spare_NN_tielo``, ``spare_NN_tiehi``
+     - ``sg13g2_tielo`` (net ``spare_NN_low``), ``sg13g2_tiehi`` (net ``spare_NN_high``)
+
+The inputs of each gate are tied in turn to the cluster's low and high nets, 11 pins on the low net and 10
+on the high one, and every output is left open. There are no spare flip-flops: one would be a new sink of
+the frozen clock tree and a new member of a scan chain, so a late change that needs a register is a
+placement ECO.
+
+The step finds the floorplan's regions by query, from the core and the macros' places in the database:
+the south band below the bank stack, the west and east regions beside it, the spine between the bank
+columns, and the north band above the stack, split at the spine's edges into the ring region, the
+mask-unit region and the rate-trigger region. The bank channels and the macros with their halos are kept
+out. A grid over these regions, at the pitch that gives about 40 clusters (248 um), puts its points at the
+centres of each region's cells. A point on a macro moves beside it, and a point in dense logic moves to
+the nearest 20 um bin whose 60 um square is at most a third used, within a third of the pitch. A cluster
+dropped into dense logic took its neighbours' tracks, and the router did not converge (see the run record
+of the spare gates). The cells are legalized into free sites with every other cell LOCKED, their tie
+nets are routed, the rows are filled again, and the spares are set ``dont_touch`` so that no repair uses
+them.
+
+The flight database has 39 clusters (468 cells): 9 in the south band, 8 in the ring region, 2 in the
+mask-unit region, 8 in the rate-trigger region, and 4 each in the west and east regions and the spine.
+``make check-spares`` (``scripts/count_spares.py``) counts them by master, cluster and region from the
+DEF and fails where a cluster lacks a cell, holds a flip-flop, stands in a channel or in no region, where a
+free spare's inputs leave its tie nets, or where a region has no cluster, the ring region fewer than four
+or the rate-trigger region fewer than two.
+
+.. include:: spare_clusters.rst
+
+Taking spares in a metal-only change
+------------------------------------
+
+A metal-only change of the flight database takes the free clusters nearest to the logic that it changes.
+For each spare that it uses, it must:
+
+#. clear ``dont_touch`` on that spare only, since the database refuses to change the nets of a
+   ``dont_touch`` cell;
+#. disconnect the inputs that it needs from the cluster's tie nets and connect them to the design nets,
+   leaving unused inputs on the ties (the tie nets stay the cluster's constant sources);
+#. connect the output to a new net, and move the changed load pins onto it.
+
+Every net whose pins changed is then routed again on the revision's layers, while every other wire of the
+database stays as it is. A change that needs more gates of one kind than a cluster holds can use an
+``a21oi`` with both A inputs joined as a NOR, an ``o21ai`` likewise as a NAND, and a ``mux2`` with one
+data input on the tie as an AND.
+
+The flight database that the masks were made from is fixed by a digest of its cells
+(``eco/hortensia_ibt_flight.cells``, written by ``scripts/cell_digest.py`` with ``make flight-digest``):
+the SHA-256 of every instance's master, placement status, location and orientation, fill included, for
+the whole block and for each row and macro. A metal-only stage first checks the rebuilt flight database
+against it and stops with the rows that differ, since masks made for another placement would not fit the
+base layers. Rebuild the flight database at the thread counts that the Makefile gives by default
+(``THREADS`` 8 for the flow, ``ECO_THREADS`` 4 for the ECO stages).
+
+Metal revision A1 in the layout
+-------------------------------
+
+``make flight_a1`` checks the digest, then runs three sessions on the flight database:
+
+#. ``eco/a1.tcl`` finds the read-data flip-flops of bits 0 and 1 (``u_ring.data[0]`` and ``[1]``), their
+   next-state nets and the read strobe, and takes each address bit from the deepest copy in its chain of
+   buffers and delay cells from ``ring_in_data``, so that the new path keeps the hold delay of the old
+   ones. It then wires 11 spares of the two free clusters nearest to the flip-flops: an inverter for the
+   one address bit that arrives inverted, four NOR gates and two NAND gates and the ``a21oi`` (as a NOR)
+   for the decode of address 0, the ``mux2`` that selects the decode with the strobe, and the two XOR
+   gates that flip bits 0 and 1 of the captured word on an identifier read. It drops the wires of the 26
+   touched nets and writes the rewired database.
+#. ``eco/a1_route.tcl`` reads that database's DEF in a session of its own, turns every other net's wires
+   and vias into special shapes, which the router keeps clear of, and routes the touched nets on Metal2
+   and Metal3 alone.
+#. ``scripts/splice_nets.py`` copies the routed nets into the rewired DEF, and ``eco/a1_finish.tcl``
+   reads it back, keeps ``dont_touch`` on the unused spares and checks the antennas. The flow's final
+   report and GDS merge follow.
+
+A1 changes Metal1, Via1, Metal2, Via2 and Metal3. Metal1 changes because the pin vias' lower enclosures
+lie on it. Its sign-off configuration, ``signoff/hortensia_ibt_flight_a1.toml``, starts ``[frozen]`` from
+the flight database and keeps the base layers, placement, ports, pins, pin order, outline and clock tree,
+and holds every other layer (Cont, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2). Goals of 0 hold the cells added, removed, moved and resized.

@@ -25,8 +25,16 @@ the database:
      - After the first functional ECO
      - ``build/eco1/views``
    * - ``flight``
-     - Flight database, after both ECOs
+     - Flight database, after both ECOs, with its spare gates
      - ``build/flight/views``
+   * - ``flight_a1``
+     - Metal revision A1 of the flight database, which reads ``ID`` as 0x49425402
+     - ``build/flight_a1/views``
+
+Two databases are handed over: the engineering model (``LEVEL=base``) and, for the flight part, metal
+revision A1 (``LEVEL=flight_a1``). From release 1.1 on, A1 replaces the flight database before it, whose
+views stay only for comparison. The two handed-over databases differ in function by both ECOs and by
+``ID``, as the interface description gives, and in layout by the ECOs' cells and the spare gates.
 
 ``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 
@@ -220,3 +228,19 @@ Ring node
 
 The block answers ring frames addressed to node 1 (parameter ``RING_NODE``). Every word is forwarded one
 ring cycle later, so each node on the ring adds one cycle of latency.
+
+Spare gates
+-----------
+
+The flight database carries 39 clusters of spare gates (468 cells), so that a fix found after its base
+layers are made can be a metal-only revision. Each cluster holds two inverters, two NAND and two NOR gates,
+an ``a21oi``, an ``o21ai``, a ``mux2``, an ``xor2`` and a low and a high tie cell, with every input on the
+cluster's tie nets and every output open. They are ``dont_touch``, and there are no spare flip-flops.
+Metal revision A1 uses 11 spares of clusters 14 and 16 in the ring region. The functional ECO page tells how
+a metal-only change takes and connects spares. The clusters of the flight database stand here:
+
+.. include:: spare_clusters.rst
+
+A metal-only change must start from the taped-out flight database. ``make flight_a1`` first compares the
+rebuilt flight database with the committed digest of its cells (``eco/hortensia_ibt_flight.cells``) and
+stops where they differ. Rebuild at the Makefile's default thread counts, which made the recorded one.
