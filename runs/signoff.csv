@@ -44,3 +44,18 @@ hortensia_ibt_flight,setup_slack_ns,0.739982
 hortensia_ibt_flight,synth_cells,26144
 hortensia_ibt_flight,timed_endpoints,48165
 hortensia_ibt_flight,wire_length_um,2.29079e+06
+hortensia_ibt_flight_a1,bench_events_per_s,468769
+hortensia_ibt_flight_a1,bench_report_latency_cycles,520
+hortensia_ibt_flight_a1,cell_area_um2,821105
+hortensia_ibt_flight_a1,core_area_um2,3.94258e+06
+hortensia_ibt_flight_a1,die_area_um2,4.03015e+06
+hortensia_ibt_flight_a1,excepted_endpoints,16822
+hortensia_ibt_flight_a1,exceptions,12
+hortensia_ibt_flight_a1,hold_slack_ns,0.105047
+hortensia_ibt_flight_a1,max_delays_ns,8
+hortensia_ibt_flight_a1,period_ns,8.333
+hortensia_ibt_flight_a1,power_mw,80.9524
+hortensia_ibt_flight_a1,setup_slack_ns,0.739982
+hortensia_ibt_flight_a1,synth_cells,26136
+hortensia_ibt_flight_a1,timed_endpoints,48165
+hortensia_ibt_flight_a1,wire_length_um,2.30077e+06
