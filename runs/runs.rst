@@ -193,3 +193,35 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - not read
+   * - `Spare gates <spares.rst>`_, first run: clusters on the grid points of the flight database
+     - spare step, routing not converged, database not used
+     - not timed
+     - not timed
+     - not timed
+     - not routed again globally
+     - 1,442 (router's check)
+     - not read
+   * - `Spare gates <spares.rst>`_, second run: each point in the emptiest bin near it
+     - spare step, routed
+     - not timed
+     - not timed
+     - not timed
+     - not routed again globally
+     - 0 (router's check)
+     - not read
+   * - `Spare gates <spares.rst>`_, third run: each point in the nearest bin at most a third used
+     - flight database, whole sign-off, SIGNOFF PASS with the release bars in 48 minutes at 4 cores
+     - sign-off +0.740
+     - 0.00
+     - sign-off +0.105
+     - not routed again globally
+     - 0 (router's check)
+     - 821,105 cells, 1,255,690 macros
+   * - `Metal revision A1 <flight_a1.rst>`_, 11 spares rewired on the third run's flight database
+     - GDS, whole sign-off, all checks passed but ``record`` (no row yet), then a recording run
+     - sign-off +0.740
+     - 0.00
+     - sign-off +0.105
+     - not routed again globally
+     - 0 (router's check)
+     - 821,105 cells, 1,255,690 macros
