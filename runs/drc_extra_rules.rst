@@ -49,6 +49,245 @@ Both layouts gave the same 1,100 markers, all in two tables:
 
 No other table found anything.
 
+Third run: the extra rules in groups
+------------------------------------
+
+Why the first two runs showed nothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runner starts one KLayout process for each table, and ``sg13g2_maximal`` is one table, so ``--mp``
+cannot spread it over more cores. Its ``--run_mode`` defaults to deep, and every table gets the thread
+count of ``--density_thr``, which defaults to the machine's 15 cores. The processor time of the first two
+runs (157 of 183 minutes, and 133 of 135) shows that the process kept one core busy, so the thread count
+gained nothing in deep mode. The deck also builds all of its 573 layer statements before its first rule.
+One of them grows every contact through Activ in 29 steps of 0.21 um (``size_Cont``), which only
+``LU.d`` needs. This is why the log stopped at ``deep mode is enabled`` for hours.
+
+What the third run changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third run keeps the kit's deck and statements and changes how they are run.
+``scripts/drc_extra.py`` reads the deck at run time and writes one deck for each group of rules into
+the run folder. Each group deck holds the kit's header, the layer statements that its own rules need
+(11 to 167 of the 573) and its rule blocks, all unchanged. The 272 rules fall into 15 groups, and each
+of the five latch-up rules has a group of its own, because each grows shapes in 29 or 200 steps over the
+whole chip. The groups run as separate KLayout processes, side by side on six pinned cores, and each has
+a time limit. Every group logs each step with its time and memory, so a group that is stopped still
+shows where it stood. The script reads each report and counts the markers by rule. A group that
+crashes, times out or leaves a rule out of its report is reported as not finished, never as clean, and
+the script then exits with 2 (1 for markers, 0 for a clean run).
+
+Most groups run in deep mode on one thread. Two small groups were timed before the full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Deep mode
+     - Flat mode
+   * - ``via`` (8 rules)
+     - 2.3 min
+     - 5 of 8 rules after 4.8 min, then stopped
+   * - ``metal`` (15 rules)
+     - 6.9 min
+     - 19.8 min
+
+Two groups differ, for the reasons given below: ``metal`` runs flat, and ``latchup_c1`` runs tiled
+(500 um tiles with a 20 um border) on four threads. You run the check as follows, after copying the
+GDS, because the layout build rewrites it::
+
+    python3 scripts/drc_extra.py --gds build/drc_x3/hortensia_ibt.gds --top hortensia_ibt \
+        --out build/drc_x3/run --cores 6 --limit-minutes 150
+
+The script was seen to fail as it must. A first try with a relative ``--out`` had KLayout fail to write
+its reports, and the script reported both groups as crashed. A missing GDS, a copy of the deck with a
+misspelled method in one filler rule, and a limit of half a minute each gave exit 2, the last two with
+``NOT FINISHED`` in the summary.
+
+Run on the flight layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout was the flight layout before the spare step (``build/flight/final.gds`` as written at 06:42,
+79,757,116 bytes, MD5 ``b78239532ce6bcaecdf159b67081c292``). The full run started at 10:56 with every
+group in deep mode on one thread, while sign-off and layout work ran beside it on the 15-core machine.
+Fourteen groups, 271 rules, had finished 66 minutes after the start, with 274 minutes of processor time
+between them and at most 3.4 GB each. ``LU.c1`` was stopped after 137.6 minutes. It was then run alone,
+tiled, and the metal group alone, flat. For most of the tiled run another run of the script shared the
+same six cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Rules
+     - Mode
+     - Minutes
+     - State
+     - Markers
+   * - ``latchup_a`` (``LU.a``)
+     - 1
+     - deep
+     - 66.3
+     - finished
+     - 0
+   * - ``latchup_d`` (``LU.d``)
+     - 1
+     - deep
+     - 44.6
+     - finished
+     - 0
+   * - ``latchup_d1`` (``LU.d1``)
+     - 1
+     - deep
+     - 43.8
+     - finished
+     - 0
+   * - ``latchup_c`` (``LU.c``)
+     - 1
+     - deep
+     - 16.2
+     - finished
+     - 0
+   * - ``latchup_c1`` (``LU.c1``)
+     - 1
+     - deep, then tiled
+     - 137.6, then 45.8
+     - stopped, then finished
+     - unknown, then 0
+   * - ``implant`` (pSD, nSDB, EXTB, Sal)
+     - 28
+     - deep
+     - 44.8
+     - finished
+     - 0
+   * - ``active`` (Act, TGO, Gat)
+     - 14
+     - deep
+     - 12.2
+     - finished
+     - 0
+   * - ``contact`` (Cnt, CntB)
+     - 18
+     - deep
+     - 11.1
+     - finished
+     - 0
+   * - ``well`` (NW, PWB, NBL, NBLB, nmosi)
+     - 24
+     - deep
+     - 8.6
+     - finished
+     - 0
+   * - ``metal`` (M1 to M5 .c, .c1, .d)
+     - 15
+     - deep, then flat
+     - 8.5, then 19.8
+     - finished
+     - 2 (``M2.c1``), then 0
+   * - ``device`` (npn, Rsil, Rppd, Rhi, Sdiod, MIM)
+     - 39
+     - deep
+     - 6.3
+     - finished
+     - 0
+   * - ``pad_seal`` (Pad, Padc, Seal, LBE)
+     - 47
+     - deep
+     - 4.3
+     - finished
+     - 0
+   * - ``slit`` (Slt)
+     - 44
+     - deep
+     - 3.5
+     - finished
+     - 0
+   * - ``via`` (V1 to V4 .b1, .c1)
+     - 8
+     - deep
+     - 3.1
+     - finished
+     - 0
+   * - ``filler`` (AFil, GFil, M1Fil to TM2Fil)
+     - 30
+     - deep
+     - 0.3
+     - finished
+     - 0
+
+M2.c1 in the two-port SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In deep mode ``M2.c1`` (Metal2 endcap enclosure of Via1, 0.05 um) marked two vias of the two-port
+SRAM's row decoder, which the kit supplies::
+
+    M2.c1  2
+        at (1661.790, 936.565) on the top cell, in RM_IHPSG13_2P_ROWDEC7: polygon: (9.51,5.14;9.51,5.33;9.7,5.33;9.7,5.14)
+        at (1662.270, 936.565) on the top cell, in RM_IHPSG13_2P_ROWDEC7: polygon: (9.99,5.14;9.99,5.33;10.18,5.33;10.18,5.14)
+
+Each via sits where a Metal2 strip meets a Metal2 bar. Metal2 encloses it by 0.05 um or more on three
+sides and by 0.035 um on the fourth, at the end of the bar (y = 5.365 um in the cell). The rule allows a
+short enclosure on one side, or on two opposite sides, and flags two adjacent short sides. The same rule
+in flat mode gave no marker on the whole chip, nor in a window around each of the 16 instances of the
+cell. Run alone in deep mode it marked only one of the two vias. The markers therefore come from the
+deep-mode evaluation of this rule in the macro, not from the layout, and no layout change follows from
+them. The metal group now runs flat, which gives no marker on this layout.
+
+LU.c1 and the rail ties
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LU.c1`` (maximum extension of an abutted substrate tie beyond Cont, 6 um) spent its time in one
+statement, ``NAct.ext_interacting(Abut_PWell_Tie)``. ``Abut_PWell_Tie`` holds 481 polygons, one for each
+VSS rail, and each is a strip 0.36 um high across the whole core (x = 10.08 to 2359.2 um) with up to
+18,656 vertices (2.0 million in all), because the substrate-tie Activ of neighbouring cells and fill
+cells abuts along the rail. Every N+ Activ beside a rail is tested against the whole strip. In tiled
+mode the tiles cut each strip into pieces of at most 500 um, and the 20 um tile border covers the rule's
+6 um growth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Time in that statement
+     - Whole group
+   * - deep, one thread (the full run)
+     - 133 min
+     - 137.6 min, stopped
+   * - flat, one thread
+     - 35 min
+     - 53.0 min, stopped
+   * - tiled, four threads (the group deck with the two tiling lines added by hand)
+     - 78 min of processor time
+     - 55.4 min, finished, 0 markers
+   * - tiled, four threads (the script)
+     - 76 min of processor time
+     - 45.8 min, finished, 0 markers
+
+``LU.c``, the NWell counterpart, has 18,431 smaller tie polygons and finished in deep mode in
+16.2 minutes.
+
+Metal revision A1
+~~~~~~~~~~~~~~~~~
+
+Not yet run on A1. The A1 layout adds about 480 spare gates and rewires a few nets, so every group must
+be run again on its GDS with the command above, and its figures go in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Groups finished
+     - Markers
+     - Wall time
+   * - flight, before the spare step
+     - 15 of 15, with metal and ``LU.c1`` again in runs of their own
+     - 0 (metal flat, ``LU.c1`` tiled)
+     - 66 min for 14 groups, then 45.8 min for ``LU.c1``
+   * - metal revision A1
+     - not yet run on A1
+     - not yet run on A1
+     - not yet run on A1
+
 Open
 ----
 
@@ -59,4 +298,7 @@ Neither kind of marker is fixed, and none is waived:
   (the kit's filler script, or a fill in tiles) was not tried.
 - The off-grid pins lie in the kit's macro. Only a corrected view of the macro from the kit can remove
   them.
-- The extra rules did not finish. A run on more cores, or table by table, was not tried.
+
+The extra rules have all finished on the flight layout with no marker, with the metal group flat and
+``LU.c1`` tiled, but in three runs rather than one run of the script as it now stands, and not yet on
+metal revision A1.
