@@ -65,16 +65,18 @@ hold-compare: $(FINAL_SPEF)
 	FAST_SPEF=$(FINAL_SPEF_DIR)/fast.spef FLOW_SDC=$(FLOW_SDC) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	python3 scripts/hold_compare.py --timing $(SIGNOFF_TIMING) --work $(CHECK_DIR)/hold_compare
 
-# The kit's DRC deck with its extra rules, which sign-off leaves out at this size, on four cores
+# The kit's extra DRC rules, which sign-off leaves out at this size, in groups side by side on pinned
+# cores; the run fails on a marker or on a group that does not finish
 DRC_EXTRA_DIR ?= build/drc_extra
+DRC_EXTRA_CORES ?= 6
 .PHONY: drc-extra
 drc-extra: $(BUILD_DIR)/final.gds
 	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
 	cp $< $(DRC_EXTRA_DIR)/$(TOP).gds
-	taskset -c 0-3 $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
-	  --path=$(DRC_EXTRA_DIR)/$(TOP).gds --topcell=$(TOP) --run_dir=$(DRC_EXTRA_DIR)/run --mp=4 \
-	  > $(DRC_EXTRA_DIR)/run.log 2>&1 || (tail $(DRC_EXTRA_DIR)/run.log; exit 1)
+	python3 scripts/drc_extra.py --gds $(DRC_EXTRA_DIR)/$(TOP).gds --top $(TOP) --out $(abspath $(DRC_EXTRA_DIR))/run \
+	  --cores $(DRC_EXTRA_CORES) --limit-minutes 150 > $(DRC_EXTRA_DIR)/run.log 2>&1 \
+	  || (tail -40 $(DRC_EXTRA_DIR)/run.log; exit 1)
 	tail -5 $(DRC_EXTRA_DIR)/run.log
 
 # Spare gate clusters of a database against the plan's minimums
