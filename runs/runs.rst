@@ -225,3 +225,12 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not routed again globally
      - 0 (router's check)
      - 821,105 cells, 1,255,690 macros
+   * - `Release 1.1 <release_1.1.rst>`_, all four levels from a clean clone (commit 60f6874)
+     - GDS of each level, whole sign-off with the release bars, SIGNOFF PASS on each (ECO 1 after a
+       second run, the first having been stopped by the out-of-memory killer), own checks
+     - sign-off +0.741, +0.741, +0.740, +0.740
+     - 0.00
+     - sign-off +0.105, +0.106, +0.105, +0.105
+     - not read
+     - 0 (router's check)
+     - not read
