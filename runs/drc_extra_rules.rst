@@ -269,8 +269,27 @@ mode the tiles cut each strip into pieces of at most 500 um, and the 20 um tile 
 Metal revision A1
 ~~~~~~~~~~~~~~~~~
 
-Not yet run on A1. The A1 layout adds about 480 spare gates and rewires a few nets, so every group must
-be run again on its GDS with the command above, and its figures go in this table.
+The script then ran on the GDS of metal revision A1 that the release 1.1 run built from a clean clone
+of commit 60f6874 (its DEF is byte for byte the one that sign-off judged), with the group settings of
+commit c6eb672 (metal flat, ``LU.c1`` tiled on four threads, every other group deep on one thread)::
+
+    python3 scripts/drc_extra.py --gds build/drc_a1/hortensia_ibt.gds --top hortensia_ibt \
+        --out build/drc_a1/run --cores 6 --limit-minutes 150
+
+A first start at 12:32 was stopped 30 minutes in, because the release run beside it ran out of memory
+(see the release record). The second started at 13:35 and finished every group in one run, at 15:02,
+with no marker::
+
+    group        mode  threads rules layers state                   minutes  peak GB  markers
+    latchup_c1   tiled       4     1     23 finished                   47.1     2.82        0
+    latchup_a    deep        1     1     55 finished                   62.5     2.61        0
+    latchup_d    deep        1     1     18 finished                   43.3     3.31        0
+    latchup_d1   deep        1     1     66 finished                   40.1     3.32        0
+    implant      deep        1    28     85 finished                   40.4     3.45        0
+    metal        flat        1    15     27 finished                   17.2     4.81        0
+    ...
+    filler       deep        1    30     11 finished                    0.2     0.72        0
+    drc_extra: PASS, every group finished without markers
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +303,14 @@ be run again on its GDS with the command above, and its figures go in this table
      - 0 (metal flat, ``LU.c1`` tiled)
      - 66 min for 14 groups, then 45.8 min for ``LU.c1``
    * - metal revision A1
-     - not yet run on A1
-     - not yet run on A1
-     - not yet run on A1
+     - 15 of 15 in one run
+     - 0
+     - 87.5 min on six cores, beside an ECO 1 sign-off run
+
+All 272 extra rules have therefore been checked on the layout that is handed over for the flight part,
+and found nothing. Their result on the metal group and on ``LU.c1`` rests on flat and tiled evaluation,
+since the deep evaluation gave two markers that the layout does not hold and did not finish ``LU.c1``.
+The engineering model's layout was not run again with the extra rules in this attempt.
 
 Open
 ----
@@ -299,6 +323,7 @@ Neither kind of marker is fixed, and none is waived:
 - The off-grid pins lie in the kit's macro. Only a corrected view of the macro from the kit can remove
   them.
 
-The extra rules have all finished on the flight layout with no marker, with the metal group flat and
-``LU.c1`` tiled, but in three runs rather than one run of the script as it now stands, and not yet on
-metal revision A1.
+The extra rules have all finished with no marker on metal revision A1 in one run of the script as it
+now stands, and on the flight layout before the spare step in three runs. The density markers and the
+mask SRAM's off-grid pins above come from other tables of the deck, which this attempt did not run
+again.
