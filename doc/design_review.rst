@@ -155,8 +155,9 @@ by their plusargs (``test=NAME``).
      - serious
      - A committed digest of the taped-out flight database's cells (``eco/hortensia_ibt_flight.cells``,
        ``scripts/cell_digest.py``). The metal-only stage stops where the rebuilt database differs.
-     - The digest check at the start of ``make flight_a1``, seen to stop on a flight database whose ECO
-       stages ran at 8 threads (run record of the flight digest)
+     - The digest check at the start of ``make flight_a1``, seen to stop on a flight database built with
+       an ECO hold margin of 0.12 ns (51 and 15 hold cells more), and to pass on rebuilds at 4 and 8
+       threads, which gave the same cells (run record of the flight digest)
    * - DR-14
      - The spares are ``dont_touch``, so the metal-only stage cannot connect their pins.
      - minor
