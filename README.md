@@ -65,10 +65,10 @@ and 0.05 ns hold uncertainty.
 | Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | synthesis, sign-off `size` |
 | Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | sign-off `frozen`, `goals` |
 | Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | `scripts/count_spares.py` |
-| Layers changed by the level | A1: metal only, every other layer held | | | | Metal1, Via1, Metal2, Via2, Metal3 | sign-off `frozen` (`base_layers`, `layers`) |
+| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | sign-off `frozen` (`base_layers`, `layers`) |
 | Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1` |
-| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same | sign-off `drc`, `lvs` |
-| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | same | same | `make check-views LEVEL=...` |
+| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
+| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | `make check-views LEVEL=...` |
 | Power | none given | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | sign-off `power`, `workload` run, typical corner |
 
 The SRAM figures rest on the kit's Liberty views of the macros, which are models, not measurements.
