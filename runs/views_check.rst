@@ -134,6 +134,22 @@ build/signoff/hortensia_ibt/timing/func/slow_1p08V_125C/sta.tsv``, because a new
 that folder in the meantime. The check must therefore be rerun once sign-off has finished on the layout
 that the views come from.
 
+Metal revision A1
+-----------------
+
+At release 1.1, ``make views LEVEL=flight_a1`` wrote A1's views (1 min 38 s) on the layout that its
+sign-off judged, and ``make check-views LEVEL=flight_a1`` passed after that sign-off had finished::
+
+  PASS spef hortensia_ibt_slow.spef: 37011 nets and their connections found in the netlist, 324.074 pF
+  before scaling; 265 netlist nets with one connection have no wire
+  PASS timing slow: 368 clock-to-output arcs within 11.7 ps of the session (tolerance 15.0 ps); 184 port
+  slacks within 0.00 ps of sign-off's slow_1p08V_125C (tolerance 1.0 ps)
+  PASS timing fast: 368 clock-to-output arcs within 8.7 ps of the session (tolerance 15.0 ps); 184 port
+  slacks within 0.00 ps of sign-off's fast_1p32V_m40C (tolerance 1.0 ps)
+  Views check passed
+
+The views of the flight database before A1 were not written again after the spare step.
+
 Not checked
 -----------
 

@@ -100,7 +100,7 @@ Closed:
 - both ECOs, the spare gates of the flight database (`runs/spares.rst`), the digest of the flight
   database that a metal-only change checks (`runs/flight_digest.rst`), metal revision A1
   (`runs/flight_a1.rst`), their equivalence, their sign-off and the project's own checks on each level;
-- the hand-off views of each level and their check (`runs/views_check.rst`).
+- the hand-off views of each level and their check, A1's at release 1.1 (`runs/views_check.rst`).
 
 Open or left as they are:
 - the kit's DRC with its extra rules runs outside sign-off (`make drc-extra`, `scripts/drc_extra.py`): on
