@@ -84,8 +84,8 @@ The copies were built in ``build/h2/`` from ``git archive HEAD`` with the RTL an
 
    patch -p1 < eco/eco1_rtl.patch && patch -p1 < eco/eco1_tests.patch        # build/h2/eco1
    patch -p1 < eco/eco2_rtl.patch && patch -p1 < eco/eco2_tests.patch        # build/h2/flight, on top
-   poppy sim -f fullscale.f --top ibt_fullscale_tb --threads 2 +test=fullscale +period_ns=8.333
-   poppy sim -f bench.f --top ibt_tb --threads 2 +test=<run> +period_ns=8.333
+   # the simulator, four states, on fullscale.f (top ibt_fullscale_tb, +test=fullscale)
+   # and on bench.f (top ibt_tb, +test=<run>), 2 threads, +period_ns=8.333
    make -f tools/unit.mk unit-lane unit-scan unit-threshold                  # in each copy
    signoff run build/h2/eco1.toml --only design,bench,coverage,mutants --out build/signoff/h2_eco1 -j 4
    signoff run build/h2/flight.toml --only design,bench,coverage,mutants --out build/signoff/h2_flight -j 4

@@ -152,9 +152,9 @@ Commands and times
 ------------------
 
 The bench was built with ``make sim-build SIM_DIR=build/h1/tb`` and run with ``make sim SIM_DIR=build/h1/tb``
-(Verilator) and ``make -j2 sim-poppy SIM_DIR=build/h1/tb`` (Poppy, four states). All twelve runs passed
-in both, in 26.6 s one after the other in Verilator on a machine loaded by other jobs, and in 22 s wall time
-in Poppy with two runs side by side. The sign-off run took 11 minutes at 4 threads:
+(Verilator) and with the four-state simulator's target of ``tools/sim.mk`` (two runs side by side). All
+twelve runs passed in both, in 26.6 s one after the other in Verilator on a machine loaded by other jobs,
+and in 22 s wall time in the four-state simulator. The sign-off run took 11 minutes at 4 threads:
 
 ::
 
