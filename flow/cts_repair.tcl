@@ -28,40 +28,44 @@ proc distance {inst x y} {
   lassign [$inst getLocation] ix iy
   return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_trigger_[sl][01]\.fired} [$inst getName]]} continue
-  set leaf [[$inst findITerm CLK] getNet]
-  set sinks [leaf_sinks $leaf]
-  if {[llength $sinks] < 8} continue
-  set driver [leaf_driver $leaf]
-  lassign [$driver getLocation] dx dy
-  set moved ""
-  foreach iterm $sinks {
-    if {[$iterm getInst] eq $inst} continue
-    if {$moved eq "" || [distance [$iterm getInst] $dx $dy] > [distance [$moved getInst] $dx $dy]} {
-      set moved $iterm
+
+# The derivative synthesizes the second ECO's flip-flops with the rest and keeps no sink free
+if {![info exists ::env(ECO_SINK_ROOM)] || $::env(ECO_SINK_ROOM)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^u_trigger_[sl][01]\.fired} [$inst getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    set sinks [leaf_sinks $leaf]
+    if {[llength $sinks] < 8} continue
+    set driver [leaf_driver $leaf]
+    lassign [$driver getLocation] dx dy
+    set moved ""
+    foreach iterm $sinks {
+      if {[$iterm getInst] eq $inst} continue
+      if {$moved eq "" || [distance [$iterm getInst] $dx $dy] > [distance [$moved getInst] $dx $dy]} {
+        set moved $iterm
+      }
     }
-  }
-  lassign [[$moved getInst] getLocation] mx my
-  set parent [[$driver findITerm A] getNet]
-  set target ""
-  foreach iterm [$parent getITerms] {
-    set sibling [$iterm getInst]
-    if {![$iterm isInputSignal] || $sibling eq $driver} continue
-    if {![regexp {^sg13g2_buf_} [[$sibling getMaster] getName]]} continue
-    set output [[$sibling findITerm X] getNet]
-    if {$output eq "NULL" || ![string match clknet_leaf_* [$output getName]]} continue
-    if {[llength [leaf_sinks $output]] >= 7} continue
-    if {$target eq "" || [distance $sibling $mx $my] < [distance [leaf_driver $target] $mx $my]} {
-      set target $output
+    lassign [[$moved getInst] getLocation] mx my
+    set parent [[$driver findITerm A] getNet]
+    set target ""
+    foreach iterm [$parent getITerms] {
+      set sibling [$iterm getInst]
+      if {![$iterm isInputSignal] || $sibling eq $driver} continue
+      if {![regexp {^sg13g2_buf_} [[$sibling getMaster] getName]]} continue
+      set output [[$sibling findITerm X] getNet]
+      if {$output eq "NULL" || ![string match clknet_leaf_* [$output getName]]} continue
+      if {[llength [leaf_sinks $output]] >= 7} continue
+      if {$target eq "" || [distance $sibling $mx $my] < [distance [leaf_driver $target] $mx $my]} {
+        set target $output
+      }
     }
+    if {$target eq ""} {
+      utl::error FLW 4 "no sibling of [$leaf getName] has room for a sink of [$inst getName]'s leaf"
+    }
+    $moved disconnect
+    $moved connect $target
+    puts "Clock: [[$moved getInst] getName] moved from [$leaf getName] to [$target getName], to keep a free sink beside [$inst getName]"
   }
-  if {$target eq ""} {
-    utl::error FLW 4 "no sibling of [$leaf getName] has room for a sink of [$inst getName]'s leaf"
-  }
-  $moved disconnect
-  $moved connect $target
-  puts "Clock: [[$moved getInst] getName] moved from [$leaf getName] to [$target getName], to keep a free sink beside [$inst getName]"
 }
 
 # Estimate the wires of each corner as sign-off extracts them

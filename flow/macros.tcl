@@ -40,7 +40,8 @@ puts [format "Floorplan: channels of %d rows, %.2f um between pin edges (%d Meta
 # between banks 1 and 2 takes up the rounding that puts channel A on whole rows.
 set stack_height [expr {4 * $bank_height + 2 * $channel_width + $halo_y}]
 set group_height [expr {$stack_height + $::env(MASK_UNIT_GAP) + $mask_height}]
-set stack_bottom [expr {$core_bottom + ($core_height - $group_height) / 2}]
+set group_shift [expr {[info exists ::env(BANK_GROUP_SHIFT)] ? $::env(BANK_GROUP_SHIFT) : 0}]
+set stack_bottom [expr {$core_bottom + ($core_height - $group_height) / 2 - $group_shift}]
 set first_row [expr {ceil(($stack_bottom - $core_bottom + $bank_height + $halo_y) / $row_height)}]
 set channel_b [expr {$core_bottom + $first_row * $row_height}]
 set bank_y(3) [expr {$channel_b - $halo_y - $bank_height}]
