@@ -42,9 +42,10 @@ MASK_DATA_LOW = 0x0C
 MASK_COMMAND = 0x0D
 SNAPSHOT = 0x0F
 
-# Identifier, changed only by the flight database's metal revision A1
+# Identifier, changed by the flight database's metal revision A1 and by the compact derivative
 ID_VALUE = 0x4942_5401
 ID_VALUE_A1 = 0x4942_5402
+ID_VALUE_COMPACT = 0x4942_5410
 
 # Writable registers as (reset value, writable bits)
 REGISTERS = {
@@ -217,9 +218,12 @@ class RateTrigger:
 
 class IbtModel:
 
-    def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False):
+    def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False, compact=False):
+        # Refuse A1 on the derivative, which is built from the flight RTL and not from A1's masks
+        if metal_a1 and compact:
+            raise ValueError("the compact derivative does not carry metal revision A1")
         self.saturate = saturate
-        self.identifier = ID_VALUE_A1 if metal_a1 else ID_VALUE
+        self.identifier = ID_VALUE_A1 if metal_a1 else ID_VALUE_COMPACT if compact else ID_VALUE
         self.registers = {address: reset for address, (reset, _) in REGISTERS.items()}
         self.mask = [0] * MASK_WORDS
         self.images = [[[0] * PIXELS for band in range(2)] for interval in range(2)]

@@ -536,6 +536,63 @@ def test_identifier_a1():
               removed + added)
 
 
+def apply_patch(folder, patch_name):
+    with open(os.path.join(REPOSITORY, "eco", patch_name)) as patch:
+        applied = subprocess.run(["patch", "-p1", "-s", "-d", folder], stdin=patch,
+                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    check("eco/%s applies" % patch_name, applied.returncode == 0, applied.stdout)
+
+
+def test_identifier_compact():
+    # ID of the derivative, which has the flight function and not A1's revision
+    flight = {"saturate": True, "consecutive": True}
+    model = ibt.IbtModel(compact=True, **flight)
+    refused = not model.write_register(ibt.ID, 0)
+    check("compact derivative reads ID 0x49425410 and refuses a write",
+          model.read_register(ibt.ID) == 0x4942_5410 and refused, "0x%08X" % model.read_register(ibt.ID))
+    try:
+        ibt.IbtModel(metal_a1=True, compact=True, **flight)
+        combined = True
+    except ValueError:
+        combined = False
+    check("compact derivative refuses metal revision A1", not combined)
+
+    # Apply both ECOs' patches, then the derivative's, to a copy of the RTL, bench and cases
+    with tempfile.TemporaryDirectory() as folder:
+        for part in ("rtl", "tb", "tests"):
+            shutil.copytree(os.path.join(REPOSITORY, part), os.path.join(folder, part))
+        for patch_name in ("eco1_rtl.patch", "eco2_rtl.patch", "compact_rtl.patch",
+                           "eco1_tests.patch", "eco2_tests.patch", "compact_tests.patch"):
+            apply_patch(folder, patch_name)
+        files = (os.path.join(folder, "rtl", "ibt_regs.sv"), os.path.join(folder, "tb", "ibt_tb_pkg.sv"))
+        found = [identifier_of(path) for path in files]
+        check("compact RTL and bench hold ID 0x%08X" % model.identifier,
+              found == [model.identifier, model.identifier],
+              ["0x%08X" % number if number is not None else None for number in found])
+
+        # Replay the flight level's cases on the derivative
+        cases = os.path.join(folder, "tests", "cases")
+        names = sorted(name[:-len(".expect")] for name in os.listdir(cases) if name.endswith(".expect"))
+        check("the flight level has the consecutive and full-scale cases",
+              "consecutive" in names and "fullscale" in names, names)
+        for name in names:
+            stimulus = os.path.join(cases, name + ".stim")
+            operations = list(map(ibt.decode_operation, ibt.read_hex_words(stimulus)))
+            expected = ibt.read_hex_words(os.path.join(cases, name + ".expect"))[:-1]
+            reports = ibt.run_stimulus(operations, ibt.IbtModel(compact=True, **flight))
+            check("compact derivative replays flight case %s to its reports" % name, reports == expected)
+
+    # Check that each derivative patch changes exactly one line
+    for patch_name in ("compact_rtl.patch", "compact_tests.patch"):
+        with open(os.path.join(REPOSITORY, "eco", patch_name)) as patch:
+            lines = patch.read().splitlines()
+        removed = [line for line in lines if line.startswith("-") and not line.startswith("---")]
+        added = [line for line in lines if line.startswith("+") and not line.startswith("+++")]
+        check("eco/%s changes only the ID_VALUE line" % patch_name,
+              len(removed) == len(added) == 1 and "ID_VALUE" in removed[0] and "ID_VALUE" in added[0],
+              removed + added)
+
+
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
@@ -552,7 +609,7 @@ TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_
          test_rate_arithmetic, test_consecutive_eco2, test_sustained_rate, test_tie_rule,
          test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
          test_cases_replay, test_case_sensitivity, test_eco_cases, test_identifier_a1,
-         test_cases_reproducible)
+         test_identifier_compact, test_cases_reproducible)
 
 
 def main():
