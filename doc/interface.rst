@@ -8,7 +8,8 @@ ring. This page gives everything that is visible at the ports and in the registe
 the engineering model (``hortensia_ibt``) and the flight database (``hortensia_ibt_flight``, with both
 functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
 same in both. The flight database's metal revision A1 (``hortensia_ibt_flight_a1``) differs from the
-flight database only in the value of ``ID``. The intermediate database with the first ECO alone
+flight database only in the value of ``ID``, and so does the compact derivative (``hortensia_ibt_compact``),
+which is the flight function in a smaller layout. The intermediate database with the first ECO alone
 (``hortensia_ibt_eco1``) behaves as the flight database in the pixels, ``peak``, ``flagged`` and
 ``full_scale``, and as the engineering model in the rate triggers and ``ID``. The specification gives the
 internal organization and the arithmetic.
@@ -349,7 +350,8 @@ that of ``ID``. The flight column marks the only values and effects that differ.
      - RO
      - 0x49425401
      - Block identifier and version
-     - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401
+     - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401, and the
+       compact derivative reads 0x49425410
    * - 0x01
      - ``CONTROL``
      - [0] ``IMAGING``
@@ -544,8 +546,8 @@ that of ``ID``. The flight column marks the only values and effects that differ.
 Trigger i is (short, band 0) for i = 0, (short, band 1) for 1, (long, band 0) for 2 and (long, band 1) for
 3. Fields 0x11 to 0x13 and bits [31:8] of ``STATUS`` are copies from the core, updated by status
 transfers. A ring reset clears them until the next status transfer. ``ID`` differs between the
-engineering model and metal revision A1 of the flight database, so software can tell them apart by it.
-The first ECO and the flight database before A1 read the engineering model's value.
+engineering model, metal revision A1 of the flight database and the compact derivative, so software can
+tell them apart by it. The first ECO and the flight database before A1 read the engineering model's value.
 
 Configuration and status transfers
 ----------------------------------

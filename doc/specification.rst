@@ -332,6 +332,11 @@ the ECO page (Functional ECOs) describes. Everything not listed here is the same
      - Holds the pixel at 65,535
      - The second of two consecutive compared bins over the limit
      - 0x49425402
+   * - Compact derivative
+     - ``hortensia_ibt_compact``
+     - Holds the pixel at 65,535
+     - The second of two consecutive compared bins over the limit
+     - 0x49425410
 
 Saturating pixels. At the first ECO and in the flight database, each of the two 16-bit increments in every
 update lane stops at 65,535. A pixel at 65,535 whose mask bit is set keeps 65,535, and the other pixel of
