@@ -299,7 +299,8 @@ disabled while ``scan_en`` is high, and ``test_mode`` bypasses the reset synchro
 Design levels
 -------------
 
-The block is built at three levels from one RTL, and the flight level has one metal revision. Each ECO
+The block is built at three levels from one RTL, and the flight level has one metal revision. A compact
+derivative carries the flight function in a smaller outline (see Floorplan). Each ECO
 is a scripted change of the routed database of the level before, with its RTL change kept as a patch, as
 the ECO page (Functional ECOs) describes. Everything not listed here is the same at every level.
 
@@ -397,6 +398,64 @@ spine, with the scan ports beside them.
 
 Signals use Metal2 to Metal5. The power grid uses Metal5 and TopMetal1 only, the banks' Metal4 supply pins
 are joined by Metal5 straps, and nothing is drawn on TopMetal2.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The derivative ``hortensia_ibt_compact`` is laid out from the synthesized flight RTL in at most 3,425,000
+um2 of die, 85% of the released 4,030,000 um2. Its floorplan keeps every rule above. Only the outline and
+the height of the bank group above the core's bottom edge change.
+
+The bank group does not shrink. Two columns of 685.49 um banks and the 250 um spine are 1,620.98 um wide,
+and the stack of four 219.77 um banks with two 78.04 um channels and the 5 um keep-out between banks 1 and 2
+is 1,040.1 um high. The 100 um mask unit gap and the 64.36 um mask macro bring the group to 1,204.5 um.
+
+The outline is found from the die-area ceiling, the cell grid (0.48 um sites, 3.78 um rows) and the same
+die margins of 10.08 and 11.34 um. At 1.4:1, 409 rows (1,546.02 um) and 4,506 sites (2,162.88 um) give a die
+of 2,183.04 x 1,568.70 um, or 3,424,535 um2. The synthesized flight netlist's 559,096 um2 of cells and the
+macros' 1,255,690 um2 then fill 54.3% of the core at the floorplan, which is the derivative's own starting
+utilization. The regions around the group lose 30% of their area: the west and east regions are 270.95 um
+wide instead of 364.07 um, and the north and south bands share 341.5 um of height instead of 473.8 um.
+
+The regions' cell areas come from the engineering model's placement. The north band (ring node, registers,
+mask unit and most of the rate triggers) holds about 340,000 um2, the south band about 118,000 um2, the
+west region 67,000 um2 and the east region 20,000 um2. With the group centred, the band above the mask
+macro is only 167 um high, against 231 um in the released floorplan, and the horizontal wires between the
+ring registers in the north-west and the triggers in the north-east crowd the mask unit gap at the mask
+macro's west end. The group is therefore set 40 um below the centre, which the row grid makes 37.8 um. That makes the band
+above the mask macro 204 um high and the south band 129 um, and the placement then gives the north band 36 to 40%,
+the south band 34% and the east region, into which the rate triggers spill, 35%. A taller core at 1.3:1
+was also tried and overflowed more. The runs record (compact derivative) gives the figures of each trial,
+and the outline was frozen at the first global route without overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Released
+     - Compact, centred
+     - Compact, 40 um south
+   * - Die (um)
+     - 2,369.28 x 1,701.00
+     - 2,183.04 x 1,568.70
+     - 2,183.04 x 1,568.70
+   * - Core (um)
+     - 2,349.12 x 1,678.32
+     - 2,162.88 x 1,546.02
+     - 2,162.88 x 1,546.02
+   * - South band height (um)
+     - 235.2
+     - 167.1
+     - 129.3
+   * - Band above the mask macro (um)
+     - 230.8
+     - 166.5
+     - 204.3
+   * - Utilization at the floorplan
+     - 46.0%
+     - 54.3%
+     - 54.3%
 
 Clock tree
 ----------

@@ -83,7 +83,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/compact.mk",
     "sdc": [
       "constraints/hortensia_ibt.sdc"
     ]
