@@ -5,7 +5,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 export DESIGN_NICKNAME = hortensia_ibt_compact
 
 # Floorplan
-export CORE_UTILIZATION_TARGET = 54.4
+export CORE_UTILIZATION_TARGET = 54.3
 export DIE_AREA = 0 0 2183.04 1568.70
 export CORE_AREA = 10.08 11.34 2172.96 1557.36
 export BANK_GROUP_SHIFT = 40

@@ -2,6 +2,7 @@
 # Floorplan and scan targets of the placed design
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -31,6 +32,9 @@ def check(condition, message):
 def read_settings(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+.*?(\w+\.mk)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -127,8 +131,8 @@ def check_floorplan(design, sizes, settings, netlist):
     utilization = 100.0 * cell_area / core_area
     target = float(settings["CORE_UTILIZATION_TARGET"])
     print(f"  synthesized cells and macros {cell_area:.0f} um2, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
-          f"utilization {utilization:.2f}% (target {target:.0f}%)")
-    check(abs(utilization - target) <= 0.5, f"utilization {utilization:.2f}% is off the {target:.0f}% target")
+          f"utilization {utilization:.2f}% (target {target:.1f}%)")
+    check(abs(utilization - target) <= 0.5, f"utilization {utilization:.2f}% is off the {target:.1f}% target")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     check(1.3 <= aspect <= 1.5, f"core aspect {aspect:.2f} is not about 1.4")
     return core

@@ -36,6 +36,7 @@ def outline(box):
 def main():
     parser = argparse.ArgumentParser(description="Measure utilization at the floorplan and the die and core outlines.")
     parser.add_argument("--results", required=True, help="layout flow results folder")
+    parser.add_argument("--target", type=float, default=TARGET_PCT, help="the level's starting utilization in percent")
     args = parser.parse_args()
     results = Path(args.results)
     faults = []
@@ -65,15 +66,15 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"cells before scan and repair: {cells:.0f} cells, {cell_area:.0f} um2")
     print(f"macros: {macros:.0f}, {macro_area:.0f} um2")
-    print(f"utilization at the floorplan: {utilization:.2f}% (target {TARGET_PCT:.0f}% +/- {TOLERANCE_PCT:.0f})")
+    print(f"utilization at the floorplan: {utilization:.2f}% (target {args.target:.1f}% +/- {TOLERANCE_PCT:.0f})")
     swapped_cells, swapped_area = floorplan["cells"]
     swapped = 100.0 * (swapped_area + floorplan["macros"][1]) / core_area
     print(f"after the scan swap and the floorplan's tie and repair steps: {swapped_cells:.0f} cells, {swapped_area:.0f} um2, "
           f"{swapped:.2f}%")
     if floorplan["macros"][1] != macro_area:
         faults.append("the floorplan's macros differ from the netlist's")
-    if not abs(utilization - TARGET_PCT) <= TOLERANCE_PCT:
-        faults.append(f"utilization {utilization:.2f}% is off the {TARGET_PCT:.0f}% target")
+    if not abs(utilization - args.target) <= TOLERANCE_PCT:
+        faults.append(f"utilization {utilization:.2f}% is off the {args.target:.1f}% target")
 
     for fault in faults:
         print(f"  FAIL: {fault}")
