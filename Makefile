@@ -2,6 +2,14 @@
 
 .DEFAULT_GOAL := place
 
+# Folders of the released levels
+# No other build may write under them: a derivative's rules call $(call refuse_released,FOLDER,WHAT)
+# on each folder that they write, so that make stops while it reads the makefiles, before any rule runs.
+RELEASED_DIRS = build/flow build/eco1 build/flight build/flight_a1
+folder_forms = $(abspath $(1)) $(realpath $(1))
+folder_within = $(strip $(foreach dir,$(2),$(filter $(call folder_forms,$(dir)) $(addsuffix /%,$(call folder_forms,$(dir))),$(call folder_forms,$(1)))))
+refuse_released = $(if $(call folder_within,$(1),$(RELEASED_DIRS)),$(error $(2) would write $(1), which lies in a released level's folder ($(RELEASED_DIRS)); give it a folder of its own))
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/unit.mk
@@ -83,11 +91,47 @@ drc-extra: $(BUILD_DIR)/final.gds
 check-spares:
 	python3 scripts/count_spares.py --def $(BUILD_DIR)/final.def --table $(CHECK_DIR)/spares.rst
 
+# Layout digests of the released levels
+# Each level's rule compares the DEF that it is about to copy out with the level's committed digest of
+# cells, wires and vias, and stops on a mismatch. LAYOUT_DIGEST_CHECK=0 turns that off for development.
+# check-digests compares the four DEFs as they stand, whatever the setting, and make signoff runs it.
+LAYOUT_DIGEST_CHECK ?= 1
+DIGEST_LEVELS = base eco1 flight flight_a1
+base_DIGEST = eco/$(TOP).digest
+eco1_DIGEST = eco/$(TOP)_eco1.digest
+flight_DIGEST = eco/$(TOP)_flight.digest
+flight_a1_DIGEST = eco/$(TOP)_flight_a1.digest
+base_DIGEST_DEF = $(BUILD_DIR)/final.def
+eco1_DIGEST_DEF = $(ECO1_DIR)/final.def
+flight_DIGEST_DEF = $(FLIGHT_DIR)/final.def
+flight_a1_DIGEST_DEF = $(A1_DIR)/final.def
+base_LEVEL = the engineering model
+eco1_LEVEL = ECO 1
+flight_LEVEL = the flight database
+flight_a1_LEVEL = metal revision A1
+
+# $(call check_layout_digest,DEF,LEVEL)
+check_layout_digest = $(if $(filter 0,$(LAYOUT_DIGEST_CHECK)), \
+	echo "layout digest: $($(2)_LEVEL) is not checked (LAYOUT_DIGEST_CHECK=0)", \
+	python3 scripts/layout_digest.py check --def $(1) --digest $($(2)_DIGEST) --name "$($(2)_LEVEL)")
+
+.PHONY: layout-digests check-digests
+layout-digests:
+	$(foreach level,$(DIGEST_LEVELS),python3 scripts/layout_digest.py write --def $($(level)_DIGEST_DEF) \
+	  --out $($(level)_DIGEST) --name "$($(level)_LEVEL)" || exit 1;)
+
+check-digests:
+	status=0; \
+	$(foreach level,$(DIGEST_LEVELS),python3 scripts/layout_digest.py check --quiet --def $($(level)_DIGEST_DEF) \
+	  --digest $($(level)_DIGEST) --name "$($(level)_LEVEL)" || status=1;) \
+	exit $$status
+
 # Whole sign-off of the four levels (engineering model, ECO 1, flight and its metal revision A1): each
 # database to GDS, the sign-off command on it, then the project's own checks on it. The levels run
 # side by side under make -j 4; SIGNOFF_JOBS sets each run's cores, and SIGNOFF_ARGS=--release applies
 # the release bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO stages)
-# are those that built the recorded flight database, whose digest the metal revision checks.
+# are those that built the recorded flight database, whose digest the metal revision checks. Once every
+# level has run, the four layouts are compared with their committed digests.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
@@ -95,6 +139,7 @@ SIGNOFF_STATUS = build/signoff_status
 .PHONY: signoff signoff-base signoff-eco1 signoff-flight signoff-flight_a1
 signoff: signoff-base signoff-eco1 signoff-flight signoff-flight_a1
 	cat $(SIGNOFF_STATUS)/*.txt
+	$(MAKE) --no-print-directory check-digests
 	! grep -q FAIL $(SIGNOFF_STATUS)/*.txt
 
 signoff-base: final
