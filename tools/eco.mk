@@ -73,18 +73,18 @@ $(A1_DIR)/tb/.patched: $(wildcard eco/eco1_tests.patch eco/eco2_tests.patch eco/
 	touch $@
 
 # The rules below stand only in the main make. A second make with a stage folder as its build
-# folder runs the synthesis and equivalence rules of flow.mk there.
+# folder runs the synthesis and equivalence rules of flow.mk there, which take ECO_STAGE_RULES=1.
 ifeq ($(filter $(ECO1_DIR) $(FLIGHT_DIR) $(A1_DIR),$(BUILD_DIR)),)
 
 # Synthesis of the patched RTL with the frozen script
 $(ECO1_DIR)/synth/$(TOP).v: $(ECO1_DIR)/rtl/.patched $(SDC_FILES) tools/synth.tcl
-	$(MAKE) --no-print-directory $@ BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)"
+	$(MAKE) --no-print-directory $@ BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)" ECO_STAGE_RULES=1
 
 $(FLIGHT_DIR)/synth/$(TOP).v: $(FLIGHT_DIR)/rtl/.patched $(SDC_FILES) tools/synth.tcl
-	$(MAKE) --no-print-directory $@ BUILD_DIR=$(FLIGHT_DIR) RTL_FILES="$(FLIGHT_RTL)"
+	$(MAKE) --no-print-directory $@ BUILD_DIR=$(FLIGHT_DIR) RTL_FILES="$(FLIGHT_RTL)" ECO_STAGE_RULES=1
 
 $(A1_DIR)/synth/$(TOP).v: $(A1_DIR)/rtl/.patched $(SDC_FILES) tools/synth.tcl
-	$(MAKE) --no-print-directory $@ BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL)"
+	$(MAKE) --no-print-directory $@ BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL)" ECO_STAGE_RULES=1
 
 .PHONY: eco1-rtl flight-rtl flight_a1-rtl eco1-synth flight-synth flight_a1-synth
 eco1-rtl: $(ECO1_DIR)/rtl/.patched $(ECO1_DIR)/tb/.patched
@@ -114,8 +114,10 @@ define eco_layout
 	grep -E "^ECO:|VIOLATED" $(2)/$(1).log $(2)/$(1)_hold.log
 endef
 
+# $(call eco_finish,FOLDER,RESULTS,LEVEL): the DEF must match the level's layout digest before it is copied out
 define eco_finish
 	$(ECO_ORFS) WORK_HOME=$(abspath $(1)/orfs) do-6_report do-gds > $(1)/finish.log 2>&1 || (tail -30 $(1)/finish.log; exit 1)
+	$(call check_layout_digest,$(2)/6_final.def,$(3))
 	cp $(2)/6_final.def $(1)/final.def
 	cp $(2)/6_final.v $(1)/final.v
 	cp $(2)/6_final.gds $(1)/final.gds
@@ -167,7 +169,7 @@ $(A1_RESULTS)/6_1_fill.odb: $(FLIGHT_DIR)/final.def $(A1_DIGEST) scripts/cell_di
 	grep -E "^ECO:|Number of violations|antenna violations" $(A1_DIR)/a1.log $(A1_DIR)/a1_route.log $(A1_DIR)/a1_finish.log
 
 $(A1_DIR)/final.def: $(A1_RESULTS)/6_1_fill.odb
-	$(call eco_finish,$(A1_DIR),$(A1_RESULTS))
+	$(call eco_finish,$(A1_DIR),$(A1_RESULTS),flight_a1)
 
 # Digest of the flight database's cells, written once it is signed off and committed
 .PHONY: flight-digest
@@ -175,10 +177,10 @@ flight-digest: $(FLIGHT_DIR)/final.def
 	python3 scripts/cell_digest.py write --def $< --out $(A1_DIGEST)
 
 $(ECO1_DIR)/final.def: $(ECO1_RESULTS)/6_1_fill.odb
-	$(call eco_finish,$(ECO1_DIR),$(ECO1_RESULTS))
+	$(call eco_finish,$(ECO1_DIR),$(ECO1_RESULTS),eco1)
 
 $(FLIGHT_DIR)/final.def: $(FLIGHT_RESULTS)/6_1_fill.odb
-	$(call eco_finish,$(FLIGHT_DIR),$(FLIGHT_RESULTS))
+	$(call eco_finish,$(FLIGHT_DIR),$(FLIGHT_RESULTS),flight)
 
 .PHONY: eco1-layout flight-layout flight-eco2 flight_a1-layout eco1 flight flight_a1
 flight_a1-layout: $(A1_RESULTS)/6_1_fill.odb
@@ -194,15 +196,15 @@ endif
 # Equivalence of each stage's netlist with its patched RTL, by the rules of flow.mk
 .PHONY: equivalence-eco1 equivalence-flight equivalence-flight_a1
 equivalence-eco1: $(ECO1_DIR)/final.def $(ECO1_DIR)/synth/$(TOP).v
-	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)" \
+	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)" ECO_STAGE_RULES=1 \
 	  EQ_LAYOUT=$(ECO1_RESULTS)/6_final.odb THREADS=$(ECO_THREADS)
 
 equivalence-flight: $(FLIGHT_DIR)/final.def $(FLIGHT_DIR)/synth/$(TOP).v
-	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(FLIGHT_DIR) RTL_FILES="$(FLIGHT_RTL)" \
+	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(FLIGHT_DIR) RTL_FILES="$(FLIGHT_RTL)" ECO_STAGE_RULES=1 \
 	  EQ_LAYOUT=$(FLIGHT_RESULTS)/6_final.odb THREADS=$(ECO_THREADS)
 
 equivalence-flight_a1: $(A1_DIR)/final.def $(A1_DIR)/synth/$(TOP).v
-	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL)" \
+	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL)" ECO_STAGE_RULES=1 \
 	  EQ_LAYOUT=$(A1_RESULTS)/6_final.odb THREADS=$(ECO_THREADS)
 
 # New flip-flops of the second ECO on ungated clock leaves and in the scan chains

@@ -27,7 +27,23 @@ ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk tools/route_repair.tcl
 
+# ECO stage folders
+# The layout rules of this file never run in a stage folder, because they would empty the stage's
+# results. Synthesis and equivalence run there only in the second make of the ECO rules, which passes
+# the patched RTL and ECO_STAGE_RULES=1. Reading rules, such as the own checks, are not affected.
+STAGE_FOLDER := $(call folder_within,$(BUILD_DIR),$(filter-out build/flow,$(RELEASED_DIRS)))
+LAYOUT_REFUSED := $(if $(STAGE_FOLDER),yes)
+SYNTH_REFUSED := $(if $(STAGE_FOLDER),$(if $(filter 1,$(ECO_STAGE_RULES)),,yes))
+
+.PHONY: refuse-stage-layout refuse-stage-synthesis
+refuse-stage-layout:
+	$(error BUILD_DIR=$(BUILD_DIR) is the folder of a released ECO level, and the layout rules would empty it; make eco1, flight or flight_a1 builds that level)
+
+refuse-stage-synthesis:
+	$(error BUILD_DIR=$(BUILD_DIR) is the folder of a released ECO level, where synthesis and equivalence run only from the ECO rules (make eco1-synth, equivalence-eco1 and the like))
+
 # Synthesis
+ifeq ($(SYNTH_REFUSED),)
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
@@ -35,9 +51,13 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	SYNTH_RTL="$(RTL_FILES)" SYNTH_PARAMETERS="$(RTL_PARAMETERS)" SYNTH_SDC=$(FLOW_SDC) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]|^cells|^area|^worst" $(SYNTH_DIR)/synth.log
+else
+$(SYNTH_DIR)/$(TOP).v: refuse-stage-synthesis
+endif
 
 # Layout through placement, from a clean folder since the flow's own rules
 # see neither the netlist (handed over as up to date) nor the hooks
+ifeq ($(LAYOUT_REFUSED),)
 $(RESULTS)/3_place.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_SCRIPTS) $(SDC_FILES)
 	rm -rf $(RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
 	mkdir -p $(RESULTS)
@@ -49,6 +69,9 @@ $(RESULTS)/3_place.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_SCRIPTS) $(SDC_FILES)
 $(BUILD_DIR)/placed.def: $(RESULTS)/3_place.odb tools/write_layout.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(BUILD_DIR)/placed.v \
 	$(LAYPNR) -exit tools/write_layout.tcl > $(BUILD_DIR)/write_layout.log 2>&1 || (tail $(BUILD_DIR)/write_layout.log; exit 1)
+else
+$(RESULTS)/3_place.odb $(BUILD_DIR)/placed.def: refuse-stage-layout
+endif
 
 .PHONY: synth place place-check place-targets place-timing early ci-place
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -85,6 +108,7 @@ EQ_DIR = $(BUILD_DIR)/eqcheck
 EQ_LAYOUT ?= $(RESULTS)/3_place.odb
 comma = ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIB_FILES)))
+ifeq ($(SYNTH_REFUSED),)
 $(EQ_DIR)/in/net.v: $(EQ_LAYOUT) tools/write_eq_netlist.tcl
 	mkdir -p $(EQ_DIR)/in
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYPNR) -exit tools/write_eq_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1
@@ -98,6 +122,9 @@ $(EQ_DIR)/job.yaml: tools/eqcheck.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(S
 	rm -rf $(EQ_DIR)/in/stages
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQ_LIBS)|g" -e 's|@THREADS@|$(THREADS)|g' $< > $@
+else
+$(EQ_DIR)/in/net.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/job.yaml: refuse-stage-synthesis
+endif
 
 .PHONY: equivalence
 equivalence: $(EQ_DIR)/job.yaml
@@ -111,6 +138,7 @@ global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(BUILD_DIR)/final.def
 
+ifeq ($(LAYOUT_REFUSED),)
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(ORFS) $@
 
@@ -123,11 +151,19 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) finish
 
-# The final report writes the DEF before it extracts parasitics, which drop the router's patches
+# The final report writes the DEF before it extracts parasitics, which drop the router's patches.
+# In the engineering model's own folder the DEF must match the level's layout digest before it is
+# copied out; a build in another folder is not that level and is not held to it.
 $(BUILD_DIR)/final.def: $(RESULTS)/6_final.gds
+	$(if $(filter $(call folder_forms,build/flow),$(call folder_forms,$(BUILD_DIR))), \
+	  $(call check_layout_digest,$(RESULTS)/6_final.def,base), \
+	  echo "layout digest: $(BUILD_DIR) is not the engineering model's folder, so its DEF is not checked")
 	cp $(RESULTS)/6_final.def $@
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
 	cp $< $(BUILD_DIR)/final.gds
+else
+$(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.gds $(BUILD_DIR)/final.def: refuse-stage-layout
+endif
 
 # Parasitics of each corner, scaled from the flow's last extraction as sign-off scales its own
 FINAL_SPEF_DIR = $(BUILD_DIR)/spef
@@ -137,10 +173,14 @@ fast_CAPACITANCE = 0.88
 FINAL_SPEF = $(foreach corner,slow typ fast,$(FINAL_SPEF_DIR)/$(corner).spef)
 .PHONY: final-spef
 final-spef: $(FINAL_SPEF)
+ifeq ($(LAYOUT_REFUSED),)
 $(FINAL_SPEF_DIR)/%.spef: $(RESULTS)/6_final.gds
 	mkdir -p $(FINAL_SPEF_DIR)
 	grep -q '^\*C_UNIT 1 PF' $(RESULTS)/6_final.spef
 	sed 's/^\*C_UNIT 1 PF/*C_UNIT $($*_CAPACITANCE) PF/' $(RESULTS)/6_final.spef > $@
+else
+$(FINAL_SPEF): refuse-stage-layout
+endif
 
 # Timing of the finished layout on its extracted wires, one session a corner
 final-timing: $(BUILD_DIR)/final.def $(FINAL_SPEF)
