@@ -1,6 +1,8 @@
 # Tool rules for synthesis, layout and equivalence
 
-include flow/config.mk
+# Layout settings: flow/config.mk for the released levels, flow/compact.mk for the derivative
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
 TECH_LEF = $(PLATFORM_LIBS)/lef/sg13g2_tech.lef
 SC_LEF = $(PLATFORM_LIBS)/lef/sg13g2_stdcell.lef
 
@@ -19,13 +21,14 @@ FLOW_SDC = constraints/hortensia_ibt.sdc
 SDC_FILES = $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
 
 ORFS_WORK = $(abspath $(BUILD_DIR)/orfs)
-RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(TOP)/base
+RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base
 # The flow's own rules are not safe to run in parallel, so they run one at a time under make -j
 ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk tools/route_repair.tcl
+FLOW_SCRIPTS = $(wildcard flow/*.tcl) $(sort flow/config.mk $(FLOW_CONFIG)) tools/route_repair.tcl
+$(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),$(call refuse_released,$(BUILD_DIR),the layout flow with $(FLOW_CONFIG)))
 
 # ECO stage folders
 # The layout rules of this file never run in a stage folder, because they would empty the stage's
@@ -85,7 +88,7 @@ place-check: $(BUILD_DIR)/placed.def
 
 # Floorplan and scan targets of the placed design
 place-targets: $(BUILD_DIR)/placed.def
-	python3 scripts/check_targets.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --settings flow/config.mk \
+	python3 scripts/check_targets.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --settings $(FLOW_CONFIG) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Timing of the placed design at both corners
@@ -96,8 +99,9 @@ place-timing: $(BUILD_DIR)/placed.def
 	grep -E "^Corner [a-z]+:|^Design area" $(BUILD_DIR)/placed_timing.log
 
 # Early sign-off of constraints on the placed design
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(BUILD_DIR)/placed.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 ci-place: place-check place-targets place-timing
 
@@ -217,7 +221,9 @@ eco1_VIEW_BUILD = build/eco1
 flight_VIEW_BUILD = build/flight
 flight_a1_VIEW_BUILD = build/flight_a1
 VIEW_BUILD = $($(LEVEL)_VIEW_BUILD)
-VIEW_RESULTS ?= $(abspath $(VIEW_BUILD)/orfs)/results/ihp-sg13g2/$(TOP)/base
+compact_VIEW_BUILD = build/compact
+compact_VIEW_NAME = $(TOP)_compact
+VIEW_RESULTS ?= $(abspath $(VIEW_BUILD)/orfs)/results/ihp-sg13g2/$(or $($(LEVEL)_VIEW_NAME),$(TOP))/base
 VIEWS_DIR ?= $(VIEW_BUILD)/views
 VIEW_SIGNOFF ?= build/signoff/$(TOP)$(patsubst %,_%,$(filter-out base,$(LEVEL)))
 VIEW_SDC = constraints/views.sdc
