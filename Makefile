@@ -14,6 +14,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/unit.mk
 include tools/eco.mk
+include tools/compact.mk
 
 # Reference model checks
 .PHONY: model-check ci
@@ -49,7 +50,7 @@ check-clock-tree:
 	  --libs "slow=$(SLOW_LIB_FILES)" --libs "typical=$(TYPICAL_LIB_FILES)" --libs "fast=$(FAST_LIB_FILES)"
 
 check-utilization:
-	python3 scripts/floorplan_utilization.py --results $(RESULTS)
+	python3 scripts/floorplan_utilization.py --results $(RESULTS) --target $(CORE_UTILIZATION_TARGET)
 
 check-top-metal:
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(BUILD_DIR)/final.gds --def $(BUILD_DIR)/final.def
@@ -136,8 +137,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
-.PHONY: signoff signoff-base signoff-eco1 signoff-flight signoff-flight_a1
-signoff: signoff-base signoff-eco1 signoff-flight signoff-flight_a1
+.PHONY: signoff signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact
+signoff: signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact
 	cat $(SIGNOFF_STATUS)/*.txt
 	$(MAKE) --no-print-directory check-digests
 	! grep -q FAIL $(SIGNOFF_STATUS)/*.txt
@@ -172,6 +173,16 @@ signoff-flight_a1: flight_a1
 	BUILD_DIR=$(A1_DIR) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_flight_a1/parasitics CHECK_DIR=$(A1_DIR)/checks \
 	  scripts/own_checks.sh $(LEVEL_CHECKS) spares || status=FAIL; \
 	echo "flight A1: $$status" > $(SIGNOFF_STATUS)/flight_a1.txt
+
+# The compact derivative, in its own folder with its own settings and verdict, so that a miss there
+# leaves the four released verdicts as they are
+signoff-compact: compact
+	mkdir -p $(SIGNOFF_STATUS)
+	status=PASS; \
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
+	BUILD_DIR=$(COMPACT_DIR) FLOW_CONFIG=$(COMPACT_CONFIG) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_compact/parasitics \
+	  CHECK_DIR=$(COMPACT_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
+	echo "compact derivative: $$status" > $(SIGNOFF_STATUS)/compact.txt
 
 # Table of the flight database's spare clusters for the documents
 doc/spare_clusters.rst: build/flight/final.def scripts/count_spares.py
