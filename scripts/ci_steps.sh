@@ -46,6 +46,9 @@ step equivalence make THREADS="$threads" equivalence
 # Judge the constraints on the placed design
 step early make THREADS="$threads" early
 
+# Place the compact derivative, hold it to its own floorplan targets and judge its constraints
+step compact make THREADS="$threads" compact-ci
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps:$failures"
