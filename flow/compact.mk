@@ -10,5 +10,6 @@ export DIE_AREA = 0 0 2183.04 1568.70
 export CORE_AREA = 10.08 11.34 2172.96 1557.36
 export BANK_GROUP_SHIFT = 40
 
-# Clock tree
+# Clock tree and scan
 export ECO_SINK_ROOM = 0
+export SCAN_REORDER = 1

@@ -1,5 +1,10 @@
 # Repair after the clock tree
 
+# Order the scan chains by clock leaf before hold repair
+if {[env_var_equals SCAN_REORDER 1]} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # Time the port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
