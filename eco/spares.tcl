@@ -123,16 +123,47 @@ foreach inst [$block getInsts] {
     [expr {[$box dx] * [$box dy]}]
 }
 
-# Move each point to the nearest free bin whose 60 um square is at most a third used, or else to the
-# emptiest, since a cluster dropped into dense logic takes the tracks of its neighbours' nets
-set reach [expr {int($pitch / 3 / $bin)}]
+# Choose how the points move. The released rule, "cells", takes the nearest free bin whose 60 um square
+# is at most a third used by cells, or else the emptiest. "wires" takes the nearest free bin whose own
+# Metal2 wiring fills at most SPARE_METAL2 of its track length, or else the least wired one, because
+# the router moves every design wire that runs over a spare cell, and in crowded logic that does not
+# converge. "grid" leaves the points where they are.
+set point_rule [expr {[info exists ::env(SPARE_POINTS)] ? $::env(SPARE_POINTS) : "cells"}]
+if {$point_rule ni {cells wires grid}} {
+  utl::error ECO 24 "SPARE_POINTS is $point_rule, not cells, wires or grid"
+}
+set reach [expr {$point_rule eq "grid" ? -1 : int($pitch / 3 / $bin)}]
+
+# Map the signal wiring on Metal2 in the same bins
+if {$point_rule eq "wires"} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set metal2_limit [expr {[info exists ::env(SPARE_METAL2)] ? $::env(SPARE_METAL2) : 0.05}]
+  set track_length [expr {double($bin) * $bin / [$metal2 getPitch]}]
+  set metal2_length [dict create]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [$shape getTechLayer] ne $metal2} continue
+      set bin_x [expr {([$shape xMin] + [$shape xMax]) / 2 / $bin}]
+      for {set bin_y [expr {[$shape yMin] / $bin}]} {$bin_y <= [$shape yMax] / $bin} {incr bin_y} {
+        set length [expr {min([$shape yMax], ($bin_y + 1) * $bin) - max([$shape yMin], $bin_y * $bin)}]
+        dict incr metal2_length $bin_x,$bin_y [expr {max($length, [$shape getDX])}]
+      }
+    }
+  }
+}
+
+# Move each point by the rule
 set moved_points {}
 foreach point $points {
   lassign $point name x y
   set box [dict get $regions $name]
   set best {}
-  for {set i -$reach} {$i <= $reach} {incr i} {
-    for {set j -$reach} {$j <= $reach} {incr j} {
+  for {set i [expr {-$reach}]} {$i <= $reach} {incr i} {
+    for {set j [expr {-$reach}]} {$j <= $reach} {incr j} {
       set bin_x [expr {$x / $bin + $i}]
       set bin_y [expr {$y / $bin + $j}]
       set centre_x [expr {$bin_x * $bin + $bin / 2}]
@@ -146,16 +177,21 @@ foreach point $points {
         }
       }
       if {!$clear} continue
-      set used 0
-      for {set di -1} {$di <= 1} {incr di} {
-        for {set dj -1} {$dj <= 1} {incr dj} {
-          set key [expr {$bin_x + $di}],[expr {$bin_y + $dj}]
-          if {[dict exists $cell_area $key]} {
-            incr used [dict get $cell_area $key]
+      if {$point_rule eq "wires"} {
+        set used [expr {[dict exists $metal2_length $bin_x,$bin_y] ? [dict get $metal2_length $bin_x,$bin_y] / $track_length : 0.0}]
+        set crowded [expr {$used > $metal2_limit ? $used : 0}]
+      } else {
+        set used 0
+        for {set di -1} {$di <= 1} {incr di} {
+          for {set dj -1} {$dj <= 1} {incr dj} {
+            set key [expr {$bin_x + $di}],[expr {$bin_y + $dj}]
+            if {[dict exists $cell_area $key]} {
+              incr used [dict get $cell_area $key]
+            }
           }
         }
+        set crowded [expr {3 * $used > 9 * $bin * $bin ? $used : 0}]
       }
-      set crowded [expr {3 * $used > 9 * $bin * $bin ? $used : 0}]
       set score [list $crowded [expr {abs($i) + abs($j)}] $used $centre_x $centre_y]
       if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
           ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
@@ -163,7 +199,10 @@ foreach point $points {
       }
     }
   }
-  if {$best ne ""} {
+  if {$best ne "" && $point_rule eq "wires"} {
+    lassign $best crowded distance used x y
+    puts [format "ECO: %s point moved %d bins, %.0f%% of its bin's Metal2 tracks used" $name $distance [expr {100.0 * $used}]]
+  } elseif {$best ne ""} {
     lassign $best crowded distance used x y
     puts [format "ECO: %s point moved %d bins, %.0f%% of its 60 um square used" $name $distance \
       [expr {100.0 * $used / (9.0 * $bin * $bin)}]]
@@ -179,25 +218,67 @@ set cluster_cells {
   nor_a sg13g2_nor2_1 nor_b sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
   mux sg13g2_mux2_1 xor sg13g2_xor2_1
 }
+
+# Set the tie cells of a cluster and the input pins that each one drives. The released cluster has a
+# tielo and a tiehi with 11 and 10 pins. SPARE_TIES=3 adds a second tielo, and the pins split 8, 8
+# and 5, so that no tie net exceeds the Liberty fanout limit of 8.
+set tie_count [expr {[info exists ::env(SPARE_TIES)] ? $::env(SPARE_TIES) : 2}]
+if {$tie_count ni {2 3}} {
+  utl::error ECO 22 "SPARE_TIES is $tie_count, not 2 or 3"
+}
+set ties [lrange {
+  tielo sg13g2_tielo L_LO low
+  tiehi sg13g2_tiehi L_HI high
+  tielo_b sg13g2_tielo L_LO low_b
+} 0 [expr {4 * $tie_count - 1}]]
+set tie_loads [dict get {2 {11 10} 3 {8 8 5}} $tie_count]
+if {[info exists ::env(SPARE_TIE_LOADS)]} {
+  set tie_loads $::env(SPARE_TIE_LOADS)
+}
+
+# Check that the split covers every input of a cluster
+set input_count 0
+foreach {role master} $cluster_cells {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr input_count
+    }
+  }
+}
+if {[llength $tie_loads] != $tie_count || [tcl::mathop::+ {*}$tie_loads] != $input_count} {
+  utl::error ECO 23 "SPARE_TIE_LOADS {$tie_loads} does not split $input_count inputs over $tie_count tie nets"
+}
+puts "ECO: $tie_count tie cells a cluster, driving [join $tie_loads /] input pins"
+
 set count 0
 foreach point $points {
   lassign $point region x y
   set prefix [format "spare_%02d" $count]
-  set low [odb::dbNet_create $block ${prefix}_low]
-  set high [odb::dbNet_create $block ${prefix}_high]
-  touch $low
-  touch $high
-  add_cell sg13g2_tielo ${prefix}_tielo [dict create L_LO $low] [list $x $y]
-  add_cell sg13g2_tiehi ${prefix}_tiehi [dict create L_HI $high] [list $x $y]
 
-  # Tie inputs low and high in turn, so that neither tie cell drives more than 11 pins
-  set tie 0
+  # Add the tie cells at the point ahead of the gates, as in the released cluster
+  set nets {}
+  foreach {role master pin suffix} $ties {
+    set net [odb::dbNet_create $block ${prefix}_$suffix]
+    touch $net
+    lappend nets $net
+  }
+  foreach {role master pin suffix} $ties net $nets {
+    add_cell $master ${prefix}_$role [dict create $pin $net] [list $x $y]
+  }
+
+  # Deal the inputs over the tie nets in turn, passing over a net that has its share
+  set left $tie_loads
+  set turn 0
   foreach {role master} $cluster_cells {
     set pins [dict create]
     foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
       if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-      dict set pins [$mterm getName] [expr {$tie % 2 ? $high : $low}]
-      incr tie
+      while {[lindex $left $turn] == 0} {
+        set turn [expr {($turn + 1) % $tie_count}]
+      }
+      dict set pins [$mterm getName] [lindex $nets $turn]
+      lset left $turn [expr {[lindex $left $turn] - 1}]
+      set turn [expr {($turn + 1) % $tie_count}]
     }
     add_cell $master ${prefix}_$role $pins [list $x $y]
   }

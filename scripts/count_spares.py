@@ -21,8 +21,11 @@ CLUSTER_CELLS = {
     "xor": "sg13g2_xor2_1",
     "tielo": "sg13g2_tielo",
     "tiehi": "sg13g2_tiehi",
+    "tielo_b": "sg13g2_tielo",
 }
-TIE_NETS = {"tielo": "low", "tiehi": "high"}
+TIE_NETS = {"tielo": "low", "tiehi": "high", "tielo_b": "low_b"}
+TIE_ROLES = ["tielo", "tiehi", "tielo_b"]
+FANOUT_LIMIT = 8
 BANK_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 MASK_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 REGIONS = ["south", "ring", "mask-unit", "rate-trigger", "west", "spine", "east"]
@@ -31,7 +34,7 @@ MIN_IN_REGION = {"ring": 4, "rate-trigger": 2}
 ROTATED = {"E", "W", "FE", "FW"}
 
 SPARE_NAME = re.compile(r"spare_(\d\d)_(\w+)$")
-TIE_NET_NAME = re.compile(r"spare_(\d\d)_(low|high)$")
+TIE_NET_NAME = re.compile(r"spare_(\d\d)_(low|high|low_b)$")
 REPO = Path(__file__).resolve().parents[1]
 
 
@@ -248,7 +251,12 @@ def main():
     parser.add_argument("--table", help="write an RST list-table of the clusters here")
     parser.add_argument("--free-only", action="store_true", help="fail on spares already connected to design nets")
     parser.add_argument("--config", default=str(REPO / "flow" / "config.mk"), help="flow settings with the macro halo")
+    parser.add_argument("--ties", type=int, choices=[2, 3], default=2, help="tie cells a cluster (default 2)")
+    parser.add_argument("--fanout-limit", type=int, default=FANOUT_LIMIT,
+                        help=f"most input pins on one tie net (default {FANOUT_LIMIT}, the Liberty fanout limit)")
     args = parser.parse_args()
+    roles = [role for role in CLUSTER_CELLS if role not in TIE_ROLES] + TIE_ROLES[:args.ties]
+    print(f"Expecting clusters of {len(roles)} cells with {args.ties} tie cells, at most {args.fanout_limit} loads a tie net")
 
     # Read the LEFs and the macro halo
     flow_home, pdk_root = os.environ.get("FLOW_HOME"), os.environ.get("PDK_ROOT")
@@ -299,7 +307,7 @@ def main():
         return 1
 
     # Group the spares by cluster
-    clusters = defaultdict(lambda: {"cells": {}, "masters": Counter(), "used": []})
+    clusters = defaultdict(lambda: {"cells": {}, "masters": Counter(), "used": [], "fanout": {}})
     for name, (master, place) in components.items():
         if not name.startswith("spare_"):
             continue
@@ -307,8 +315,8 @@ def main():
             faults.append(f"{name} is a spare flip-flop ({master})")
             continue
         found = SPARE_NAME.match(name)
-        if not found or found.group(2) not in CLUSTER_CELLS:
-            faults.append(f"{name} ({master}) is not one of the 12 cells of a cluster")
+        if not found or found.group(2) not in roles:
+            faults.append(f"{name} ({master}) is not one of the {len(roles)} cells of a cluster")
             continue
         number, role = found.groups()
         clusters[number]["cells"][role] = (name, master, place)
@@ -320,7 +328,7 @@ def main():
 
     used = []
     for number, cluster in sorted(clusters.items()):
-        missing = [f"spare_{number}_{role}" for role in CLUSTER_CELLS if role not in cluster["cells"]]
+        missing = [f"spare_{number}_{role}" for role in roles if role not in cluster["cells"]]
         if missing:
             faults.append(f"cluster {number} lacks {', '.join(missing)}")
         centres = []
@@ -360,9 +368,10 @@ def main():
                 used.append((name, master, wiring))
                 cluster["used"].append(role)
                 continue
+            own_ties = [f"spare_{number}_{TIE_NETS[tie]}" for tie in TIE_ROLES[:args.ties]]
             for pin, net in inputs.items():
-                if net not in (f"spare_{number}_low", f"spare_{number}_high"):
-                    faults.append(f"{name} input {pin} is on {net or 'no net'}, not on spare_{number}_low or spare_{number}_high")
+                if net not in own_ties:
+                    faults.append(f"{name} input {pin} is on {net or 'no net'}, not on {' or '.join(own_ties)}")
             for pin, net in outputs.items():
                 if net:
                     faults.append(f"free spare {name} output {pin} is connected to {net}")
@@ -377,14 +386,30 @@ def main():
             faults.append(f"cluster {number} at ({cluster['x']:.2f}, {cluster['y']:.2f}) is in {cluster['region']}, "
                           "not in a standard-cell region")
 
+    # Count the loads of every tie net, all pins but the tie cell's output
+    fanouts = []
+    for net, pins in sorted(nets.items()):
+        found = TIE_NET_NAME.match(net)
+        if not found:
+            continue
+        loads = [(instance, pin) for instance, pin in pins
+                 if pin not in masters.get(components.get(instance, ("", None))[0], {}).get("outputs", [])]
+        fanouts.append((len(loads), net))
+        if found.group(1) in clusters:
+            clusters[found.group(1)]["fanout"][found.group(2)] = len(loads)
+        else:
+            faults.append(f"tie net {net} belongs to no cluster")
+
     # Print the clusters
     print(f"Clusters: {len(clusters)}")
     width = max([len(cluster["region"]) for cluster in clusters.values()] + [12])
     if clusters:
-        print(f"  {'cluster':7} {'region':{width}} {'x um':>9} {'y um':>9} {'cells':>5}  {'used':12} masters")
+        print(f"  {'cluster':7} {'region':{width}} {'x um':>9} {'y um':>9} {'cells':>5} {'fanout':>6}  {'used':12} masters")
     for number, cluster in sorted(clusters.items()):
+        fanout = max(cluster["fanout"].values(), default=0)
         print(f"  {number:7} {cluster['region']:{width}} {cluster['x']:9.2f} {cluster['y']:9.2f} "
-              f"{sum(cluster['masters'].values()):5}  {' '.join(cluster['used']) or '-':12} {master_list(cluster['masters']).replace('sg13g2_', '')}")
+              f"{sum(cluster['masters'].values()):5} {fanout:6}  {' '.join(cluster['used']) or '-':12} "
+              f"{master_list(cluster['masters']).replace('sg13g2_', '')}")
     print(f"Used spares: {len(used)}")
     for name, master, wiring in used:
         print(f"  {name} ({master}): {wiring}")
@@ -404,6 +429,17 @@ def main():
     for name in REGIONS + sorted(set(by_region) - set(REGIONS)):
         print(f"  {name:20} {by_region.get(name, 0):5}")
 
+    # Check the largest tie-net fanout against the limit
+    by_fanout = Counter(load_count for load_count, _ in fanouts)
+    print("Tie nets by fanout: " + (", ".join(f"{count} with {load_count}" for load_count, count in sorted(by_fanout.items())) or "none"))
+    largest = max(fanouts, default=(0, None))
+    if largest[1]:
+        print(f"Largest tie-net fanout: {largest[0]} ({largest[1]}), limit {args.fanout_limit}")
+    over = [net for load_count, net in fanouts if load_count > args.fanout_limit]
+    if over:
+        faults.append(f"{len(over)} tie nets carry more than {args.fanout_limit} loads, at most {largest[0]} "
+                      f"({', '.join(over[:4])}{', ...' if len(over) > 4 else ''})")
+
     # Check the minimums of the plan
     if len(clusters) < MIN_CLUSTERS:
         faults.append(f"{len(clusters)} clusters, fewer than {MIN_CLUSTERS}")
@@ -420,7 +456,8 @@ def main():
     if faults:
         print(f"Spare clusters: FAIL ({len(faults)} fault{'s' if len(faults) > 1 else ''})")
         return 1
-    print(f"Spare clusters: PASS ({len(clusters)} clusters, {sum(by_master.values())} cells, {len(used)} used spares)")
+    print(f"Spare clusters: PASS ({len(clusters)} clusters, {sum(by_master.values())} cells, {len(used)} used spares, "
+          f"largest tie-net fanout {largest[0]})")
     return 0
 
 
