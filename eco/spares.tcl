@@ -1,7 +1,7 @@
 # Spare gates of the flight database
 
 set out $::env(ECO_OUT)
-read_db $out/6_1_eco2.odb
+read_db [expr {[info exists ::env(SPARE_START)] ? $::env(SPARE_START) : "$out/6_1_eco2.odb"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/fastroute.tcl
 source eco/edit.tcl
