@@ -49,7 +49,7 @@ $(COMPACT_RESULTS)/5_route.odb: $(COMPACT_DIR)/synth/$(TOP).v $(FLOW_SCRIPTS) $(
 COMPACT_SPARE_CLUSTERS ?= 40
 $(COMPACT_RESULTS)/6_1_fill.odb: $(COMPACT_RESULTS)/5_route.odb eco/spares.tcl eco/edit.tcl
 	ECO_NAME=spares SPARE_START=$< ECO_OUT=$(COMPACT_RESULTS) SPARE_CLUSTERS=$(COMPACT_SPARE_CLUSTERS) SPARE_TIES=3 \
-	  MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) $(ECO_ENV) \
+	  SPARE_POINTS=wires MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) $(ECO_ENV) \
 	  $(LAYPNR) -threads $(COMPACT_THREADS) -exit eco/spares.tcl > $(COMPACT_DIR)/spares.log 2>&1 || (tail -30 $(COMPACT_DIR)/spares.log; exit 1)
 	cp $(COMPACT_RESULTS)/5_1_grt.sdc $(COMPACT_RESULTS)/6_1_fill.sdc
 	cp $(COMPACT_RESULTS)/5_1_grt.sdc $(COMPACT_RESULTS)/6_final.sdc
