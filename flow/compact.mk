@@ -13,3 +13,4 @@ export BANK_GROUP_SHIFT = 40
 # Clock tree and scan
 export ECO_SINK_ROOM = 0
 export SCAN_REORDER = 1
+export SCAN_ENABLE_PLAN = budget
