@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
-through it. A second review of the plan added five cases (R2-1 to R2-5), and the plan's section on spare
-cells and metal-only changes brought five more (DR-11 to DR-15). Each row gives the failing case,
+through it. A second review of the plan added five cases (R2-1 to R2-5), the plan's section on spare
+cells and metal-only changes brought five more (DR-11 to DR-15), and its section on the compact derivative
+seven more (DR-16 to DR-22). Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
 
@@ -170,3 +171,64 @@ by their plusargs (``test=NAME``).
      - 12 cells and 109 um2 a cluster, about 40 clusters (4,400 um2), at least four in the ring region.
      - ``make check-spares`` on the flight database and A1: 39 clusters, 468 cells, 8 in the ring region
        and 8 in the rate-trigger region. A1 takes 11 gates of two ring-region clusters
+   * - DR-16
+     - The ten gates of a 12-cell spare cluster have 21 inputs on one tielo and one tiehi, so one tie net
+       carries 11 loads against the Liberty fanout limit of 8 in every cluster.
+     - serious
+     - The derivative's clusters have three tie cells (13 cells, about 116 um2), with the inputs split 8,
+       8 and 5. The flight database's clusters stay as released, so the cluster is a setting of the spare
+       step (``SPARE_TIES=3``).
+     - ``make check-spares`` on the derivative (largest tie-net fanout 8, limit 8) and on the flight
+       database and A1 (11, against their own limit of 11), and the derivative's sign-off ``electrical``
+   * - DR-17
+     - At 3,425,000 um2 and 1.4:1 the starting utilization is 54.1%, and the utilization and floorplan
+       checks, written against 46% and the released outline, fail on the derivative.
+     - serious
+     - The derivative has its own limits, its own outline derived in the specification and its own
+       starting utilization (54.3%). The checks take each level's target from its settings.
+     - CI step ``compact`` (floorplan and scan targets, utilization, early sign-off); the targets check
+       on the derivative's placement with the released settings fails at 54.27% against 46%; ``goals``
+       in the derivative's sign-off
+   * - DR-18
+     - A derivative setting added to a shared routing or repair script with a wrong default changes only
+       a released level's wiring, which the flight database's cell digest does not read, and the
+       engineering model and ECO 1 have no check at all.
+     - serious
+     - A committed digest of each released level's cells, wires and vias from its DEF without the header.
+       Each released stage stops on a mismatch, ``make signoff`` compares all four, and thread counts stay
+       pinned.
+     - ``make check-digests`` in the release run, and the digest check seen to stop on a via, a wire
+       point, a cell and a strap moved on purpose (``runs/layout_digest.rst``)
+   * - DR-19
+     - The derivative keeps the top module's name, so settings layered on the released ones inherit its
+       design name and folders, and a stopped derivative run can make the engineering model reroute from
+       the derivative's placement.
+     - serious
+     - The derivative has the flow design name ``hortensia_ibt_compact``, its own build and results
+       folders and its own patched RTL copy. Make refuses a derivative setting in a released folder and
+       the flow's layout rules in an ECO stage folder.
+     - The release run builds all five levels under ``make -j`` and compares the four digests; the guards
+       were seen to stop (``runs/layout_digest.rst``)
+   * - DR-20
+     - About 8,020 ``scan_en`` loads at a fanout of 8 need at least 1,148 cells, and the 290 cells that
+       later repairs added to the released tree fixed no timing in shift mode.
+     - serious
+     - The derivative's tree is planned against the slow corner's slew and load limits and a wire reach
+       below the repair's limit (``SCAN_ENABLE_PLAN=budget``). No area recovery is counted from it.
+     - ``scripts/scan_enable_net.tcl`` on the derivative (cells, levels, repair cells) in
+       ``runs/compact.rst``, and sign-off ``electrical``
+   * - DR-21
+     - The bank block is 1,620 by 1,200 um, so the regions around it lose 30% of their area, not a
+       quarter, and the north band comes near its density guide.
+     - minor
+     - The outline is derived from the regions' cell area and density, with the bank group set 37.8 um
+       south of the centre so that the band above the mask macro keeps 204 um.
+     - The specification's floorplan section (compact derivative) and the placement density by region in
+       ``runs/compact.rst``
+   * - DR-22
+     - With the derivative as a fifth level of ``make signoff``, a derivative failure would fail the whole
+       run, and the README would have to call the released databases not signed off.
+     - minor
+     - Each level has its own verdict file and its own open items, and ``make signoff-compact`` runs the
+       derivative alone.
+     - The release run's verdict per level (``runs/release_1.2.rst``)
