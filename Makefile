@@ -194,6 +194,17 @@ doc/spare_clusters.rst: build/flight/final.def scripts/count_spares.py
 	  echo; cat $@.table; } > $@
 	rm -f $@.table
 
+# A1 and the derivative side by side for the run record, from their sign-off reports and own checks
+.PHONY: compact-figures
+compact-figures:
+	python3 scripts/compare_levels.py --level "Flight A1" $(A1_DIR)/final.def build/signoff/$(TOP)_flight_a1/report.json \
+	  $(A1_DIR)/checks --level "Compact" $(COMPACT_DIR)/final.def build/signoff/$(TOP)_compact/report.json \
+	  $(COMPACT_DIR)/checks --out runs/compact_figures.rst
+
 # Picture of the finished layout for the README
 doc/layout.png: build/flight_a1/final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@
+
+# Picture of the compact derivative beside A1's, for the README
+doc/layout_compact.png: build/compact/final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@
