@@ -130,21 +130,32 @@ check-digests:
 	  --digest $($(level)_DIGEST) --name "$($(level)_LEVEL)" || status=1;) \
 	exit $$status
 
-# Whole sign-off of the four levels (engineering model, ECO 1, flight and its metal revision A1): each
-# database to GDS, the sign-off command on it, then the project's own checks on it. The levels run
-# side by side under make -j 4; SIGNOFF_JOBS sets each run's cores, and SIGNOFF_ARGS=--release applies
-# the release bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO stages)
-# are those that built the recorded flight database, whose digest the metal revision checks. Once every
-# level has run, the four layouts are compared with their committed digests.
+# Whole sign-off of the five levels (engineering model, ECO 1, flight, its metal revision A1 and the
+# compact derivative): each database to GDS, the sign-off command on it, then the project's own checks on
+# it. Each level writes its own verdict, and make goes on past a level that fails to build, so that a
+# miss in one leaves the others' verdicts as they are. The levels run side by side, SIGNOFF_PARALLEL at
+# a time, with SIGNOFF_JOBS cores each, which fits the machine's 15 cores and 47 GB with nothing else
+# running (runs/release_1.2.rst gives the peak). SIGNOFF_ARGS=--release applies the release bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO
+# stages) are those that built the released databases, whose digests each level checks. Once every level
+# has run, the four released layouts are compared with their committed digests.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_PARALLEL ?= 5
+SIGNOFF_JOBS ?= 3
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
-.PHONY: signoff signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact
-signoff: signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact
-	cat $(SIGNOFF_STATUS)/*.txt
-	$(MAKE) --no-print-directory check-digests
-	! grep -q FAIL $(SIGNOFF_STATUS)/*.txt
+SIGNOFF_LEVELS = signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact
+.PHONY: signoff $(SIGNOFF_LEVELS)
+signoff:
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/*.txt
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS); \
+	status=$$?; \
+	for level in $(SIGNOFF_LEVELS:signoff-%=%); do \
+	  [ -f $(SIGNOFF_STATUS)/$$level.txt ] || echo "$$level: FAIL (not built)" > $(SIGNOFF_STATUS)/$$level.txt; \
+	done; \
+	cat $(SIGNOFF_STATUS)/*.txt; \
+	$(MAKE) --no-print-directory check-digests || status=1; \
+	! grep -q FAIL $(SIGNOFF_STATUS)/*.txt && [ $$status -eq 0 ]
 
 signoff-base: final
 	mkdir -p $(SIGNOFF_STATUS)
