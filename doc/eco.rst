@@ -226,6 +226,23 @@ or the rate-trigger region fewer than two.
 
 .. include:: spare_clusters.rst
 
+The router's markers of the placements that did not converge at release 1.1 were read later (run record
+"Routing convergence of the spare step"). Nearly all were Metal2 shorts between design nets within 70 um of a
+cluster. A spare goes where fill stood, and the main route had often used the Metal2 above those sites.
+Most input and tie pins of a cluster are reached by a single Metal2 track, so the router must move the
+design wire on it and reroutes that net whole, and in crowded logic the moved nets collide. The released
+placement converged because fewer design nets ran on Metal2 over its spares (78, against 119 and 163 in
+the two failures). The clusters of the flight database stay as released, and each tie net there keeps 11
+or 10 loads, above the Liberty fanout limit of 8, so ``make check-spares`` holds the flight database and
+A1 to a limit of 11.
+
+The compact derivative uses the same step with two settings. ``SPARE_TIES=3`` gives each cluster a second
+tielo (``spare_NN_tielo_b`` on net ``spare_NN_low_b``), 13 cells and about 116 um2, with the 21 inputs
+split 8, 8 and 5 over the three tie nets, so that no tie net exceeds 8 loads. ``SPARE_POINTS=wires``
+moves each grid point to the nearest bin whose routed Metal2 uses at most 5% of its tracks, which removed
+the collisions on both placements that had failed. The derivative's spare count is held to the Liberty
+limit of 8.
+
 Taking spares in a metal-only change
 ------------------------------------
 
