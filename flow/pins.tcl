@@ -14,6 +14,31 @@ foreach inst [$block getInsts] {
 }
 set bank_span [format "%.2f-%.2f" $bank_bottom $bank_top]
 
+# The derivative places every pin at the released level's place relative to the bank block (west and
+# east) or the die's centre line (north and south), so that each edge keeps its pins and their order
+if {[env_var_exists_and_non_empty PIN_REFERENCE]} {
+  set reference [open $::env(PIN_REFERENCE)]
+  set placed 0
+  foreach line [split [read $reference] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign $line edge name layer offset
+    switch -- $edge {
+      west { set location [list 0.36 [expr {$bank_bottom + $offset}]] }
+      east { set location [list [expr {[ord::dbu_to_microns [$die xMax]] - 0.36}] [expr {$bank_bottom + $offset}]] }
+      south { set location [list [expr {$center_x + $offset}] 0.36] }
+      north { set location [list [expr {$center_x + $offset}] [expr {[ord::dbu_to_microns [$die yMax]] - 0.36}]] }
+    }
+    set size [expr {$layer eq "Metal3" ? {0.72 0.2} : {0.2 0.72}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr placed
+  }
+  close $reference
+  if {$placed != [llength [$block getBTerms]] - 2} {
+    utl::error FLW 5 "the pin reference places $placed pins, not every signal pin of the block"
+  }
+  return
+}
+
 # Events on the west edge, beside the bank block
 set_io_pin_constraint -region left:$bank_span -pin_names [get_ports {evt_valid evt_data[*] evt_ready}]
 

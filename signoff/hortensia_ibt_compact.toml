@@ -1,6 +1,10 @@
 include = "signoff/hortensia_ibt_compact.limits.toml"
 design = "eco/hortensia_ibt_compact.json"
 
+# The engineering model's layout, whose ports and pin order the derivative keeps; -D released=... points at a copy
+[vars]
+released = "build/flow"
+
 # Netlist from synthesis of the patched RTL, layout from the derivative's own flow
 [files]
 synth = "build/compact/synth/hortensia_ibt.v"
@@ -164,3 +168,9 @@ extra_rules = false
 figure = "die_area_um2"
 min = 3424500
 max = 3424600
+
+# Ports as released: the same ports on the same edges, in the same order along each edge
+[frozen]
+start = "$released/final.def"
+keep = ["ports", "pin_order"]
+reason = "the compact derivative is a new layout of the flight function that keeps the released levels' ports, the edge of each port and their order along each edge"
