@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) $(sort flow/config.mk $(FLOW_CONFIG)) tools/route_repair.tcl
+FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/*.pins) $(sort flow/config.mk $(FLOW_CONFIG)) tools/route_repair.tcl
 $(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),$(call refuse_released,$(BUILD_DIR),the layout flow with $(FLOW_CONFIG)))
 
 # ECO stage folders
