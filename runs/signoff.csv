@@ -14,6 +14,21 @@ hortensia_ibt,setup_slack_ns,0.740831
 hortensia_ibt,synth_cells,26061
 hortensia_ibt,timed_endpoints,48141
 hortensia_ibt,wire_length_um,2.25556e+06
+hortensia_ibt_compact,bench_events_per_s,468769
+hortensia_ibt_compact,bench_report_latency_cycles,520
+hortensia_ibt_compact,cell_area_um2,816680
+hortensia_ibt_compact,core_area_um2,3.34386e+06
+hortensia_ibt_compact,die_area_um2,3.42453e+06
+hortensia_ibt_compact,excepted_endpoints,16822
+hortensia_ibt_compact,exceptions,12
+hortensia_ibt_compact,hold_slack_ns,0.068194
+hortensia_ibt_compact,max_delays_ns,8
+hortensia_ibt_compact,period_ns,8.333
+hortensia_ibt_compact,power_mw,80.414
+hortensia_ibt_compact,setup_slack_ns,0.756627
+hortensia_ibt_compact,synth_cells,26135
+hortensia_ibt_compact,timed_endpoints,48165
+hortensia_ibt_compact,wire_length_um,2.36062e+06
 hortensia_ibt_eco1,bench_events_per_s,468769
 hortensia_ibt_eco1,bench_report_latency_cycles,520
 hortensia_ibt_eco1,cell_area_um2,816128
