@@ -234,3 +234,43 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - not read
+   * - `Compact derivative <compact.rst>`_, 1.4:1, bank group centred, flight netlist
+     - global route
+     - +0.64 (worst)
+     - 0.00
+     - repaired, not read
+     - 378 edges over by 595 tracks
+     - not routed
+     - 2,069,333
+   * - `Compact derivative <compact.rst>`_, 1.3:1, bank group centred, flight netlist
+     - global route
+     - +0.48 (worst)
+     - 0.00
+     - repaired, not read
+     - 13 edges over by 14 tracks
+     - not routed
+     - 2,071,845
+   * - `Compact derivative <compact.rst>`_, 1.4:1, bank group 37.8 um south, flight netlist
+     - GDS, no spares
+     - +0.49 (worst, global route)
+     - 0.00
+     - repaired, not read
+     - 4 edges over by 4 tracks
+     - 0 (router's check)
+     - 2,066,876
+   * - `Compact derivative <compact.rst>`_, chains ordered by clock leaf, no spares
+     - GDS, sign-off of slack, electrical and clocks
+     - sign-off +0.759
+     - 0.00
+     - sign-off +0.071
+     - not read
+     - 0 (router's check)
+     - not read
+   * - `Compact derivative <compact.rst>`_, planned ``scan_en`` tree, released pin order, 43 spare clusters
+     - GDS, whole sign-off with a recording run, SIGNOFF PASS in 22 minutes at 8 cores
+     - sign-off +0.757
+     - 0.00
+     - sign-off +0.068
+     - not read
+     - 0 (router's check)
+     - 816,680 cells, 1,255,690 macros
