@@ -30,11 +30,25 @@ the database:
    * - ``flight_a1``
      - Metal revision A1 of the flight database, which reads ``ID`` as 0x49425402
      - ``build/flight_a1/views``
+   * - ``compact``
+     - Compact derivative ``hortensia_ibt_compact``, the flight function in a smaller outline, which reads
+       ``ID`` as 0x49425410
+     - ``build/compact/views``
 
 Two databases are handed over: the engineering model (``LEVEL=base``) and, for the flight part, metal
 revision A1 (``LEVEL=flight_a1``). From release 1.1 on, A1 replaces the flight database before it, whose
 views stay only for comparison. The two handed-over databases differ in function by both ECOs and by
 ``ID``, as the interface description gives, and in layout by the ECOs' cells and the spare gates.
+
+The compact derivative is handed over for the second chip with the same set of views. Its cell keeps the
+name ``hortensia_ibt`` and the same ports, on the same edges and in the same order along each edge, so
+its views replace the flight part's in a top level without a change of netlist. Its outline is 2,183.04
+by 1,568.70 um (3,424,535 um2), and its pins stand at the released places relative to the bank block on
+the west and east edges and to the centre line on the north and south edges. Each west and east pin is
+therefore 105.84 um lower than in the released databases, and each north and south pin 93.12 um farther
+west. Its views were checked like the others (``make check-views LEVEL=compact``): every clock-to-output
+arc lies within 7.9 ps (slow) and 6.1 ps (fast) of the flat figure, on the layout whose sign-off
+``runs/compact.rst`` gives.
 
 ``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 
