@@ -274,3 +274,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - 816,680 cells, 1,255,690 macros
+   * - `Release 1.2 <release_1.2.rst>`_, all five levels from a clean clone (commit 0674963)
+     - GDS of each level, whole sign-off with the release bars, SIGNOFF PASS on each, own checks, four digests matched, 78 minutes
+     - sign-off +0.741, +0.741, +0.740, +0.740, +0.757
+     - 0.00
+     - sign-off +0.105, +0.106, +0.105, +0.105, +0.068
+     - not read
+     - 0 (router's check)
+     - not read
