@@ -14,12 +14,12 @@ image banks and one 64x64 mask SRAM.
 The picture shows metal revision A1 of the flight database, the level that is handed over for the flight
 part, drawn from its GDS with Metal5 and the TopMetal1 supply straps: the eight image banks in two columns
 with channels A and B, the spine between them, and the mask macro at the spine's north end, each macro
-outlined and named.
+outlined and named. The compact derivative is drawn the same way in `doc/layout_compact.png`.
 
 ## Levels
 
-The block comes in four databases. The engineering model is built by the layout flow from the frozen RTL.
-ECO 1 (flight stepping) makes every pixel increment hold at 65,535 instead of wrapping, and the flight
+The block comes in four databases and a compact derivative. The engineering model is built by the layout
+flow from the frozen RTL. ECO 1 (flight stepping) makes every pixel increment hold at 65,535 instead of wrapping, and the flight
 database adds ECO 2 on top, so that a rate trigger fires only on two consecutive compared bins over its
 threshold. Each ECO is an RTL patch in `eco/` and a scripted stage on the routed database of the level
 before, which adds cells and moves none (`doc/eco.rst`, `runs/eco1.rst`, `runs/eco2.rst`). The flight
@@ -28,12 +28,21 @@ stage ends by adding 39 clusters of spare gates (468 cells) with every other cel
 0x49425402, and changes no cell (`runs/flight_a1.rst`). A1 is the flight database that is handed over;
 the engineering model keeps 0x49425401.
 
+The compact derivative `hortensia_ibt_compact` carries the flight function, both ECOs synthesized with
+the rest and `ID` 0x49425410, for a second chip in 85% of the die area: 2,183.04 x 1,568.70 um. It is a
+new layout in its own folder (`build/compact`) with its own settings (`flow/compact.mk`): the bank group
+set 37.8 um south, the scan chains ordered by clock leaf after the tree, a `scan_en` tree planned against
+the slow corner's limits, the pins in the released order, and 43 spare clusters of 13 cells with three tie
+cells (`runs/compact.rst`). The four released levels rebuild exactly as released, which each level's
+layout digest checks (`runs/layout_digest.rst`).
+
 | Level | Sign-off configuration | Build | `ID` |
 |---|---|---|---|
 | Engineering model | `signoff/hortensia_ibt.toml` | `make final` | 0x49425401 |
 | ECO 1 | `signoff/hortensia_ibt_eco1.toml` | `make eco1` | 0x49425401 |
 | Flight | `signoff/hortensia_ibt_flight.toml` | `make flight` | 0x49425401 |
 | Flight, metal revision A1 | `signoff/hortensia_ibt_flight_a1.toml` | `make flight_a1` | 0x49425402 |
+| Compact derivative | `signoff/hortensia_ibt_compact.toml` | `make compact` | 0x49425410 |
 
 ## Targets and results
 
@@ -41,57 +50,58 @@ Figures of the engineering model and ECO 1 are from their whole sign-off runs (e
 commit 4b48987, ECO 1 built on it by the stage scripts of commit 0ed3e54), which release 1.0 (commit
 354ef50, `runs/release_1.0.rst`) repeated from a clean clone. Neither level changed in release 1.1.
 Figures of the flight database and A1 are from their whole sign-off runs on the layouts of commit
-60f6874, repeated by the release run of that commit (`runs/release_1.1.rst`). Clock tree figures are the project's own check (`make
+60f6874, repeated by the release run of that commit (`runs/release_1.1.rst`). Figures of the compact
+derivative are from its whole sign-off run on the layout of commit a806e79 (`runs/compact.rst`), which release 1.2
+repeated from a clean clone (`runs/release_1.2.rst`). Clock tree figures are the project's own check (`make
 check-clock-tree`) with the 5% derate on sign-off's parasitics. Slack is the worst over the slow (1.08 V,
 125 C), typical and fast corners and both modes, with extracted parasitics, 5% derates and 0.25 ns setup
 and 0.05 ns hold uncertainty.
 
-| Target | Limit | Engineering model | ECO 1 | Flight | Flight A1 | Measured by |
-|---|---|---|---|---|---|---|
-| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | sign-off `slack` |
-| Hold | >= 0 in every mode and corner (+0.030 ns kept for the ECOs) | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | sign-off `slack` |
-| Ring clock and scan shift | 80 ns, 40 ns | met | met | met | met | sign-off `slack` |
-| Clock insertion delay, late-derated | <= 2.7 ns at every corner | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | `scripts/clock_tree.py` |
-| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | `scripts/clock_tree.py` |
-| Utilization at the floorplan | 46% | 46.00% | outline frozen | outline frozen | outline frozen | `scripts/floorplan_utilization.py` |
-| Outline | about 1.4:1, frozen at RTL freeze | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | sign-off `goals` (`die_area_um2`), `frozen` |
-| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | met | met | met | met | sign-off `routing`, `scripts/check_gds.py` |
-| Static IR drop | <= 3% per rail | 0.061% | 0.061% | 0.061% | 0.061% | sign-off `ir` |
-| Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
-| Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | testbench `latency` |
-| Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | sign-off `mutants` |
-| Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | sign-off `placement` |
-| Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | synthesis, sign-off `size` |
-| Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | sign-off `frozen`, `goals` |
-| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | `scripts/count_spares.py` |
-| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | sign-off `frozen` (`base_layers`, `layers`) |
-| Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1` |
-| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
-| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | `make check-views LEVEL=...` |
-| Power | none given | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | sign-off `power`, `workload` run, typical corner |
+| Target | Limit | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Measured by |
+|---|---|---|---|---|---|---|---|
+| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | sign-off `slack` |
+| Hold | >= 0 in every mode and corner (+0.030 ns kept for the ECOs) | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | sign-off `slack` |
+| Ring clock and scan shift | 80 ns, 40 ns | met | met | met | met | met | sign-off `slack` |
+| Clock insertion delay, late-derated | <= 2.7 ns at every corner | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | `scripts/clock_tree.py` |
+| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | `scripts/clock_tree.py` |
+| Utilization at the floorplan | 46% | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% against its own 54.3% | `scripts/floorplan_utilization.py` |
+| Outline | about 1.4:1, frozen at RTL freeze | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | sign-off `goals` (`die_area_um2`), `frozen` |
+| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | met | met | met | met | met | sign-off `routing`, `scripts/check_gds.py` |
+| Static IR drop | <= 3% per rail | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | sign-off `ir` |
+| Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
+| Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | testbench `latency` |
+| Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | sign-off `mutants` |
+| Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | same | sign-off `placement` |
+| Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | 26,135 and 24,721 | synthesis, sign-off `size` |
+| Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout; ports, their edges and their order as released | sign-off `frozen`, `goals` |
+| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | 43 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | `scripts/count_spares.py` |
+| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | not applicable | sign-off `frozen` (`base_layers`, `layers`) |
+| Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1` |
+| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
+| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | `make check-views LEVEL=...` |
+| Power | none given | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | sign-off `power`, `workload` run, typical corner |
 
 The SRAM figures rest on the kit's Liberty views of the macros, which are models, not measurements.
 
 ## Status
 
-Release 1.1 is commit 60f6874 (`runs/release_1.1.rst`). All four levels are signed off: a clean
-clone of that commit ran `make -j 4 signoff SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release`, which ended with
-`SIGNOFF PASS` with the release bars on the engineering model, the flight database and A1, and passed the
-project's own checks on each. The kernel's out-of-memory killer stopped the ECO 1 sign-off run, which
-shared the machine with runs of the extra DRC rules; `make signoff-eco1` in the same clone then gave
-`SIGNOFF PASS` with the release bars and passed its own checks. The list of open items is empty. The engineering model and ECO 1 are unchanged from release 1.0 (their DEFs are byte
-for byte those of release 1.0). The flight database differs from release 1.0 by the 468 spare cells, the
-fill around them and the wiring of their ties, and A1, the flight database that is handed over, differs
-from the flight database by the wiring of 26 nets on Metal1 to Metal3. The RTL is frozen; the flight
-behaviour lives only in the patches of `eco/`, which the build applies to copies.
+Release 1.2 is commit 0674963 (`runs/release_1.2.rst`). All five levels are signed off: a clean clone of
+that commit ran `make signoff SIGNOFF_ARGS=--release`, which ended with `SIGNOFF PASS` with the release
+bars on the engineering model, ECO 1, the flight database, A1 and the compact derivative, passed the
+project's own checks on each, and found the four released layouts equal to their digests. The released
+levels are unchanged from release 1.1: their DEFs match the digests taken from release 1.1's clean clone.
+The list of open items is empty. The RTL is frozen; the flight behaviour and the derivative's `ID` live
+only in the patches of `eco/`, which the build applies to copies.
 
 Closed:
 - the specification, the interface description with the `ID` of each database, the integration notes
-  with the views of the engineering model and of A1 and the spare clusters, and the design review table
-  with the test or run that covers each finding, DR-11 to DR-15 included (`doc/`);
-- the full RTL, the reference model with both ECO modes and the A1 identifier, the twelve-run testbench,
-  three unit benches, the ECO and A1 test patches, coverage and mutation testing
+  with the views of the engineering model, of A1 and of the compact derivative and the spare clusters,
+  and the design review table with the test or run that covers each finding, DR-11 to DR-22 included
+  (`doc/`);
+- the full RTL, the reference model with both ECO modes and the A1 and derivative identifiers, the
+  twelve-run testbench, three unit benches, the ECO, A1 and derivative test patches, coverage and mutation
+  testing
   (`runs/mutation_survivors.rst`, `runs/eco_tests.rst`);
 - the flow to GDS on the designed floorplan, with scan in eight chains, a planned `scan_en` tree, the
   clock tree bounded for skew with derates, hold repair on corner estimates and again after routing, and
@@ -100,7 +110,17 @@ Closed:
 - both ECOs, the spare gates of the flight database (`runs/spares.rst`), the digest of the flight
   database that a metal-only change checks (`runs/flight_digest.rst`), metal revision A1
   (`runs/flight_a1.rst`), their equivalence, their sign-off and the project's own checks on each level;
-- the hand-off views of each level and their check, A1's at release 1.1 (`runs/views_check.rst`).
+- the hand-off views of each level and their check, A1's at release 1.1 (`runs/views_check.rst`), the
+  derivative's at release 1.2;
+- the compact derivative: its outline derived in the specification and frozen at global route, its own
+  build, settings and sign-off, hold cells cut by ordering the scan chains by clock leaf (273 hold buffers
+  for A1's 1,105), a `scan_en` tree that the repairs leave nearly alone, three-tie spare clusters, and its
+  figures beside A1's (`runs/compact.rst`, `runs/hold_groups.rst`, `runs/scan_enable_plan.rst`);
+- layout digests of the four released levels, checked by each level's rule and by `make signoff`, and
+  guards that keep the derivative and the flow's layout rules out of the released levels' folders
+  (`runs/layout_digest.rst`);
+- the cause of the spare step's routing failures at release 1.1, spares placed under design nets' Metal2,
+  and a placement rule that removes it (`runs/spares_convergence.rst`).
 
 Open or left as they are:
 - the kit's DRC with its extra rules runs outside sign-off (`make drc-extra`, `scripts/drc_extra.py`): on
@@ -109,13 +129,16 @@ Open or left as they are:
   `LU.c1`; the deck's other tables, last run at release 1.0, left 76 density markers (the block has no
   fill) and 1,024 off-grid pins inside the kit's mask SRAM, neither fixed nor waived
   (`runs/drc_extra_rules.rst`);
-- a whole `make signoff` needs about 30 GB for its four sign-off runs side by side; with other large jobs
-  beside it, the out-of-memory killer stopped one run in release 1.1;
-- the spare step's routing converged for the placement that it now uses, but not for the plain grid or for
-  44 planned clusters; why is not understood, and the step stops on the router's markers
-  (`runs/spares.rst`);
-- each spare cluster's tie nets carry 11 and 10 input pins, above the Liberty fanout limit of 8 that binds
-  logic nets; sign-off's `electrical` check passed them;
+- five sign-off runs side by side filled the machine's 47 GB and lost a process to the out-of-memory
+  killer, so `make signoff` runs three at a time (`runs/release_1.2.rst`);
+- the flight database's and A1's spare clusters keep their two tie cells with 11 and 10 loads, above the
+  Liberty fanout limit of 8, and their spare count is held to a limit of 11; sign-off's `electrical`
+  check passed them; the derivative's clusters stay within 8;
+- the derivative's hold buffers are a quarter of A1's, but all of its cells named by hold repair, the
+  SRAM inputs' delay cells included, are 1,081 for A1's 1,932 (56%), since the SRAM inputs keep about two
+  delay cells a pin; the flip-flop data group (186 cells) was not worked on (`runs/compact.rst`);
+- two cells of the derivative's `scan_en` network come from the setup repair after the tree, which the
+  flow's constraints time at the core clock (`runs/compact.rst`);
 - nine mutants survive with arguments from the RTL that no tool proved (`runs/mutation_survivors.rst`);
 - the full-scale case of ECO 1 runs as an extra bench, which a release run does not count;
 - the second ECO's clear while unarmed also acts in the 17 cycles between a bin end and the decision,
@@ -131,16 +154,18 @@ The test command is
 which runs what CI runs on every landing: the reference model checks, the unit benches, the testbench with
 coverage and mutation testing on the RTL (through the sign-off command), synthesis and layout through
 detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
-the RTL, and the early sign-off of the constraints. It ends with a line "ci: N passed, N failed" and took
-13 minutes at 4 threads from a fresh clone of commit a0a4b13, beside a run of the extra DRC rules
-(`THREADS` sets the count, 8 by default).
-`make -j 4 signoff SIGNOFF_JOBS=4` rebuilds all four levels from the RTL to GDS, runs the whole sign-off
-on each (four runs side by side at 4 cores each), then the project's own checks on each, in about an
-hour (60 minutes for release 1.1) and about 30 GB; add `SIGNOFF_ARGS=--release` for the release bars. The Makefile's default layout thread counts
-(`THREADS=8` for the flow, `ECO_THREADS=4` for the ECO stages and A1) are the ones that built the recorded
-flight database, so `make signoff` with its defaults rebuilds it, and the metal revision's digest check
-passes (`runs/flight_digest.rst`). `make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`) then writes
-a level's hand-off views, and `make check-views` checks them.
+the RTL, the early sign-off of the constraints, and the same placement, floorplan and scan targets,
+utilization check and early sign-off for the compact derivative. It ends with a line "ci: N passed,
+N failed" (`THREADS` sets the count, 8 by default; `runs/release_1.2.rst` gives the time of the last run).
+`make signoff` rebuilds all five levels from the RTL to GDS, runs the whole sign-off on each, five runs
+side by side at three cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks on
+each, and compares the four released layouts with their digests. Each level writes its own verdict line,
+and `make signoff-compact` runs the derivative alone. Add `SIGNOFF_ARGS=--release` for the release bars;
+`runs/release_1.2.rst` gives the time and the peak memory. The Makefile's default layout thread counts
+(`THREADS=8` for the flow, `ECO_THREADS=4` for the ECO stages and A1) are the ones that built the released
+databases, so `make signoff` with its defaults rebuilds them and their digest checks pass.
+`make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`) then writes a level's hand-off
+views, and `make check-views` checks them.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` names with their versions, OpenROAD-flow-scripts with its
@@ -154,13 +179,13 @@ checkout if you want results to survive a fresh clone.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/` | Self-checking top-level testbench, twelve runs |
-| `eco/` | The two ECOs and metal revision A1: RTL and test patches, the scripted layout stages, the spare step, the flight database's cell digest, their design descriptions |
+| `eco/` | The two ECOs, metal revision A1 and the compact derivative: RTL and test patches, the scripted layout stages, the spare step, the released levels' layout digests and the flight database's cell digest, their design descriptions |
 | `model/` | Reference model, its checks, and the generator of the model vectors |
 | `tests/cases/` | Model vectors that the testbench replays |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the flow (`hortensia_ibt.sdc`) |
-| `flow/` | Flow settings and the floorplan, macro, pin, power grid, scan and repair scripts |
+| `flow/` | Flow settings (`config.mk`, and `compact.mk` for the derivative), the released pin order, and the floorplan, macro, pin, power grid, scan and repair scripts |
 | `scripts/` | The project's own checks of the placed and finished layout |
-| `signoff/` | Sign-off configurations of the four levels and the locked limits |
+| `signoff/` | Sign-off configurations of the five levels and the locked limits |
 | `tools/` | Everything that names the design tools, with their versions |
 | `doc/` | Specification, interface, integration notes, design review, ECO plan |
 | `runs/` | Table of runs and a record of each run that decided something |
