@@ -114,9 +114,10 @@ longest check ended 34 to 38 minutes after its start, three runs at a time.
 CI
 --
 
-``.ci/run`` from a clean clone of commit 3786fa9, with an empty ``HOME``, passed its seven steps
-(``ci: 7 passed, 0 failed``) in about 18 minutes, while it shared the machine with the first attempt of
-the release run.
+``.ci/run`` from a clean clone of commit 8d57ad2, with an empty ``HOME``, passed its seven steps
+(``ci: 7 passed, 0 failed``) in 11 minutes 43 seconds with nothing else running, the derivative's step in
+106 seconds. An earlier run on commit 3786fa9 passed the same steps in about 18 minutes, beside the first
+attempt of the release run.
 
 Not checked
 -----------
