@@ -12,7 +12,8 @@ COMPACT_THREADS ?= $(THREADS)
 COMPACT_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(COMPACT_CONFIG))
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) FLOW_CONFIG=$(COMPACT_CONFIG) \
 	RTL_FILES="$(COMPACT_RTL)" SIGNOFF_CONFIG=signoff/$(COMPACT_NAME).toml THREADS=$(COMPACT_THREADS)
-$(call refuse_released,$(COMPACT_DIR),the compact derivative)
+COMPACT_RELEASED = $(call released_folder,$(COMPACT_CONFIG))
+$(call refuse_released,$(COMPACT_DIR),the compact derivative,$(COMPACT_RELEASED))
 
 # Patched copies of the RTL and of the bench
 $(COMPACT_DIR)/rtl/.patched: $(COMPACT_PATCHES) $(DESIGN_RTL)
@@ -55,11 +56,15 @@ $(COMPACT_RESULTS)/6_1_fill.odb: $(COMPACT_RESULTS)/5_route.odb eco/spares.tcl e
 	cp $(COMPACT_RESULTS)/5_1_grt.sdc $(COMPACT_RESULTS)/6_final.sdc
 	grep -E "^ECO:.*(spare cells|moved|grid)|VIOLATED" $(COMPACT_DIR)/spares.log
 
-# Final report and GDS merge on the database with the spares
+# Final report and GDS merge on the database with the spares. In the derivative's released folder the
+# DEF must match its layout digest before it is copied out.
 $(COMPACT_DIR)/final.def: $(COMPACT_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(COMPACT_CONFIG)) \
 	  WORK_HOME=$(abspath $(COMPACT_DIR)/orfs) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(COMPACT_THREADS) \
 	  do-6_report do-gds > $(COMPACT_DIR)/finish.log 2>&1 || (tail -30 $(COMPACT_DIR)/finish.log; exit 1)
+	$(if $(filter $(call folder_forms,$(COMPACT_RELEASED)),$(call folder_forms,$(COMPACT_DIR))), \
+	  $(call check_layout_digest,$(COMPACT_RESULTS)/6_final.def,compact), \
+	  echo "layout digest: $(COMPACT_DIR) is not the compact derivative's released folder, so its DEF is not checked")
 	cp $(COMPACT_RESULTS)/6_final.def $@
 	cp $(COMPACT_RESULTS)/6_final.v $(COMPACT_DIR)/final.v
 	cp $(COMPACT_RESULTS)/6_final.gds $(COMPACT_DIR)/final.gds

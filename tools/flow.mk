@@ -28,13 +28,21 @@ ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/*.pins) $(sort flow/config.mk $(FLOW_CONFIG)) tools/route_repair.tcl
-$(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),$(call refuse_released,$(BUILD_DIR),the layout flow with $(FLOW_CONFIG)))
+
+# Released folders
+# A released layout folder takes the flow only with its own settings. $(call released_folder,SETTINGS)
+# gives the released folder that those settings build, if any.
+layout_pair = $(word $(2),$(subst :, ,$(1)))
+released_folder = $(strip $(foreach pair,$(RELEASED_LAYOUTS),$(if $(filter $(call layout_pair,$(pair),2),$(1)),$(call layout_pair,$(pair),1))))
+LAYOUT_DIRS = $(foreach pair,$(RELEASED_LAYOUTS),$(call layout_pair,$(pair),1))
+STAGE_DIRS = $(filter-out $(LAYOUT_DIRS),$(RELEASED_DIRS))
+$(call refuse_released,$(BUILD_DIR),the layout flow with $(FLOW_CONFIG),$(call released_folder,$(FLOW_CONFIG)) $(if $(filter flow/config.mk,$(FLOW_CONFIG)),$(STAGE_DIRS)))
 
 # ECO stage folders
 # The layout rules of this file never run in a stage folder, because they would empty the stage's
 # results. Synthesis and equivalence run there only in the second make of the ECO rules, which passes
 # the patched RTL and ECO_STAGE_RULES=1. Reading rules, such as the own checks, are not affected.
-STAGE_FOLDER := $(call folder_within,$(BUILD_DIR),$(filter-out build/flow,$(RELEASED_DIRS)))
+STAGE_FOLDER := $(call folder_within,$(BUILD_DIR),$(STAGE_DIRS))
 LAYOUT_REFUSED := $(if $(STAGE_FOLDER),yes)
 SYNTH_REFUSED := $(if $(STAGE_FOLDER),$(if $(filter 1,$(ECO_STAGE_RULES)),,yes))
 
