@@ -6,13 +6,13 @@
 # No other build may write under them: a level's rules call $(call refuse_released,FOLDER,WHAT,OWN)
 # on each folder that they write, so that make stops while it reads the makefiles, before any rule runs.
 # OWN names the released folder of that level itself, if any, which its own rules may write.
-RELEASED_DIRS = build/flow build/eco1 build/flight build/flight_a1
+RELEASED_DIRS = build/flow build/eco1 build/flight build/flight_a1 build/compact
 folder_forms = $(abspath $(1)) $(realpath $(1))
 folder_within = $(strip $(foreach dir,$(2),$(filter $(call folder_forms,$(dir)) $(addsuffix /%,$(call folder_forms,$(dir))),$(call folder_forms,$(1)))))
 refuse_released = $(if $(call folder_within,$(1),$(filter-out $(3),$(RELEASED_DIRS))),$(error $(2) would write $(1), which lies in a released level's folder ($(RELEASED_DIRS)); give it a folder of its own))
 
 # Released folders that the layout flow builds, each with the only settings that may build it
-RELEASED_LAYOUTS = build/flow:flow/config.mk
+RELEASED_LAYOUTS = build/flow:flow/config.mk build/compact:flow/compact.mk
 
 include tools/flow.mk
 include tools/sim.mk
@@ -197,7 +197,7 @@ signoff-flight_a1: flight_a1
 	echo "flight A1: $$status" > $(SIGNOFF_STATUS)/flight_a1.txt
 
 # The compact derivative, in its own folder with its own settings and verdict, so that a miss there
-# leaves the four released verdicts as they are. Its sign-off compares its pins with the engineering
+# leaves the other levels' verdicts as they are. Its sign-off compares its pins with the engineering
 # model's.
 signoff-compact: compact build/flow/final.def
 	mkdir -p $(SIGNOFF_STATUS)
