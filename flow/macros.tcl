@@ -51,23 +51,34 @@ set bank_y(1) [expr {$channel_a - $halo_y - $bank_height}]
 set bank_y(0) [expr {$channel_a + $channel_rows * $row_height + $halo_y}]
 array set bank_orient {0 R0 1 MX 2 R0 3 MX}
 
-# Put the short column west and the long column east of the spine
+# Put a column of banks on each side of the spine
 set spine_width $::env(SPINE_WIDTH)
 set center_x [expr {$core_left + $core_width / 2}]
 proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
-set column_x(s) [snap [expr {$center_x - $spine_width / 2 - $bank_width}] $site_width $core_left]
-set column_x(l) [snap [expr {$center_x + $spine_width / 2}] $site_width $core_left]
+set column_x(west) [snap [expr {$center_x - $spine_width / 2 - $bank_width}] $site_width $core_left]
+set column_x(east) [snap [expr {$center_x + $spine_width / 2}] $site_width $core_left]
 
-# Place the banks by instance path
+# Place the banks by instance path. Unset, the short banks take the west column and the long banks the
+# east one, bank k in slot k. BANK_PAIRING=1 puts long bank k across a channel from short bank k, pairs 0
+# and 1 west and pairs 2 and 3 east, short bank above the channel, so that each pair's sum wires stay in
+# their half-channel.
+set pairing [env_var_equals BANK_PAIRING 1]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} continue
-  if {![regexp {u_lane_([sl])([0-3])} [$inst getName] -> column bank]} {
+  if {![regexp {u_lane_([sl])([0-3])} [$inst getName] -> lane bank]} {
     utl::error FLW 1 "bank [$inst getName] has no lane in its path"
   }
-  place_macro -macro_name [$inst getName] -location [list $column_x($column) $bank_y($bank)] \
-    -orientation $bank_orient($bank) -exact
+  if {$pairing} {
+    set column [expr {$bank < 2 ? "west" : "east"}]
+    set slot [expr {2 * ($bank % 2) + ($lane eq "l")}]
+  } else {
+    set column [expr {$lane eq "s" ? "west" : "east"}]
+    set slot $bank
+  }
+  place_macro -macro_name [$inst getName] -location [list $column_x($column) $bank_y($slot)] \
+    -orientation $bank_orient($slot) -exact
   $inst setPlacementStatus FIRM
 }
 
