@@ -161,17 +161,18 @@ def check_macros(design, sizes, settings, core):
         match = re.search(r"u_lane_([sl])([0-3])", name)
         if not check(match is not None, f"bank {name} has no lane in its path"):
             continue
-        column, bank = match.group(1), int(match.group(2))
-        banks[(column, bank)] = (x, y, width, height)
-        expected = "R0" if bank in (0, 2) else "MX"
+        lane, bank = match.group(1), int(match.group(2))
+        column, slot = bank_slot(lane, bank, settings)
+        banks[(column, slot)] = (x, y, width, height)
+        expected = "R0" if slot in (0, 2) else "MX"
         check(orient == expected, f"bank {name} is {orient}, not {expected}")
         west = x + width < center_x
-        check(west == (column == "s"), f"bank {name} is in the wrong column")
+        check(west == (column == "west"), f"bank {name} is in the wrong column")
     check(len(banks) == 8, f"{len(banks)} banks found, not 8")
-    for column in "sl":
-        heights = [banks[(column, bank)][1] if (column, bank) in banks else None for bank in range(4)]
+    for column in ("west", "east"):
+        heights = [banks[(column, slot)][1] if (column, slot) in banks else None for slot in range(4)]
         if None not in heights:
-            check(heights == sorted(heights, reverse=True), f"column {column} is not stacked 0 to 3 from the north")
+            check(heights == sorted(heights, reverse=True), f"{column} column is not stacked slot 0 to 3 from the north")
     check_channels(design, sizes, banks)
     intruders = 0
     for name, (master, location) in design["components"].items():
@@ -186,9 +187,17 @@ def check_macros(design, sizes, settings, core):
     check(intruders == 0, f"{intruders} cells lie inside a macro keep-out")
 
 
+# Column and slot of a bank, slot 0 the northmost. Unset, the short banks stand west and the long banks
+# east, bank k in slot k. BANK_PAIRING=1 stacks short and long bank k in turn, pairs 0 and 1 west.
+def bank_slot(lane, bank, settings):
+    if settings.get("BANK_PAIRING") == "1":
+        return ("west" if bank < 2 else "east"), 2 * (bank % 2) + (lane == "l")
+    return ("west" if lane == "s" else "east"), bank
+
+
 def check_channels(design, sizes, banks):
     limit = 60.0
-    for column in "sl":
+    for column in ("west", "east"):
         for name, upper, lower in (("A", 0, 1), ("B", 2, 3)):
             if (column, upper) not in banks or (column, lower) not in banks:
                 continue
@@ -202,8 +211,8 @@ def check_channels(design, sizes, banks):
                 if box[0] <= location[0] < box[2] and box[1] <= location[1] < box[3]:
                     area += sizes[master][0] * sizes[master][1]
             density = 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
-            print(f"  channel {name}, {'short' if column == 's' else 'long'} column: {box[3] - box[1]:.1f} um wide, cells at {density:.1f}%")
-            check(density <= limit, f"channel {name} of column {column} is {density:.1f}% full, over {limit:.0f}%")
+            print(f"  channel {name}, {column} column: {box[3] - box[1]:.1f} um wide, cells at {density:.1f}%")
+            check(density <= limit, f"channel {name} of the {column} column is {density:.1f}% full, over {limit:.0f}%")
 
 
 def check_pins(design, settings, core):
