@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added five cases (R2-1 to R2-5), the plan's section on spare
 cells and metal-only changes brought five more (DR-11 to DR-15), and its section on the compact derivative
-seven more (DR-16 to DR-22). Each row gives the failing case,
-its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
-by their plusargs (``test=NAME``).
+seven more (DR-16 to DR-22). A plan for a faster speed grade brought three (DR-23 to DR-25) and was
+withdrawn, and the section on the low-power derivative three more (DR-26 to DR-28). These two reviews have
+parts of their own below. Each row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,98 @@ by their plusargs (``test=NAME``).
      - Each level has its own verdict file and its own open items, and ``make signoff-compact`` runs the
        derivative alone.
      - The release run's verdict per level (``runs/release_1.2.rst``)
+
+Review of the speed grade
+-------------------------
+
+A plan for a 133.33 MHz speed grade of the flight function (``hortensia_ibt_fast``, 7.5 ns, in the flight
+part's outline) was reviewed against the requirements and the whole plan in the same way. It was withdrawn
+on its first two findings, and the specification now states the core clock ceiling that they show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - At 7.5 ns, 0.25 ns of uncertainty and about 0.35 ns of setup leave 6.90 ns for a bank read whose
+       clock to ``A_DOUT`` is 6.9 to 7.2 ns at the slow corner with the derate. The read misses by up to
+       0.30 ns before any wire, and by about 0.10 ns with the bank clocks 0.2 ns early. More lead on the
+       17 macro clock pins adds to the skew over every sink, already about 0.555 ns against 0.6 ns. The
+       plan had taken the insertion headroom (about 0.57 ns) as room for useful skew.
+     - serious
+     - No speed grade. No mapping, placement or sizing step shortens the macro's clock to output, and the
+       banks are read in every cycle, so no stage can be added. The ceiling near 7.6 ns and its reason
+       are stated in the specification.
+     - The specification's core clock ceiling paragraph (Clocks and modes). Nothing is needed for the
+       released levels
+   * - DR-24
+     - At 7.5 ns a 512 ms interval is 68,266,667 cycles, room for 266,650 sweeps in one band, above the
+       262,143 that an 18-bit count holds. The long event count and the long bin count saturate, so a rate
+       trigger with a saturated window never fires on a burst, and the report's event count and the
+       threshold are wrong.
+     - serious
+     - As DR-23. A faster part needs 19-bit counts and a wider report field, which makes it a new design.
+     - The specification's core clock ceiling paragraph, which gives the count range against the clock
+   * - DR-25
+     - Shortening the period by 0.833 ns fails only the paths within 0.093 ns of the +0.740 ns worst
+       slack, not every path within 0.833 ns of it, as the plan said.
+     - minor
+     - None, withdrawn with the plan. The specification states that every path of A1 meets about 7.6 ns.
+     - None
+
+Review of the low-power derivative
+----------------------------------
+
+The plan's section on the low-power derivative was reviewed against the requirements and the whole plan in
+the same way. Saturation across boundaries, a long boundary after short ones, imaging paused in mid-interval,
+a mask change, a core reset during a scan and the first interval after reset were worked through the
+accumulation without a fault. The review found the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - Recomputed from the Liberty, the derivative with the long images alone comes to about 50 mW (short
+       banks 31.5, long banks 0.4 to 1, mask macro 0.5 and logic 17.4 mW). That met the first limit of
+       50 mW, so a derivative without the gating of short-bank steps would have passed sign-off. The
+       plan's "about half" of 80.95 mW was not a number.
+     - serious
+     - The block's share of the next chip, 45 mW, is the derivative's locked ``power_mw`` goal, against
+       about 42 to 43 mW expected with both measures. The long banks are priced at the workload's boundary
+       spacing.
+     - Sign-off's ``power`` on the derivative, with a before-and-after table by measure (run record of the
+       low-power derivative, to come)
+   * - DR-27
+     - A lane that delays only its sweep steps by a cycle reads in cycles 1 to 256 and writes back in 4 to
+       259, but its clock window covers the steps and a three-cycle tail. The last write-back is lost, or
+       ``B_MEN`` stays high and rewrites the word at every edge (5.1 mW a bank). A tick that starts the
+       scan in the cycle after the last step takes port A twice in cycle 256 and port B twice in 259.
+     - serious
+     - Each lane delays all its commands alike (sweep steps, scan reads, clears and the clear after reset)
+       by a request stage, and its clock covers the steps and a four-cycle tail. The sequencer counts a
+       third tail cycle, so a scan starts only once the lanes reach their last write-back.
+     - ``test=lp_isolated`` (an isolated event followed by idle cycles) and ``test=lp_sweep_ticks`` (a
+       tick in each of the last cycles of a sweep), both against the model, in the derivative's test
+       patch
+   * - DR-28
+     - The Liberty charges 0.323 pJ for an edge with only ``A_REN`` high and 0.539 pJ with only ``B_WEN``
+       high. A bank idling with its read and write enables held high, as in the flight wrapper, costs
+       about 0.1 mW, and the four long banks 0.4 mW.
+     - minor
+     - The bank wrapper drives ``A_REN`` with ``A_MEN`` from the read select and ``B_WEN`` with
+       ``B_MEN`` from the write select, so every idle cycle has ``MEN``, ``WEN`` and ``REN`` low on both
+       ports, in shift mode too.
+     - The testbench's bank-enable monitor and ``test=lp_shift`` in the derivative's test patch, and the
+       macros' share, bank by bank, in the derivative's power table (run record of the low-power
+       derivative, to come)

@@ -229,6 +229,19 @@ clock. The flow has no multicycle path. Its only exception beyond the crossings 
 ``clk`` through ``scan_en`` to ``ring_clk`` registers, a path between clocks that shift mode times at
 40 ns.
 
+Core clock ceiling. The released design cannot run much faster than 120 MHz, so it has no faster speed
+grade. Two limits meet near 131 MHz. The bank read from the clock pin to ``A_DOUT`` takes 6.9 to 7.2 ns at
+the slow corner with the derate. With 0.25 ns of uncertainty, about 0.35 ns of setup and the bank clock
+pins 0.2 ns early, it needs a period of about 7.6 ns. No mapping, placement or sizing step shortens a
+macro's clock-to-output delay, and the banks are read in every cycle, so no pipeline stage can take part of
+it. More lead on the 17 SRAM clock pins is bounded by the 0.6 ns skew limit, which the released trees
+already come close to, not by the insertion delay. The 18-bit event and bin counts hold a 512 ms interval
+only up to about 131 MHz, where the interval has room for 262,143 sweeps of 256 cycles and eight boundary
+holds of 513. Every path of A1 has at least +0.740 ns of setup slack at 8.333 ns (run record of metal
+revision A1), so A1 as routed meets any period down to about 7.6 ns at the slow corner. A faster part
+needs wider counts, a wider report field and a different bank read, which makes it a new design, not a
+speed grade.
+
 Resets
 ------
 
@@ -300,7 +313,8 @@ Design levels
 -------------
 
 The block is built at three levels from one RTL, and the flight level has one metal revision. A compact
-derivative carries the flight function in a smaller outline (see Floorplan). Each ECO
+derivative carries the flight function in a smaller outline, and a low-power derivative carries it with
+fewer bank accesses (see Floorplan). Each ECO
 is a scripted change of the routed database of the level before, with its RTL change kept as a patch, as
 the ECO page (Functional ECOs) describes. Everything not listed here is the same at every level.
 
@@ -338,6 +352,11 @@ the ECO page (Functional ECOs) describes. Everything not listed here is the same
      - Holds the pixel at 65,535
      - The second of two consecutive compared bins over the limit
      - 0x49425410
+   * - Low-power derivative
+     - ``hortensia_ibt_low_power``
+     - Holds the pixel at 65,535 (a long pixel once per boundary)
+     - The second of two consecutive compared bins over the limit
+     - 0x49425420
 
 Saturating pixels. At the first ECO and in the flight database, each of the two 16-bit increments in every
 update lane stops at 65,535. A pixel at 65,535 whose mask bit is set keeps 65,535, and the other pixel of
@@ -456,6 +475,225 @@ and the outline was frozen at the first global route without overflow.
      - 46.0%
      - 54.3%
      - 54.3%
+
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``hortensia_ibt_low_power`` carries the flight function in the flight part's outline (die
+2,369.28 x 1,701.00 um) with every pin at its released place, and it accesses the banks far less often, so
+that the block fits the 45 mW that the next chip gives it. ``ID`` reads 0x49425420. Its RTL is the flight
+RTL with two patches of its own, applied to a copy. The first builds the long images from the short ones,
+and the second skips the short-bank steps that change nothing. The sweep sequencer, the lanes, the bank
+wrapper and the image scan change. The ports, registers and report words behave as in the flight database.
+
+Long images from short images. A long interval is the run of short intervals between two long boundaries,
+so a long pixel is the sum of its short pixels. The sweeps therefore update the four short banks only, and
+the long banks are accessed only at boundaries and in the clear after reset. At every boundary the scan
+reads and clears each short word as before. In the same scan cycle the long lane of that pair
+(``ibt_accumulate_lane``) reads its long word, adds the two short pixels to it with each sum held at
+65,535, and writes the sum back. At a long boundary it sends the sum to the image scan as the long pixel
+pair and writes zero in its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Command
+     - Short lane (S0 to S3)
+     - Long lane (L0 to L3)
+   * - Sweep step
+     - Read, add the two mask bits, write back. Skipped when both mask bits are zero.
+     - None
+   * - Scan at a short boundary
+     - Read, pass the word to the scan and the long lane, write zero
+     - Read, add the short word, write the sum
+   * - Scan at a long boundary
+     - As at a short boundary
+     - Read, add the short word, pass the sum to the scan, write zero
+   * - Clear after reset
+     - Write zero
+     - Write zero
+
+A long pixel is held at 65,535 once per boundary instead of at every increment. That gives the same pixel,
+the smaller of the true count and 65,535, as long as no short pixel passes 65,535 within one short
+interval. An event adds at most one to each pixel, and even at the 468,769 events/s that the testbench's
+workload test measures between boundaries a pixel gains at most about 30,000 in 64 ms. A short pixel could
+pass 65,535 only in a short interval longer than about 140 ms. The derivative's images equal the flight
+database's for short intervals up to that length, which is the derivative's condition on the boundary
+spacing. If you drive ``bnd_tick`` further apart, a long pixel and its ``full_scale`` bit can differ from
+the flight database's.
+
+A sum above 65,535 is flagged as an increment at full scale is. A sum held in a short boundary's scan sets
+the long image's flag for its next report, and a sum held in a long boundary's own scan goes into that
+boundary's long result, because it belongs to the interval that is ending. Within the condition the long
+``full_scale`` bit therefore follows the true count. It is set when a pixel's count in the long interval
+passed 65,535, as in the flight database.
+
+Skipped steps. A sweep step whose two mask bits for a lane are both zero leaves the word unchanged, so the
+short lane neither reads nor writes it. Scan and clear commands are never skipped. With a mask half open
+and its bits independent, a quarter of the steps are skipped. Only the short lanes take mask bits.
+
+Bank enables. The Liberty charges nothing for a clock edge with a port's ``MEN``, ``WEN`` and ``REN`` all
+low, but 0.323 pJ with only ``REN`` high and 0.539 pJ with only ``WEN`` high. The flight wrapper ties
+``A_REN`` and ``B_WEN`` high, which costs an idle bank about 0.1 mW at 120 MHz and matters for banks that
+idle almost all the time. The derivative's wrapper drives ``A_MEN`` and ``A_REN`` from the read select
+and ``B_MEN`` and ``B_WEN`` from the write select, with ``A_WEN`` and ``B_REN`` low, and both selects are
+low while ``scan_en`` is high. In every idle cycle, in shift mode too, all three enables of both ports of
+every bank are low.
+
+Pipeline. The mask bits of a step reach the lanes in the cycle after the sequencer's step, too late to
+gate a read in the step's own cycle. Every lane, short and long, therefore registers each command in a
+request stage and reads its bank in the request cycle. Sweep steps, scan reads, clears and the clear after
+reset are delayed alike, so the two lanes of a pair stay in step. The table counts from the sequencer's
+command in cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Short lane
+     - Long lane
+     - Image scan
+   * - t + 1
+     - Request. Port A read, unless the step is skipped.
+     - Request. Port A read.
+     -
+   * - t + 2
+     - Read data captured at the pins
+     - Read data captured at the pins
+     -
+   * - t + 3
+     - Increment, or zero for a scan or clear
+     - Sum of the long and the short pixels
+     - Short word held for a cycle
+   * - t + 4
+     - Port B write
+     - Port B write, sum to the scan
+     - Both images compared
+
+The flight lanes read in cycle t and write in t + 3, and the flight scan compares in t + 2. A lane's clock
+runs from the command to its write, so it covers the steps and a four-cycle tail. The sequencer counts a
+third tail cycle after the last step of a sweep, a scan or the clear, so a scan's first command comes at
+the earliest five cycles after that step, one cycle later than released. The scan then starts only once
+the lanes have reached their last write-back, no bank port is taken twice, and the full-scale flag of the
+last step reaches the ending image before the scan takes it. The image scan aligns the word, the band and its
+thresholds four cycles after the scan command, two more than released.
+
+The request stage and the sum stage add two cycles to the report latency, so the budget in Throughput and
+latency becomes at most 524 cycles. The testbench's latency test measured 522 cycles on the derivative's
+RTL, against 520 on the flight RTL, under the limit of 540. The third tail cycle delays only a scan that
+waits for a sweep's write-back, which the latency figure excludes.
+
+Floorplan. The bank sites and orientations are those of the released floorplan. Only which bank stands in
+which slot changes (macro placement setting ``BANK_PAIRING=1``), so that short bank k faces long bank k
+across one channel half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - West column
+     - East column
+   * - Above channel A, R0
+     - S0
+     - S2
+   * - Below channel A, MX
+     - L0
+     - L2
+   * - Above channel B, R0
+     - S1
+     - S3
+   * - Below channel B, MX
+     - L1
+     - L3
+
+The channels keep the width derived above: 18 rows (68.04 um) and a 5 um keep-out at each pin edge, 78 um
+between pin edges, which gives 162 horizontal tracks at the 0.42 um pitch on each of Metal3 and Metal5
+over the rows. MX keeps the order of the pins along the edge, and bit j of a bank's ``A_DOUT`` lies about
+10 um along the edge from bit j of its ``B_DIN``, with 17.7 um between bits. Bit j of the short word,
+captured beside the short bank's ``A_DOUT``, can therefore cross the channel on the vertical layers to the
+long lane's adder and write register beside the long bank's ``B_DIN``, with only a short horizontal jog in
+its own bit slice. The 32 sum wires of a pair stay within their half-channel and take no horizontal track
+along it. The horizontal tracks carry the same traffic to the spine as released. Each half-channel sends
+64 scan bits (the short word and the long sum of its pair) with the address and control bits, and it
+takes two mask bits instead of four, because only the short lane needs them. As in the released sizing,
+these wires need about 100 of the 162 Metal3 tracks. The long lane holds 32 flip-flops more than a
+released lane, for the sum sent to the scan, and two 16-bit adders in place of the incrementers.
+
+Power at the workload (estimate). The bank energies are read from the Liberty of the two-port bank at the
+typical corner (1.20 V, 25 C). Each rising edge of ``A_CLK`` or ``B_CLK`` is priced by the enables of its
+port, the falling edge costs nothing, and both ports have the same table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enables high at the rising clock edge
+     - Energy (pJ)
+   * - ``MEN`` and ``REN`` (read)
+     - 36.01
+   * - ``MEN`` and ``WEN`` (write)
+     - 42.32
+   * - ``MEN``, ``WEN`` and ``REN``
+     - 47.61
+   * - ``REN`` alone
+     - 0.323
+   * - ``WEN`` alone
+     - 0.539
+   * - ``WEN`` and ``REN`` without ``MEN``
+     - 1.218
+   * - ``MEN`` alone, or none
+     - 0
+
+A toggle of an address or data pin costs at most about 0.12 pJ, and a bank leaks 0.32 uW, so both are left
+out. A bank that is read and written in every cycle at 120 MHz takes (36.01 + 42.32) pJ x 120 MHz =
+9.40 mW. In the testbench's workload run (event port saturated, a boundary every 16,384 cycles, a random
+mask about half open) the banks are accessed in about 84% of the cycles, so a flight bank takes about
+7.9 mW. Sign-off measured 80.95 mW for A1 at the typical corner on that workload, 63.60 mW of it in the
+macros (run records of metal revision A1 and of the compact derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Part (mW)
+     - Flight A1
+     - Long images alone
+     - Both measures
+   * - Short banks
+     - about 31.5
+     - about 31.5
+     - about 24
+   * - Long banks
+     - about 31.5
+     - about 1
+     - about 1
+   * - Mask macro
+     - about 0.5
+     - 0.5
+     - 0.5
+   * - Logic and clock tree
+     - 17.35
+     - 17.4 or less
+     - 17.4 or less
+   * - Total
+     - 80.95 (measured)
+     - about 50
+     - about 42 to 43
+
+Only A1's total and macro share are measured. Every other figure in the table is an estimate from the
+Liberty and the workload's activity. The short banks lose a quarter of their sweep steps but none of
+their scan and clear accesses, which leaves about 76% of the flight accesses. A long bank is read 512 times and written 512 times
+at each boundary (40.1 nJ), which at the workload's 16,384 cycles between boundaries is 0.29 mW a bank.
+At the real 64 ms spacing it would be about 0.6 uW. The mask macro reads one row (39.05 pJ in its own
+typical Liberty) every eight cycles of a sweep, as released. The logic is the flight figure less the
+macros. The derivative adds a request stage to every lane and a held short word to the scan, and stops the
+long lanes' clocks between boundaries, so its logic is expected near or below the flight figure. With both
+measures the block comes to about 42 to 43 mW against the 45 mW limit, and with the long images alone to
+about 50 mW, so both measures are needed. The limit is checked by sign-off's power at the typical corner on
+the testbench's workload.
+
+Measured: see the run record of the low-power derivative.
 
 Clock tree
 ----------
