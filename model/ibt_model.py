@@ -218,11 +218,13 @@ class RateTrigger:
 
 class IbtModel:
 
-    def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False, compact=False):
+    def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False, compact=False,
+                 carry_short_preload=False):
         # Refuse A1 on the derivative, which is built from the flight RTL and not from A1's masks
         if metal_a1 and compact:
             raise ValueError("the compact derivative does not carry metal revision A1")
         self.saturate = saturate
+        self.carry_short_preload = carry_short_preload
         self.identifier = ID_VALUE_A1 if metal_a1 else ID_VALUE_COMPACT if compact else ID_VALUE
         self.registers = {address: reset for address, (reset, _) in REGISTERS.items()}
         self.mask = [0] * MASK_WORDS
@@ -327,11 +329,25 @@ class IbtModel:
 
     # Bank contents written behind the ports, for the full-scale cases
     def preload_word(self, interval, bank, address, word):
-        """Set one bank word: the pixel pair x = 8g + 2*bank and x + 1 of row y."""
+        """Set one bank word: the pixel pair x = 8g + 2*bank and x + 1 of row y.
+
+        With carry_short_preload, a short word stands for events of the running short interval,
+        so its pixels are added into the long image as well.
+        """
         band, y, group = address >> 8 & 1, address >> 3 & 0x1F, address & 7
         index = COLUMNS * y + 8 * group + 2 * bank
-        self.images[interval][band][index] = word & PIXEL_MAX
-        self.images[interval][band][index + 1] = word >> 16 & PIXEL_MAX
+        for pixel, value in ((index, word & PIXEL_MAX), (index + 1, word >> 16 & PIXEL_MAX)):
+            self.images[interval][band][pixel] = value
+            if interval == 0 and self.carry_short_preload:
+                self.add_long(band, pixel, value)
+
+    def add_long(self, band, pixel, value):
+        # Pass full scale as that many single increments would
+        total = self.images[1][band][pixel] + value
+        if total > PIXEL_MAX:
+            self.full_scale[1][band] = True
+            total = PIXEL_MAX if self.saturate else total - PIXEL_MAX - 1
+        self.images[1][band][pixel] = total
 
     # Boundary scan
     def tick(self, long_boundary=False):
@@ -413,10 +429,13 @@ def main():
     parser.add_argument("--saturate", action="store_true", help="saturating pixels (first ECO)")
     parser.add_argument("--consecutive", action="store_true",
                         help="fire on two consecutive compared bins (second ECO)")
+    parser.add_argument("--carry-short-preload", action="store_true",
+                        help="add short preloads into the long image too (low-power derivative's cases)")
     parser.add_argument("--check", metavar="EXPECT", help="compare with an expected-report file")
     options = parser.parse_args()
 
-    model = IbtModel(options.window, options.saturate, options.consecutive)
+    model = IbtModel(options.window, options.saturate, options.consecutive,
+                     carry_short_preload=options.carry_short_preload)
     operations = [decode_operation(word) for word in read_hex_words(options.stimulus)]
     reports = run_stimulus(operations, model)
 

@@ -15,6 +15,8 @@ MODEL = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, MODEL)
 
 import ibt_model as ibt
+import gen_cases
+import gen_eco_cases
 from ibt_model import CONTROL, ENERGY_WINDOW, ENERGY_SPLIT, BAND0_SIGNIFICANCE, RATE_SCALE0
 
 REPOSITORY = os.path.dirname(MODEL)
@@ -593,6 +595,82 @@ def test_identifier_compact():
               removed + added)
 
 
+def test_carried_preload_low_power():
+    # A short word carried into the long image, with the option off by default
+    flight = {"saturate": True, "consecutive": True}
+    check("short preloads stay out of the long image by default", not ibt.IbtModel().carry_short_preload)
+    for carry, expected in ((False, (0, 5)), (True, (65_534, 1005))):
+        model = imaging_model(carry_short_preload=carry, **flight)
+        model.preload_word(1, 1, 8 * 5 + 3, 0x0005_0000)
+        model.preload_word(0, 1, 8 * 5 + 3, 0x03E8_FFFE)
+        pair = (model.images[1][0][pixel(26, 5)], model.images[1][0][pixel(27, 5)])
+        check("carry %s leaves long pixels %s" % (carry, expected),
+              pair == expected and model.images[0][0][pixel(26, 5)] == 65_534, pair)
+
+    # Saturate or wrap a carried sum as single increments would, and flag only a sum past 65,535
+    for saturate, high in ((True, 65_535), (False, 2)):
+        model = imaging_model(saturate=saturate, carry_short_preload=True)
+        model.preload_word(1, 2, 256 + 8 * 20 + 6, 0x0003_0001)
+        model.preload_word(0, 2, 256 + 8 * 20 + 6, 0xFFFF_FFFE)
+        pair = (model.images[1][1][pixel(52, 20)], model.images[1][1][pixel(53, 20)])
+        reports = model.tick(long_boundary=True)
+        check("%s carried sums end at %s with the long full_scale" % ("saturating" if saturate else "wrapping",
+                                                                       (65_535, high)),
+              pair == (65_535, high) and report_fields(reports, 1, 1)["full_scale"] == 1
+              and report_fields(reports, 0, 1)["full_scale"] == 0, (pair, reports))
+    model = imaging_model(carry_short_preload=True, **flight)
+    model.preload_word(0, 0, 8 * 2, 0xFFFF_FFFF)
+    reports = model.tick(long_boundary=True)
+    check("a carried sum of exactly 65,535 sets no full_scale",
+          [ibt.decode_report(word)["full_scale"] for word in reports] == [0, 0, 0, 0]
+          and report_fields(reports, 1, 0)["peak"] == 65_535, reports)
+
+    # Released cases: the vector cases are unchanged, the locked full-scale case is not
+    released = [build() for build in gen_cases.CASES]
+    released += [gen_eco_cases.case_fullscale(1), gen_eco_cases.case_consecutive(2)]
+    for case, purpose in released:
+        name = case.name
+        operations = [ibt.decode_operation(int(line, 16)) for line in case.lines]
+        same = (ibt.run_stimulus(operations, ibt.IbtModel(carry_short_preload=True, **flight))
+                == ibt.run_stimulus(operations, ibt.IbtModel(**flight)))
+        check("carried preloads %s the reports of case %s" % ("keep" if name != "fullscale" else "change", name),
+              same == (name != "fullscale"))
+
+    # Generate the derivative's case, and replay it with and without the option
+    with tempfile.TemporaryDirectory() as folder:
+        output = os.path.join(folder, "cases")
+        generated = subprocess.run([sys.executable, os.path.join(MODEL, "gen_low_power_cases.py"), "--output", output],
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        check("gen_low_power_cases.py runs", generated.returncode == 0, generated.stdout)
+        names = sorted(os.listdir(output)) if os.path.isdir(output) else []
+        check("the derivative's generator writes fullscale_lp only",
+              names == ["fullscale_lp.expect", "fullscale_lp.stim"], names)
+        if names:
+            with open(os.path.join(output, "fullscale_lp.stim")) as file:
+                lines = file.read().splitlines()
+            header = [line for line in lines if line.startswith("//")]
+            check("fullscale_lp.stim has one header line naming its generator",
+                  len(header) == 1 and "model/gen_low_power_cases.py" in header[0] and lines[0] == header[0], header)
+            operations = list(map(ibt.decode_operation,
+                                  ibt.read_hex_words(os.path.join(output, "fullscale_lp.stim"))))
+            expected = ibt.read_hex_words(os.path.join(output, "fullscale_lp.expect"))[:-1]
+            own = ibt.run_stimulus(operations, ibt.IbtModel(carry_short_preload=True, **flight))
+            other = ibt.run_stimulus(operations, ibt.IbtModel(**flight))
+            check("fullscale_lp replays to its reports, and not without carried preloads",
+                  own == expected and other != expected)
+
+        # Apply the bench patches in the derivative's order to a copy of the bench and cases
+        patched = os.path.join(folder, "patched")
+        for part in ("tb", "tests"):
+            shutil.copytree(os.path.join(REPOSITORY, part), os.path.join(patched, part))
+        for patch_name in ("eco1_tests.patch", "eco2_tests.patch", "low_power_tests.patch",
+                           "low_power_fullscale.patch"):
+            if patch_name != "low_power_tests.patch" or os.path.exists(os.path.join(REPOSITORY, "eco", patch_name)):
+                apply_patch(patched, patch_name)
+        with open(os.path.join(patched, "tb", "ibt_tb_tests.sv")) as file:
+            check("the patched bench runs case fullscale_lp", 'run_vector_case("fullscale_lp")' in file.read())
+
+
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
@@ -609,7 +687,7 @@ TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_
          test_rate_arithmetic, test_consecutive_eco2, test_sustained_rate, test_tie_rule,
          test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
          test_cases_replay, test_case_sensitivity, test_eco_cases, test_identifier_a1,
-         test_identifier_compact, test_cases_reproducible)
+         test_identifier_compact, test_carried_preload_low_power, test_cases_reproducible)
 
 
 def main():
