@@ -30,3 +30,15 @@ source constraints/crossings.sdc
 
 # Cut scan_en from the core clock to ring_clk flip-flops, because shift mode times that path at 40 ns on both clocks
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
+# Under SCAN_ENABLE_TIMING=modes, time scan_en as shift mode would with the port free (10 ns after the
+# clock pin's edge, 40 ns period). Functional operation holds it low and the tester changes it only
+# between shift cycles, so the core period never applies to it. Sign-off holds scan_en by case analysis
+# in both modes, so this is the only timing of it. Hold stays as above.
+set scan_enable_timing [expr {[info exists ::env(SCAN_ENABLE_TIMING)] ? $::env(SCAN_ENABLE_TIMING) : ""}]
+if {$scan_enable_timing eq "modes"} {
+  set_input_delay -clock clk -max 10.0 [get_ports scan_en]
+  set_max_delay 40.0 -from [get_ports scan_en]
+} elseif {$scan_enable_timing ne ""} {
+  error "SCAN_ENABLE_TIMING is $scan_enable_timing, not modes or empty"
+}
