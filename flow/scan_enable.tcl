@@ -391,10 +391,12 @@ if {$plan eq "budget"} {
   }
 
   # Give the loads other than scan flip-flops (clock gates, and the gates ahead of the SRAM enables)
-  # a short tree of their own, because their paths go on beyond scan_en
+  # a short tree of their own, because their paths go on beyond scan_en. Timed as the sign-off modes
+  # time it (SCAN_ENABLE_TIMING=modes), scan_en has 40 ns, and all its loads share one tree.
+  set shared [expr {[budget_setting SCAN_ENABLE_TIMING ""] eq "modes"}]
   set flop_items {}
   foreach item $loads(0) {
-    if {[string match sg13g2_sdf* [[[[lindex $item 2] getInst] getMaster] getName]]} {
+    if {$shared || [string match sg13g2_sdf* [[[[lindex $item 2] getInst] getMaster] getName]]} {
       lappend flop_items $item
     } else {
       lappend fast_items $item
@@ -424,9 +426,17 @@ if {$plan eq "budget"} {
     incr enable_buffers [budget_connect $top_net $port_x $port_y $item scan_enable_top]
   }
 
-  # Keep the tree from later repairs
+  # Keep the tree from later repairs. Global routing's repair_design splits nets of 7 and 8 loads that
+  # break no limit, so SCAN_ENABLE_KEEP_NETS=1 keeps the tree's nets too, and the plan alone must meet
+  # the limits.
   foreach inst $::plan_cells {
     $inst setDoNotTouch 1
+  }
+  if {[budget_setting SCAN_ENABLE_KEEP_NETS 0]} {
+    $enable_net setDoNotTouch 1
+    foreach inst $::plan_cells {
+      [output_net $inst] setDoNotTouch 1
+    }
   }
 } else {
   # Build scan_en as a planned tree, and drive the few loads that read it inverted from one inverter
