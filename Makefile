@@ -19,6 +19,7 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/eco.mk
 include tools/compact.mk
+include tools/low_power.mk
 
 # Reference model checks
 .PHONY: model-check ci
@@ -137,8 +138,8 @@ check-digests:
 	  --digest $($(level)_DIGEST) --name "$($(level)_LEVEL)" || status=1;) \
 	exit $$status
 
-# Whole sign-off of the five levels (engineering model, ECO 1, flight, its metal revision A1 and the
-# compact derivative): each database to GDS, the sign-off command on it, then the project's own checks on
+# Whole sign-off of the six levels (engineering model, ECO 1, flight, its metal revision A1, the compact
+# derivative and the low-power derivative): each database to GDS, the sign-off command on it, then the project's own checks on
 # it. Each level writes its own verdict, and make goes on past a level that fails to build, so that a
 # miss in one leaves the others' verdicts as they are. The levels run side by side, SIGNOFF_PARALLEL at
 # a time, with SIGNOFF_JOBS cores each. Three runs of five cores fit the machine's 15 cores and 47 GB
@@ -151,7 +152,7 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
-SIGNOFF_LEVELS = signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact
+SIGNOFF_LEVELS = signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact signoff-low-power
 .PHONY: signoff $(SIGNOFF_LEVELS)
 signoff:
 	mkdir -p $(SIGNOFF_STATUS)
@@ -206,6 +207,16 @@ signoff-compact: compact build/flow/final.def
 	BUILD_DIR=$(COMPACT_DIR) FLOW_CONFIG=$(COMPACT_CONFIG) SIGNOFF_SPEF_DIR=build/signoff/$(TOP)_compact/parasitics SPARE_CHECK_ARGS="--ties 3" \
 	  CHECK_DIR=$(COMPACT_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
 	echo "compact derivative: $$status" > $(SIGNOFF_STATUS)/compact.txt
+
+# The low-power derivative, in its own folder with its own settings and verdict. Its sign-off compares
+# its pins with the engineering model's.
+signoff-low-power: low-power build/flow/final.def
+	mkdir -p $(SIGNOFF_STATUS)
+	status=PASS; \
+	signoff run signoff/$(LOW_POWER_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
+	BUILD_DIR=$(LOW_POWER_DIR) FLOW_CONFIG=$(LOW_POWER_CONFIG) SIGNOFF_SPEF_DIR=build/signoff/$(LOW_POWER_NAME)/parasitics SPARE_CHECK_ARGS="--ties 3" \
+	  CHECK_DIR=$(LOW_POWER_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
+	echo "low-power derivative: $$status" > $(SIGNOFF_STATUS)/low_power.txt
 
 # Table of the flight database's spare clusters for the documents
 doc/spare_clusters.rst: build/flight/final.def scripts/count_spares.py
