@@ -139,14 +139,15 @@ check-digests:
 	exit $$status
 
 # Whole sign-off of the six levels (engineering model, ECO 1, flight, its metal revision A1, the compact
-# derivative and the low-power derivative): each database to GDS, the sign-off command on it, then the project's own checks on
-# it. Each level writes its own verdict, and make goes on past a level that fails to build, so that a
-# miss in one leaves the others' verdicts as they are. The levels run side by side, SIGNOFF_PARALLEL at
-# a time, with SIGNOFF_JOBS cores each. Three runs of five cores fit the machine's 15 cores and 47 GB
-# with nothing else running; five side by side filled the memory and lost a run to the out-of-memory
-# killer (runs/release_1.2.rst gives the peaks). SIGNOFF_ARGS=--release applies the release bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO
-# stages) are those that built the released databases, whose digests each level checks. Once every level
-# has run, the five released layouts are compared with their committed digests.
+# derivative and the low-power derivative): each database to GDS, the sign-off command on it, then the
+# project's own checks on it. Each level writes its own verdict, and make goes on past a level that fails
+# to build, so that a miss in one leaves the others' verdicts as they are. The levels run side by side,
+# SIGNOFF_PARALLEL at a time, with SIGNOFF_JOBS cores each. Three runs of five cores fit the machine's 15
+# cores and 47 GB with nothing else running; five side by side filled the memory and lost a run to the
+# out-of-memory killer (runs/release_1.2.rst gives the peaks). SIGNOFF_ARGS=--release applies the release
+# bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO stages) are those that
+# built the released databases, whose digests each level checks. Once every level has run, the five
+# released layouts are compared with their committed digests.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
