@@ -49,6 +49,9 @@ step early make THREADS="$threads" early
 # Place the compact derivative, hold it to its own floorplan targets and judge its constraints
 step compact make THREADS="$threads" compact-ci
 
+# Place the low-power derivative, hold it to its own floorplan targets and judge its constraints
+step low_power make THREADS="$threads" low-power-ci
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps:$failures"
