@@ -73,6 +73,11 @@ if {![info exists ::env(ECO_SINK_ROOM)] || $::env(ECO_SINK_ROOM)} {
   }
 }
 
+# Size the core clock's trunk where a setting asks for it
+if {[info exists ::env(CLOCK_TRUNK_SHARE)]} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
+
 # Estimate the wires of each corner as sign-off extracts them
 source [file join [file dirname [info script]] corner_rc.tcl]
 

@@ -23,3 +23,7 @@ export SCAN_ENABLE_FANOUT = 8
 export SCAN_ENABLE_SHARE = 0.2
 export SCAN_ENABLE_LEAF_REACH = 400
 export SCAN_ENABLE_KEEP_NETS = 1
+
+# The tree builder left four-drive buffers on the two trunk levels that every sink sits behind
+export CLOCK_TRUNK_SHARE = 1
+export CLOCK_TRUNK_MASTER = sg13g2_buf_16
