@@ -140,7 +140,10 @@ rising edge and outputs change only after a rising edge, with a register next to
      - south
      - Scan chain outputs (low until the chains are stitched in layout)
 
-``scan_en`` and ``test_mode`` must be low in functional operation. ``WINDOW`` (16 to 32, default 32, chosen after trial synthesis) and
+``scan_en`` and ``test_mode`` must be low in functional operation. In test, the tester runs ``clk`` at the shift
+rate of 25 MHz (40 ns) whenever ``scan_en`` changes, and changes it at most 10 ns after a rising edge of ``clk``,
+so that it settles for at least 30 ns before the next edge. That is the scan ports' budget in shift mode
+(10 ns of the 40 ns period), and the low-power derivative's layout flow times ``scan_en`` on it. ``WINDOW`` (16 to 32, default 32, chosen after trial synthesis) and
 ``RING_NODE`` (0 to 63, default 1) are parameters of ``hortensia_ibt``.
 
 Event port
