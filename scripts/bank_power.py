@@ -18,6 +18,7 @@ import itertools
 import json
 import re
 import sys
+import tomllib
 
 BANK_CELL = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 ENABLES = ("MEN", "WEN", "REN")
@@ -120,8 +121,17 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off's run folder of the power check")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--limit-mw", type=float, required=True)
+    limit = parser.add_mutually_exclusive_group(required=True)
+    limit.add_argument("--limit-mw", type=float)
+    limit.add_argument("--limits", help="limits file whose power_mw goal gives the limit")
+    limit.add_argument("--no-limit", action="store_true", help="report the repricing and judge nothing")
     options = parser.parse_args()
+    if options.limits:
+        goals = [goal for goal in tomllib.load(open(options.limits, "rb")).get("goal", [])
+                 if goal.get("figure") == "power_mw" and "max" in goal]
+        if len(goals) != 1:
+            fail("%s gives %d power_mw goals with a max, not one" % (options.limits, len(goals)))
+        options.limit_mw = float(goals[0]["max"])
 
     report = json.load(open(options.run + "/report.json"))
     total = report.get("figures", {}).get("power_mw")
@@ -159,6 +169,10 @@ def main():
         print("%-26s %10.4f %10.4f %10.4f %10.4f" % (bank, internal[bank], priced, joint,
                                                     internal[bank] - priced + joint))
     corrected = total + correction
+    if options.no_limit:
+        print("sign-off power_mw %.3f, bank clock edges %+.3f mW, corrected %.3f mW, not judged"
+              % (total, correction, corrected))
+        return 0
     print("sign-off power_mw %.3f, bank clock edges %+.3f mW, corrected %.3f mW, limit %.1f mW"
           % (total, correction, corrected, options.limit_mw))
     if corrected > options.limit_mw:
