@@ -22,6 +22,15 @@ top = "ibt_fullscale_tb"
 files = ["build/low_power/tb/ibt_tb_ports.sv", "build/low_power/tb/ibt_tb_pkg.sv", "build/low_power/tb/ibt_tb_bench.sv", "build/low_power/tb/ibt_tb_tests.sv", "build/low_power/tb/ibt_port_checks.sv", "build/low_power/tb/ibt_tb.sv", "build/low_power/tb/ibt_fullscale_tb.sv"]
 plusargs = ["+test=fullscale_lp +vector_root=build/low_power/"]
 
+# The derivative's own tests (review findings DR-27 and DR-28): a monitor bound to each image bank checks
+# that idle ports hold MEN, WEN and REN low, in shift mode too, and counts the accesses of every word
+# against the mask; the workload runs under it as well. The monitor reaches inside the design, so it
+# stands in a bench top of its own.
+[[extra_bench]]
+top = "ibt_low_power_tb"
+files = ["build/low_power/tb/ibt_tb_ports.sv", "build/low_power/tb/ibt_tb_pkg.sv", "build/low_power/tb/ibt_tb_bench.sv", "build/low_power/tb/ibt_tb_tests.sv", "build/low_power/tb/ibt_port_checks.sv", "build/low_power/tb/ibt_tb.sv", "build/low_power/tb/ibt_low_power_tb.sv"]
+plusargs = ["+test=lp_isolated +vector_root=build/low_power/", "+test=lp_sweep_ticks +vector_root=build/low_power/", "+test=lp_shift +vector_root=build/low_power/", "+test=workload +vector_root=build/low_power/"]
+
 # Functional mode, test controls held inactive
 [[mode]]
 name = "func"
