@@ -48,8 +48,11 @@ $(LOW_POWER_NOGATE_DIR)/rtl/.patched: $(LOW_POWER_NOGATE_PATCHES) $(DESIGN_RTL)
 $(LOW_POWER_RTL): $(LOW_POWER_DIR)/rtl/.patched
 $(LOW_POWER_NOGATE_RTL): $(LOW_POWER_NOGATE_DIR)/rtl/.patched
 
-$(LOW_POWER_DIR)/tb/.patched: $(LOW_POWER_TEST_PATCHES) $(BENCH_SOURCES)
+# The derivative's full-scale case comes from its generator, into the copy
+LOW_POWER_CASE_MODEL = model/gen_low_power_cases.py model/gen_eco_cases.py model/gen_cases.py model/ibt_model.py
+$(LOW_POWER_DIR)/tb/.patched: $(LOW_POWER_TEST_PATCHES) $(BENCH_SOURCES) $(LOW_POWER_CASE_MODEL)
 	$(call patch_copy,$(LOW_POWER_DIR),$(LOW_POWER_TEST_PATCHES),tb tests)
+	python3 model/gen_low_power_cases.py --output $(LOW_POWER_DIR)/tests/cases || (rm -f $@; exit 1)
 
 ifeq ($(filter $(LOW_POWER_DIR) $(LOW_POWER_NOGATE_DIR),$(BUILD_DIR)),)
 
