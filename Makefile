@@ -278,3 +278,6 @@ doc/layout.png: build/flight_a1/final.gds scripts/layout_image.py
 # Picture of the compact derivative beside A1's, for the README
 doc/layout_compact.png: build/compact/final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@
+
+doc/layout_low_power.png: build/low_power/final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@
