@@ -74,3 +74,18 @@ hortensia_ibt_flight_a1,setup_slack_ns,0.739982
 hortensia_ibt_flight_a1,synth_cells,26136
 hortensia_ibt_flight_a1,timed_endpoints,48165
 hortensia_ibt_flight_a1,wire_length_um,2.30077e+06
+hortensia_ibt_low_power,bench_events_per_s,468769
+hortensia_ibt_low_power,bench_report_latency_cycles,522
+hortensia_ibt_low_power,cell_area_um2,847383
+hortensia_ibt_low_power,core_area_um2,3.94258e+06
+hortensia_ibt_low_power,die_area_um2,4.03015e+06
+hortensia_ibt_low_power,excepted_endpoints,17584
+hortensia_ibt_low_power,exceptions,12
+hortensia_ibt_low_power,hold_slack_ns,0.07361
+hortensia_ibt_low_power,max_delays_ns,8
+hortensia_ibt_low_power,period_ns,8.333
+hortensia_ibt_low_power,power_mw,30.8307
+hortensia_ibt_low_power,setup_slack_ns,0.793675
+hortensia_ibt_low_power,synth_cells,27106
+hortensia_ibt_low_power,timed_endpoints,50467
+hortensia_ibt_low_power,wire_length_um,2.53035e+06
