@@ -176,3 +176,48 @@ were built from the frozen RTL.
 
 Not checked: the nine survivors are argued, not proved, and mutants 20 and 112 do change the timing of
 ``MASK_STATUS.DONE`` at the ports.
+
+Low-power derivative
+--------------------
+
+The whole sign-off run of the low-power derivative (see its run record) drew its own mutants from the
+derivative's RTL and caught 27 of 30 (90.0%) over all modules and 15 of 20 (75.0%) in control logic, two
+more proved equivalent, by the main bench alone. Coverage was 100% of 1,115 lines and 413 branches. Seven
+of the eight survivors are the released survivors above, in the same RTL, with the same arguments:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Mutant
+     - Verdict
+     - Argument
+   * - 19, ``u_scan.word_index`` never reset
+     - Equivalent
+     - As mutant 18 above.
+   * - 7, ``u_lane_s3.wrapped`` never reset
+     - Equivalent while ``clk`` runs in reset
+     - As mutant 27 above: the short lane's clock runs through the clear after reset, and its request and
+       capture stages are reset, so the register holds 0 from the first edge inside a reset.
+   * - 91 and 101, ``interval_long`` stuck at 1 in the scan's full-scale and threshold latch
+     - Equivalent
+     - As mutants 91 and 100 above. In the derivative a long boundary's own scan adds its full-scale sums
+       to the long result through a separate flag, which a short boundary's latch does not touch.
+   * - 92, ``u_trigger_s0.step[1]`` inverted in the pass increment
+     - Equivalent at ``WINDOW`` 32
+     - As mutant 92 above.
+   * - 110, ``word_valid`` stuck at 1 as the load enable of ``peak_x``
+     - Equivalent
+     - As mutant 109 above; the derivative's scan still reads its 512 words in consecutive cycles.
+   * - 23, ``u_mask.served`` inverted
+     - Timing only
+     - As mutant 20 above.
+   * - 100, ``access_valid`` inverted in the scan clock enable
+     - Power only
+     - New in the derivative. Inside a scan, ``scan_read``, ``read_valid``, ``capture_valid`` and
+       ``data_valid`` keep the enable high in every cycle in which ``access_valid`` is high, so the scan
+       runs as in the design; outside a scan the inverted term holds the scan clock on. Nothing reaches
+       the ports. Only a check of the scan clock gate inside the design could catch it, as the bank
+       monitor of the derivative's own bench does for the banks' enables; that check was not written.
+
+None of these is proved by a tool.
