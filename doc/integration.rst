@@ -34,6 +34,10 @@ the database:
      - Compact derivative ``hortensia_ibt_compact``, the flight function in a smaller outline, which reads
        ``ID`` as 0x49425410
      - ``build/compact/views``
+   * - ``low_power``
+     - Low-power derivative ``hortensia_ibt_low_power``, the flight function in the flight part's outline
+       with the bank accesses cut, which reads ``ID`` as 0x49425420
+     - ``build/low_power/views``
 
 Two databases are handed over: the engineering model (``LEVEL=base``) and, for the flight part, metal
 revision A1 (``LEVEL=flight_a1``). From release 1.1 on, A1 replaces the flight database before it, whose
@@ -49,6 +53,20 @@ therefore 105.84 um lower than in the released databases, and each north and sou
 west. Its views were checked like the others (``make check-views LEVEL=compact``): every clock-to-output
 arc lies within 7.9 ps (slow) and 6.1 ps (fast) of the flat figure, on the layout whose sign-off
 ``runs/compact.rst`` gives.
+
+The low-power derivative is handed over for the chip that gives the block 45 mW, with the same set of
+views. Its cell keeps the name ``hortensia_ibt``, the flight part's outline and every pin at its released
+place, so its views replace the flight part's in a top level without a change of netlist or floorplan.
+Its power on the testbench's workload at the typical corner is 30.83 mW by sign-off's power and 40.37 mW
+with the banks' clock edges priced with their enables taken together, which is the figure to plan the
+supply for (``runs/low_power.rst``). Its clock arrives later than the flight part's: sign-off's mean
+``clk`` arrival at its registers is 2.163 ns (slow), 1.377 ns (typical) and 0.925 ns (fast), and
+``ring_clk`` 1.390, 0.872 and 0.573 ns, so balance the readout and data-handling trees to those figures
+when the derivative replaces the flight part. Test must keep the ``scan_en`` rule of the interface
+description, on which the derivative's layout timed ``scan_en``. Its views were checked like the others
+(``make check-views LEVEL=low_power``): every clock-to-output
+arc lies within 9.2 ps (slow) and 6.7 ps (fast) of the flat figure, and every port slack equals sign-off's,
+on the layout whose sign-off ``runs/low_power.rst`` gives.
 
 ``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 
