@@ -227,7 +227,10 @@ and repaired too, and it adds the two hold views of shift mode that are stricter
 These are ``scan_in`` timed from the clock pins, and the ring outputs timed from the mean ring register
 clock. The flow has no multicycle path. Its only exception beyond the crossings is a false path from
 ``clk`` through ``scan_en`` to ``ring_clk`` registers, a path between clocks that shift mode times at
-40 ns.
+40 ns. The low-power derivative's flow also bounds paths from ``scan_en`` at 40 ns, with the port's input
+delay at 10 ns, the scan ports' budget in shift mode, because the tester changes ``scan_en`` only at the
+shift rate (interface description, ports); no sign-off mode times ``scan_en``, since both hold it by case
+analysis.
 
 Core clock ceiling. The released design cannot run much faster than 120 MHz, so it has no faster speed
 grade. Two limits meet near 131 MHz. The bank read from the clock pin to ``A_DOUT`` takes 6.9 to 7.2 ns at
@@ -693,7 +696,12 @@ measures the block comes to about 42 to 43 mW against the 45 mW limit, and with 
 about 50 mW, so both measures are needed. The limit is checked by sign-off's power at the typical corner on
 the testbench's workload.
 
-Measured: see the run record of the low-power derivative.
+Measured: sign-off's power on the signed-off layout gives 30.83 mW with both measures and 41.87 mW with
+the long images alone. Sign-off's engine prices a bank edge by the product of the enables' probabilities,
+and the derivative drives ``MEN`` and ``REN`` (``WEN``) of a port from one select, so it prices the short
+banks at about two thirds of their accesses; priced with the enables taken together, the totals are
+40.37 mW and 47.80 mW. Both measures are therefore needed, as estimated, and the derivative stays under the
+45 mW limit by either figure. The run record of the low-power derivative gives the table by group.
 
 Clock tree
 ----------
