@@ -327,3 +327,43 @@ The extra rules have all finished with no marker on metal revision A1 in one run
 now stands, and on the flight layout before the spare step in three runs. The density markers and the
 mask SRAM's off-grid pins above come from other tables of the deck, which this attempt did not run
 again.
+
+Release 1.3: the compact and low-power derivatives
+--------------------------------------------------
+
+The script ran unchanged, with the group settings above, on the GDS of the compact derivative (built at
+the start of the release 1.3 work, its DEF equal to release 1.2's digest) and on the GDS of the low-power
+derivative's signed-off layout, each on six pinned cores beside other work::
+
+    python3 scripts/drc_extra.py --gds build/drc_extra_compact/hortensia_ibt.gds --top hortensia_ibt \
+        --out build/drc_extra_compact/run --cores 6 --limit-minutes 150
+
+Both finished every group with no marker: the compact derivative in 64 minutes, the low-power derivative
+in 94. The low-power derivative's groups::
+
+    group        mode  threads rules layers state                   minutes  peak GB  markers
+    latchup_c1   tiled       4     1     23 finished                   40.9     2.85        0
+    latchup_a    deep        1     1     55 finished                   70.9     2.54        0
+    latchup_d    deep        1     1     18 finished                   51.2     3.31        0
+    latchup_d1   deep        1     1     66 finished                   46.5     3.50        0
+    implant      deep        1    28     85 finished                   53.1     3.26        0
+    metal        flat        1    15     27 finished                   19.6     4.82        0
+    latchup_c    deep        1     1     22 finished                   16.0     2.61        0
+    active       deep        1    14    106 finished                   15.5     2.38        0
+    contact      deep        1    18     60 finished                   13.9     3.07        0
+    well         deep        1    24     80 finished                   10.5     1.99        0
+    device       deep        1    39     84 finished                    6.8     2.10        0
+    slit         deep        1    44     63 finished                    3.8     1.38        0
+    pad_seal     deep        1    47    167 finished                    3.8     0.93        0
+    via          deep        1     8     26 finished                    2.9     0.97        0
+    filler       deep        1    30     11 finished                    0.3     0.71        0
+
+    drc_extra: PASS, every group finished without markers
+
+The deck's off-grid and density tables ran with the kit's runner on the same two GDS files
+(``run_drc.py --table=offgrid`` and ``run_drc.py --density_only --density_thr=2``). The off-grid table
+gave 1,024 ``metal1_pin_Offgrid`` markers on each, all inside the kit's mask SRAM, as on the released
+layouts. The density rules gave 47 markers on the compact derivative and 75 on the low-power derivative
+(76 on the engineering model at release 1.0), all from the missing fill: ``M1Fil.h`` to ``M5Fil.h`` by
+window (compact 39, low power 67) and one each of ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c`` and
+``TM2.c``. Neither kind is fixed or waived, for the reasons above.
