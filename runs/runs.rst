@@ -282,3 +282,19 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - not read
+   * - `Low-power derivative <low_power.rst>`_, first layout, paired banks, ``scan_en`` at the shift rate
+     - GDS, sign-off of slack, electrical and clocks; own clock tree check failed (insertion 2.846 ns)
+     - global route +0.383, sign-off +0.794
+     - 0.00
+     - global route +0.082 (fast), sign-off +0.102
+     - 3 tracks after global routing
+     - 0 (router's check)
+     - not read
+   * - `Low-power derivative <low_power.rst>`_, clock trunk sized
+     - GDS, whole sign-off (36 minutes at 8 cores), every check passed but ``record``; a recording run wrote the row
+     - sign-off +0.794
+     - 0.00
+     - sign-off +0.074
+     - not read
+     - 0 (router's check)
+     - 847,383 cells, 1,255,690 macros
