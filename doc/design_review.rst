@@ -303,8 +303,10 @@ accumulation without a fault. The review found the three cases below.
      - The block's share of the next chip, 45 mW, is the derivative's locked ``power_mw`` goal, against
        about 42 to 43 mW expected with both measures. The long banks are priced at the workload's boundary
        spacing.
-     - Sign-off's ``power`` on the derivative, with a before-and-after table by measure (run record of the
-       low-power derivative, to come)
+     - Sign-off's ``power`` on the derivative, with a before-and-after table by measure, and the banks'
+       clock edges priced with their enables taken together (``scripts/bank_power.py``): 41.87 mW by
+       sign-off and 47.80 mW repriced with the long images alone, 30.83 and 40.37 mW with both measures
+       (run record of the low-power derivative)
    * - DR-27
      - A lane that delays only its sweep steps by a cycle reads in cycles 1 to 256 and writes back in 4 to
        259, but its clock window covers the steps and a three-cycle tail. The last write-back is lost, or
@@ -315,8 +317,8 @@ accumulation without a fault. The review found the three cases below.
        by a request stage, and its clock covers the steps and a four-cycle tail. The sequencer counts a
        third tail cycle, so a scan starts only once the lanes reach their last write-back.
      - ``test=lp_isolated`` (an isolated event followed by idle cycles) and ``test=lp_sweep_ticks`` (a
-       tick in each of the last cycles of a sweep), both against the model, in the derivative's test
-       patch
+       tick in each of the last cycles of a sweep), both against the model and the bank monitor's access
+       counts, in the derivative's test patch, run as an extra bench of its sign-off
    * - DR-28
      - The Liberty charges 0.323 pJ for an edge with only ``A_REN`` high and 0.539 pJ with only ``B_WEN``
        high. A bank idling with its read and write enables held high, as in the flight wrapper, costs
@@ -327,4 +329,4 @@ accumulation without a fault. The review found the three cases below.
        ports, in shift mode too.
      - The testbench's bank-enable monitor and ``test=lp_shift`` in the derivative's test patch, and the
        macros' share, bank by bank, in the derivative's power table (run record of the low-power
-       derivative, to come)
+       derivative)
