@@ -157,3 +157,16 @@ No level was rebuilt. The digest check inside the level rules was therefore seen
 plans and in the scratch makefile, not at the end of a real ``make final``, ``eco1``, ``flight`` or
 ``flight_a1``. Whether a rebuild from a clean clone reproduces the digests, thread counts included, will
 be shown by the next ``make signoff``.
+
+Release 1.3: the compact derivative joins
+-----------------------------------------
+
+The compact derivative became a released level at release 1.3. Its digest,
+``eco/hortensia_ibt_compact.digest``, was written by ``scripts/layout_digest.py`` from the DEF of release
+1.2's clean clone. A fresh ``make compact`` in a new checkout matched it (362,932 components, 36,482
+nets, 2 special nets), and a scratch copy of that DEF with one cell moved by one site failed the check
+(``COMPONENTS: 1 of 256 buckets differ``). The derivative's own final rule now checks its DEF before
+copying it out, ``make check-digests`` compares five digests, and ``build/compact`` joined
+``RELEASED_DIRS``, so that only the compact derivative's own rules may write there; the low-power
+derivative's rules call ``refuse_released`` on ``build/low_power`` and ``build/low_power_nogate``. The
+release 1.3 run from a clean clone (``runs/release_1.3.rst``) gives the five comparisons.
