@@ -220,7 +220,7 @@ signoff-low-power: low-power build/flow/final.def
 	$(call bank_power,build/signoff/$(LOW_POWER_NAME),$(LOW_POWER_DIR),--limits signoff/$(LOW_POWER_NAME).limits.toml) \
 	  > $(LOW_POWER_DIR)/checks/bank_power.log 2>&1 || status=FAIL; \
 	tail -2 $(LOW_POWER_DIR)/checks/bank_power.log; \
-	echo "low-power derivative: $$status" > $(SIGNOFF_STATUS)/low_power.txt
+	echo "low-power derivative: $$status" > $(SIGNOFF_STATUS)/low-power.txt
 
 # Sign-off's power multiplies the probabilities of a bank port's enables, which the derivative's wrapper
 # drives from one select, so its banks read low. The own check prices their clock edges again with the
