@@ -182,8 +182,13 @@ Low-power derivative
 
 The whole sign-off run of the low-power derivative (see its run record) drew its own mutants from the
 derivative's RTL and caught 27 of 30 (90.0%) over all modules and 15 of 20 (75.0%) in control logic, two
-more proved equivalent, by the main bench alone. Coverage was 100% of 1,115 lines and 413 branches. Seven
-of the eight survivors are the released survivors above, in the same RTL, with the same arguments:
+more proved equivalent, with its extra benches counted. Its main bench alone, which is what a release
+counts, caught 27 of 30 and 13 of 20 (65%), under the bar of 70%: the extra bench's bank monitor caught
+mutant 109 (a short lane's clock enable) and a ``MASK_STATUS.DONE`` timing mutant. At the release run the
+command set aside mutant 107 (a bank's ``scan_en`` gating) by its own rule and drew mutant 112 in its
+place, which survived as on the released levels. Coverage was 100% of 1,115 lines and 413 branches.
+Seven of the survivors of the recorded run are the released survivors above, in the same RTL, with the
+same arguments:
 
 .. list-table::
    :header-rows: 1
@@ -219,5 +224,24 @@ of the eight survivors are the released survivors above, in the same RTL, with t
        runs as in the design; outside a scan the inverted term holds the scan clock on. Nothing reaches
        the ports. Only a check of the scan clock gate inside the design could catch it, as the bank
        monitor of the derivative's own bench does for the banks' enables; that check was not written.
+
+At the release run two more survived with the main bench alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Mutant
+     - Verdict
+     - Argument
+   * - 109, ``u_lane_s2.issue_valid`` inverted in the lane clock enable
+     - Clock window only
+     - The lane clock then stops in a cycle whose only pending stage is the issue of a last access, and
+       the capture and write-back of that word wait for the lane's next command, where they land with the
+       word's own data, since no other read of the bank came between. The bank monitor of the extra bench
+       saw the late write in ``lp_sweep_ticks``; no report of the main bench changed.
+   * - 112, ``mask_start`` stuck at 0 in the status transfer's start
+     - Timing only
+     - As mutant 112 of the released levels.
 
 None of these is proved by a tool.
