@@ -298,3 +298,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - 847,383 cells, 1,255,690 macros
+   * - `Release 1.3 <release_1.3.rst>`_, all six levels from a clean clone (commit 150ff0c)
+     - GDS of each level, whole sign-off with the release bars: SIGNOFF PASS on five levels, the low-power derivative failed ``mutants`` alone (control 65%); own checks passed on all six; five digests matched; 87 minutes
+     - sign-off +0.741, +0.741, +0.740, +0.740, +0.757, +0.794
+     - 0.00
+     - sign-off +0.105, +0.106, +0.105, +0.105, +0.068, +0.074
+     - not read
+     - 0 (router's check)
+     - not read
