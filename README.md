@@ -14,11 +14,12 @@ image banks and one 64x64 mask SRAM.
 The picture shows metal revision A1 of the flight database, the level that is handed over for the flight
 part, drawn from its GDS with Metal5 and the TopMetal1 supply straps: the eight image banks in two columns
 with channels A and B, the spine between them, and the mask macro at the spine's north end, each macro
-outlined and named. The compact derivative is drawn the same way in `doc/layout_compact.png`.
+outlined and named. The compact derivative is drawn the same way in `doc/layout_compact.png`, and the
+low-power derivative in `doc/layout_low_power.png`.
 
 ## Levels
 
-The block comes in four databases and a compact derivative. The engineering model is built by the layout
+The block comes in four databases and two derivatives. The engineering model is built by the layout
 flow from the frozen RTL. ECO 1 (flight stepping) makes every pixel increment hold at 65,535 instead of wrapping, and the flight
 database adds ECO 2 on top, so that a rate trigger fires only on two consecutive compared bins over its
 threshold. Each ECO is an RTL patch in `eco/` and a scripted stage on the routed database of the level
@@ -33,8 +34,16 @@ the rest and `ID` 0x49425410, for a second chip in 85% of the die area: 2,183.04
 new layout in its own folder (`build/compact`) with its own settings (`flow/compact.mk`): the bank group
 set 37.8 um south, the scan chains ordered by clock leaf after the tree, a `scan_en` tree planned against
 the slow corner's limits, the pins in the released order, and 43 spare clusters of 13 cells with three tie
-cells (`runs/compact.rst`). The four released levels rebuild exactly as released, which each level's
-layout digest checks (`runs/layout_digest.rst`).
+cells (`runs/compact.rst`). The released levels, the compact derivative among them from release 1.3 on,
+rebuild exactly as released, which each level's layout digest checks (`runs/layout_digest.rst`).
+
+The low-power derivative `hortensia_ibt_low_power` carries the flight function with `ID` 0x49425420 in
+the flight part's outline and pins, for a chip that gives the block 45 mW. Its sweeps update the four
+short-image banks only, and each boundary's scan adds every short word into its long word, so the long
+banks idle between boundaries; a sweep step whose two mask bits are both zero reads and writes nothing;
+every idle bank port holds `MEN`, `WEN` and `REN` low. Its RTL patches, a layout with each short bank
+facing its long bank across one channel half, a sized clock trunk and a `scan_en` tree timed at the shift
+rate are in `runs/low_power.rst`.
 
 | Level | Sign-off configuration | Build | `ID` |
 |---|---|---|---|
@@ -43,6 +52,7 @@ layout digest checks (`runs/layout_digest.rst`).
 | Flight | `signoff/hortensia_ibt_flight.toml` | `make flight` | 0x49425401 |
 | Flight, metal revision A1 | `signoff/hortensia_ibt_flight_a1.toml` | `make flight_a1` | 0x49425402 |
 | Compact derivative | `signoff/hortensia_ibt_compact.toml` | `make compact` | 0x49425410 |
+| Low-power derivative | `signoff/hortensia_ibt_low_power.toml` | `make low-power` | 0x49425420 |
 
 ## Targets and results
 
@@ -52,57 +62,61 @@ commit 4b48987, ECO 1 built on it by the stage scripts of commit 0ed3e54), which
 Figures of the flight database and A1 are from their whole sign-off runs on the layouts of commit
 60f6874, repeated by the release run of that commit (`runs/release_1.1.rst`). Figures of the compact
 derivative are from its whole sign-off run on the layout of commit a806e79 (`runs/compact.rst`), which release 1.2
-repeated from a clean clone (`runs/release_1.2.rst`). Clock tree figures are the project's own check (`make
+repeated from a clean clone (`runs/release_1.2.rst`). Figures of the low-power derivative are from its
+whole sign-off run on the layout that commit 59ac8a5's settings build (`runs/low_power.rst`), which release
+1.3 repeated from a clean clone (`runs/release_1.3.rst`). Clock tree figures are the project's own check (`make
 check-clock-tree`) with the 5% derate on sign-off's parasitics. Slack is the worst over the slow (1.08 V,
 125 C), typical and fast corners and both modes, with extracted parasitics, 5% derates and 0.25 ns setup
 and 0.05 ns hold uncertainty.
 
-| Target | Limit | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Measured by |
-|---|---|---|---|---|---|---|---|
-| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | sign-off `slack` |
-| Hold | >= 0 in every mode and corner (+0.030 ns kept for the ECOs) | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | sign-off `slack` |
-| Ring clock and scan shift | 80 ns, 40 ns | met | met | met | met | met | sign-off `slack` |
-| Clock insertion delay, late-derated | <= 2.7 ns at every corner | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | `scripts/clock_tree.py` |
-| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | `scripts/clock_tree.py` |
-| Utilization at the floorplan | 46% | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% against its own 54.3% | `scripts/floorplan_utilization.py` |
-| Outline | about 1.4:1, frozen at RTL freeze | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | sign-off `goals` (`die_area_um2`), `frozen` |
-| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | met | met | met | met | met | sign-off `routing`, `scripts/check_gds.py` |
-| Static IR drop | <= 3% per rail | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | sign-off `ir` |
-| Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
-| Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | testbench `latency` |
-| Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | sign-off `mutants` |
-| Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | same | sign-off `placement` |
-| Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | 26,135 and 24,721 | synthesis, sign-off `size` |
-| Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout; ports, their edges and their order as released | sign-off `frozen`, `goals` |
-| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | 43 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | `scripts/count_spares.py` |
-| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | not applicable | sign-off `frozen` (`base_layers`, `layers`) |
-| Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1` |
-| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
-| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | `make check-views LEVEL=...` |
-| Power | none given | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | sign-off `power`, `workload` run, typical corner |
+| Target | Limit | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Low power | Measured by |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | +0.794 ns | sign-off `slack` |
+| Hold | >= 0 in every mode and corner (+0.030 ns kept for the ECOs) | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | +0.074 ns | sign-off `slack` |
+| Ring clock and scan shift | 80 ns, 40 ns | met | met | met | met | met | met | sign-off `slack` |
+| Clock insertion delay, late-derated | <= 2.7 ns at every corner | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | 2.418 ns (slow), after the trunk sizing | `scripts/clock_tree.py` |
+| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | 0.520 ns (slow) | `scripts/clock_tree.py` |
+| Utilization at the floorplan | 46% | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% against its own 54.3% | 46.64% in the flight outline, against its own 46.6% | `scripts/floorplan_utilization.py` |
+| Outline | about 1.4:1, frozen at RTL freeze | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | as the flight part, pins at their released places | sign-off `goals` (`die_area_um2`), `frozen` |
+| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | met | met | met | met | met | met | sign-off `routing`, `scripts/check_gds.py` |
+| Static IR drop | <= 3% per rail | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | sign-off `ir` |
+| Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
+| Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 522 cycles | testbench `latency` |
+| Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 75.0% with its extra bench; by the main bench alone, which a release counts, 90.0% and 65% (fails) | sign-off `mutants` |
+| Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | same | same | sign-off `placement` |
+| Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | 26,135 and 24,721 | 27,106 and 25,712 | synthesis, sign-off `size` |
+| Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout; ports, their edges and their order as released | new layout; ports, their edges and their order as released | sign-off `frozen`, `goals` |
+| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | 43 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | 39 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | `scripts/count_spares.py` |
+| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | not applicable | not applicable | sign-off `frozen` (`base_layers`, `layers`) |
+| Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | proved | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1`, `equivalence-compact`, `equivalence-low-power` |
+| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own (release 1.3) | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
+| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | `make check-views LEVEL=...` |
+| Power | none given; the low-power derivative at most 45 mW | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW with the banks' edges priced with their enables together; goal at most 45 mW | sign-off `power`, `workload` run, typical corner; `scripts/bank_power.py` |
 
 The SRAM figures rest on the kit's Liberty views of the macros, which are models, not measurements.
 
 ## Status
 
-Release 1.2 is commit 0674963 (`runs/release_1.2.rst`). All five levels are signed off: a clean clone of
-that commit ran `make signoff SIGNOFF_ARGS=--release`, which ended with `SIGNOFF PASS` with the release
-bars on the engineering model, ECO 1, the flight database, A1 and the compact derivative, passed the
-project's own checks on each, and found the four released layouts equal to their digests. The released
-levels are unchanged from release 1.1: their DEFs match the digests taken from release 1.1's clean clone.
-The list of open items is empty. The RTL is frozen; the flight behaviour and the derivative's `ID` live
-only in the patches of `eco/`, which the build applies to copies.
+Release 1.3 is commit 150ff0c (`runs/release_1.3.rst`). A clean clone of that commit ran
+`make signoff SIGNOFF_ARGS=--release` in 87 minutes: `SIGNOFF PASS` with the release bars on the
+engineering model, ECO 1, the flight database, A1 and the compact derivative, and the project's own
+checks passed on all six levels. The low-power derivative passed 29 of sign-off's checks and its own
+checks, but failed `mutants` with the release bars, which count the main bench alone: 65% of its
+control-logic mutants against 70%. It is therefore signed off only without the release bars: `SIGNOFF PASS` in a whole run on the same
+layout at commit 7718c43, with the extra bench counted (`runs/low_power.rst`).
+The five released levels are unchanged: their DEFs match the committed digests.
+The RTL is frozen; the flight behaviour and the derivatives' functions live only in the patches of `eco/`,
+which the build applies to copies.
 
 Closed:
 - the specification, the interface description with the `ID` of each database, the integration notes
-  with the views of the engineering model, of A1 and of the compact derivative and the spare clusters,
-  and the design review table with the test or run that covers each finding, DR-11 to DR-22 included
-  (`doc/`);
-- the full RTL, the reference model with both ECO modes and the A1 and derivative identifiers, the
-  twelve-run testbench, three unit benches, the ECO, A1 and derivative test patches, coverage and mutation
-  testing
-  (`runs/mutation_survivors.rst`, `runs/eco_tests.rst`);
+  with the views of the engineering model, of A1 and of both derivatives and the spare clusters, and the
+  design review table with the test or run that covers each finding, DR-11 to DR-28 included (`doc/`);
+- the full RTL, the reference model with both ECO modes, the derivatives' identifiers and the carried
+  preloads of the low-power derivative, the twelve-run testbench, three unit benches, the ECO, A1 and
+  derivative test patches, coverage and mutation testing (`runs/mutation_survivors.rst`,
+  `runs/eco_tests.rst`);
 - the flow to GDS on the designed floorplan, with scan in eight chains, a planned `scan_en` tree, the
   clock tree bounded for skew with derates, hold repair on corner estimates and again after routing, and
   a grid centred on the core (`runs/hold_margin.rst`, `runs/clock_tree_ocv.rst`,
@@ -110,37 +124,59 @@ Closed:
 - both ECOs, the spare gates of the flight database (`runs/spares.rst`), the digest of the flight
   database that a metal-only change checks (`runs/flight_digest.rst`), metal revision A1
   (`runs/flight_a1.rst`), their equivalence, their sign-off and the project's own checks on each level;
-- the hand-off views of each level and their check, A1's at release 1.1 (`runs/views_check.rst`), the
-  derivative's at release 1.2;
-- the compact derivative: its outline derived in the specification and frozen at global route, its own
-  build, settings and sign-off, hold cells cut by ordering the scan chains by clock leaf (273 hold buffers
-  for A1's 1,105), a `scan_en` tree that the repairs leave nearly alone, three-tie spare clusters, and its
-  figures beside A1's (`runs/compact.rst`, `runs/hold_groups.rst`, `runs/scan_enable_plan.rst`);
-- layout digests of the four released levels, checked by each level's rule and by `make signoff`, and
-  guards that keep the derivative and the flow's layout rules out of the released levels' folders
+- the hand-off views of each level and their check (`runs/views_check.rst`), A1's at release 1.1, the
+  compact derivative's at release 1.2, the low-power derivative's at release 1.3;
+- the compact derivative (`runs/compact.rst`, `runs/hold_groups.rst`, `runs/scan_enable_plan.rst`), a
+  released level from release 1.3 on, with its own layout digest and guarded folder;
+- the low-power derivative: long images accumulated from the short images at each boundary, short-bank
+  steps skipped where both mask bits are zero, idle bank ports with every enable low, the lane pipeline a
+  cycle later with a four-cycle clock window, its own tests of review findings DR-27 and DR-28 and its own
+  full-scale case, the banks paired across the channels, a sized clock trunk, `scan_en` timed at the
+  shift rate with a tree of 1,232 cells, 39 three-tie spare clusters, its power by step, the kit's extra
+  DRC rules on it and on the compact derivative (`runs/low_power.rst`, `runs/drc_extra_rules.rst`);
+- layout digests of the five released levels, checked by each level's rule and by `make signoff`, and
+  guards that keep the derivatives and the flow's layout rules out of the released levels' folders
   (`runs/layout_digest.rst`);
 - the cause of the spare step's routing failures at release 1.1, spares placed under design nets' Metal2,
   and a placement rule that removes it (`runs/spares_convergence.rst`).
 
 Open or left as they are:
-- the kit's DRC with its extra rules runs outside sign-off (`make drc-extra`, `scripts/drc_extra.py`): on
-  A1 all 272 extra rules finished in one run of 88 minutes with no marker, with the metal group run flat
-  and `LU.c1` tiled, since deep mode marked two vias that the layout does not hold and did not finish
-  `LU.c1`; the deck's other tables, last run at release 1.0, left 76 density markers (the block has no
-  fill) and 1,024 off-grid pins inside the kit's mask SRAM, neither fixed nor waived
-  (`runs/drc_extra_rules.rst`);
+- the low-power derivative is not signed off with the release bars: at a release the sign-off command
+  counts mutants by the main bench alone, which tests through the ports and may not bind the bank
+  monitor, and catches 13 of 20 control-logic mutants (65%, bar 70%); the survivors are equivalent,
+  timing-only (`MASK_STATUS.DONE`), or change only a clock window (the scan clock enable, a short lane's
+  clock enable), and no port-level test was found for them (`runs/release_1.3.rst`,
+  `runs/mutation_survivors.rst`);
+- sign-off's power prices a bank clock edge by the product of its enables' probabilities, so on the
+  low-power derivative, whose wrapper drives a port's `MEN` and `REN` (`WEN`) from one select, it reads
+  30.83 mW where the accesses cost 40.37 mW; nothing fails, since both figures are under the 45 mW goal,
+  so no pending row can hold it; `scripts/bank_power.py` reprices the banks' edges and judges the goal in
+  `make signoff-low-power` (`runs/low_power.rst`);
+- the locked full-scale case of ECO 1 fails on the low-power derivative, because it preloads short-image
+  counts that its long image does not hold, a state that the flight function cannot reach; the
+  derivative's own case `fullscale_lp` stands in its sign-off, and both cases run only as extra benches,
+  which a release run does not count;
+- the low-power derivative's tests of DR-27 and DR-28 look inside the design, so they run in a bench top
+  of their own as an extra bench, which a release run does not count; one of its mutation survivors (the
+  scan clock enable) changes only power, and no check of the scan clock gate was written;
+- the low-power derivative's `scan_en` exception rests on the tester's rule in the interface description,
+  which no sign-off mode times and no assertion checks, and its equivalence of long pixels with the
+  flight part's needs short intervals under about 140 ms, which the specification states;
+- the kit's DRC with its extra rules runs outside sign-off (`make drc-extra`, `scripts/drc_extra.py`):
+  all 272 extra rules finished with no marker on A1 (release 1.1) and on both derivatives (release 1.3);
+  the deck's density tables give 47 to 76 markers on each layout (the block has no fill) and its off-grid
+  table 1,024 pins inside the kit's mask SRAM, neither fixed nor waived (`runs/drc_extra_rules.rst`);
 - five sign-off runs side by side filled the machine's 47 GB and lost a process to the out-of-memory
-  killer, so `make signoff` runs three at a time (`runs/release_1.2.rst`);
+  killer, so `make signoff` runs three at a time (`runs/release_1.2.rst`, `runs/release_1.3.rst`);
 - the flight database's and A1's spare clusters keep their two tie cells with 11 and 10 loads, above the
   Liberty fanout limit of 8, and their spare count is held to a limit of 11; sign-off's `electrical`
-  check passed them; the derivative's clusters stay within 8;
-- the derivative's hold buffers are a quarter of A1's, but all of its cells named by hold repair, the
-  SRAM inputs' delay cells included, are 1,081 for A1's 1,932 (56%), since the SRAM inputs keep about two
-  delay cells a pin; the flip-flop data group (186 cells) was not worked on (`runs/compact.rst`);
-- two cells of the derivative's `scan_en` network come from the setup repair after the tree, which the
-  flow's constraints time at the core clock (`runs/compact.rst`);
-- nine mutants survive with arguments from the RTL that no tool proved (`runs/mutation_survivors.rst`);
-- the full-scale case of ECO 1 runs as an extra bench, which a release run does not count;
+  check passed them; the derivatives' clusters stay within 8;
+- the compact derivative's hold cells, all kinds together, are 56% of A1's (`runs/compact.rst`), and two
+  cells of its `scan_en` network come from the setup repair after the tree;
+- nine mutants survive on the released levels, and eight on the low-power derivative, with arguments from
+  the RTL that no tool proved (`runs/mutation_survivors.rst`);
+- the full-scale case of ECO 1 runs as an extra bench on the released levels, which a release run does not
+  count;
 - the second ECO's clear while unarmed also acts in the 17 cycles between a bin end and the decision,
   which the specification states;
 - `hortensia_ibt` is the only level of hierarchy, so flat timing across a hierarchy does not apply.
@@ -155,16 +191,16 @@ which runs what CI runs on every landing: the reference model checks, the unit b
 coverage and mutation testing on the RTL (through the sign-off command), synthesis and layout through
 detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the constraints, and the same placement, floorplan and scan targets,
-utilization check and early sign-off for the compact derivative. It ends with a line "ci: N passed,
-N failed" (`THREADS` sets the count, 8 by default; `runs/release_1.2.rst` gives the time of the last run).
-`make signoff` rebuilds all five levels from the RTL to GDS, runs the whole sign-off on each, five runs
-side by side at three cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks on
-each, and compares the four released layouts with their digests. Each level writes its own verdict line,
-and `make signoff-compact` runs the derivative alone. Add `SIGNOFF_ARGS=--release` for the release bars;
-`runs/release_1.2.rst` gives the time and the peak memory. The Makefile's default layout thread counts
+utilization check and early sign-off for each derivative. It ends with a line "ci: N passed,
+N failed" (`THREADS` sets the count, 8 by default; `runs/release_1.3.rst` gives the time of the last run).
+`make signoff` rebuilds all six levels from the RTL to GDS, runs the whole sign-off on each, three runs
+side by side at five cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks on
+each, and compares the five released layouts with their digests. Each level writes its own verdict line;
+`make signoff-compact` and `make signoff-low-power` run one derivative alone. Add `SIGNOFF_ARGS=--release`
+for the release bars; `runs/release_1.3.rst` gives the time and the peak memory. The Makefile's default layout thread counts
 (`THREADS=8` for the flow, `ECO_THREADS=4` for the ECO stages and A1) are the ones that built the released
 databases, so `make signoff` with its defaults rebuilds them and their digest checks pass.
-`make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`) then writes a level's hand-off
+`make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`, `low_power`) then writes a level's hand-off
 views, and `make check-views` checks them.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
@@ -179,13 +215,13 @@ checkout if you want results to survive a fresh clone.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/` | Self-checking top-level testbench, twelve runs |
-| `eco/` | The two ECOs, metal revision A1 and the compact derivative: RTL and test patches, the scripted layout stages, the spare step, the released levels' layout digests and the flight database's cell digest, their design descriptions |
-| `model/` | Reference model, its checks, and the generator of the model vectors |
+| `eco/` | The two ECOs, metal revision A1 and the two derivatives: RTL and test patches, the scripted layout stages, the spare step, the released levels' layout digests and the flight database's cell digest, their design descriptions |
+| `model/` | Reference model, its checks, and the generators of the model vectors |
 | `tests/cases/` | Model vectors that the testbench replays |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the flow (`hortensia_ibt.sdc`) |
-| `flow/` | Flow settings (`config.mk`, and `compact.mk` for the derivative), the released pin order, and the floorplan, macro, pin, power grid, scan and repair scripts |
+| `flow/` | Flow settings (`config.mk`, and `compact.mk` and `low_power.mk` for the derivatives), the released pin order, and the floorplan, macro, pin, power grid, scan and repair scripts |
 | `scripts/` | The project's own checks of the placed and finished layout |
-| `signoff/` | Sign-off configurations of the five levels and the locked limits |
+| `signoff/` | Sign-off configurations of the six levels and the locked limits |
 | `tools/` | Everything that names the design tools, with their versions |
 | `doc/` | Specification, interface, integration notes, design review, ECO plan |
 | `runs/` | Table of runs and a record of each run that decided something |
