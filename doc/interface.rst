@@ -584,6 +584,13 @@ the enable stops imaging after the sweep in flight and, where one was already ta
 the next event. So every accepted access completes once the current sweep, the next event's sweep and any
 boundary scan have ended. A pending boundary is scanned before a waiting mask access.
 
+With its copy of the enable clear, the core starts a waiting access in the first cycle in which the
+sequencer is idle, ahead of any status transfer: a transfer that could leave in that cycle (the answer to a
+configuration transfer, or the one that ends a boundary scan) waits for the access and carries its done. No
+status transfer therefore reports the core idle while an accepted access waits in it with the enable
+clear. Once ``STATUS`` counts the boundary that such an access waited for and shows ``IDLE``,
+``MASK_STATUS`` shows that access done.
+
 If the core is reset while an access is accepted and not done, the access is cancelled, ``BUSY`` clears and
 ``ABORTED`` is set. If the ring is reset, the core cancels an access that it has received and not yet
 carried out, and no done is reported for it.

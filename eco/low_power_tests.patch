@@ -211,7 +211,15 @@
    localparam bit [5:0] RING_NODE = 6'd1;
    localparam int WINDOW = 32;
  
-@@ -73,6 +73,54 @@
+@@ -38,6 +38,7 @@
+   // Status bits
+   localparam int STATUS_CORE_RESET = 0;
+   localparam int STATUS_CONFIG_BUSY = 1;
++  localparam int STATUS_IDLE = 9;
+   localparam int STATUS_IMAGING = 10;
+   localparam int MASK_BUSY = 0;
+   localparam int MASK_DONE = 1;
+@@ -73,6 +74,54 @@
        tb_error(message);
    endfunction
  
@@ -278,7 +286,101 @@
  endinterface
 --- a/tb/ibt_tb_tests.sv
 +++ b/tb/ibt_tb_tests.sv
-@@ -1218,6 +1218,403 @@
+@@ -830,6 +830,85 @@
+     endtask
+ 
+     // Disable imaging during a sweep and load a mask row at once
++    // Status order (interface description, Mask access): with the enable clear, the core starts a waiting
++    // access in its first idle cycle, ahead of any status transfer, so no status transfer reports the core
++    // idle while the access waits. A mask read waits behind a short boundary's scan, and a SNAPSHOT written
++    // during the scan makes a status transfer fall due near the scan's end. STATUS and MASK_STATUS are then
++    // read in turn: once a STATUS read counts the boundary and shows the core idle, the MASK_STATUS read
++    // after it must show the access done. The SNAPSHOT's place and the first read's place are swept over
++    // ring cycles, since a transfer's answer reaches the ring registers only on its own ring edge.
++    task mask_status_order();
++      bit [31:0] status;
++      int row = random_below(64);
++      int checked = 0;
++      progress("status order: a mask read waiting behind a boundary scan, SNAPSHOT written near the scan's end");
++      set_control(32'h0);
++      settle();
++      write_register(REG_MASK_ROW, 32'(row));
++      for (int gap = 36; gap <= 48; gap++)
++        for (int offset = 0; offset < 8; offset++) begin
++          bit [63:0] frames [$];
++          bit [15:0] boundaries;
++          int first_poll;
++          bit done;
++          read_register(REG_STATUS, status);
++          boundaries = status[31:16] + 16'd1;
++          frames.push_back(frame(CMD_WRITE, RING_NODE, REG_MASK_COMMAND, 32'h1));
++          frames.push_back(frame(CMD_WRITE, RING_NODE, REG_SNAPSHOT, 32'(random64())));
++          first_poll = frames.size();
++          for (int p = 0; p < 10; p++) begin
++            frames.push_back(frame(CMD_READ, RING_NODE, REG_STATUS, 32'(random64())));
++            frames.push_back(frame(CMD_READ, RING_NODE, REG_MASK_STATUS, 32'(random64())));
++          end
++          take_ring();
++          ring_received.delete();
++          tick(0);
++          foreach (frames[f]) begin
++            if (f == 1)
++              repeat (gap) ring_drive(1'b0, 1'b0, 16'h0);
++            if (f == first_poll)
++              repeat (offset) ring_drive(1'b0, 1'b0, 16'h0);
++            for (int w = 0; w < 4; w++)
++              ring_drive(1'b1, w == 0, frames[f][63 - 16 * w -: 16]);
++          end
++          ring_drive(1'b0, 1'b0, 16'h0);
++          @(posedge ports.ring_clk);
++          #1;
++          ring_lock = 0;
++          if (ring_received.size() != 4 * frames.size()) begin
++            tb_error($sformatf("status order, gap %0d offset %0d: %0d ring words came back for %0d frames", gap,
++                               offset, ring_received.size(), frames.size()));
++            return;
++          end
++          tb_check(ring_received[3][15] && !ring_received[3][14],
++                   $sformatf("status order, gap %0d offset %0d: the mask read was not accepted", gap, offset));
++          tb_check(ring_received[7][15] && !ring_received[7][14],
++                   $sformatf("status order, gap %0d offset %0d: the SNAPSHOT write was not accepted", gap, offset));
++          done = 0;
++          for (int f = first_poll; f < frames.size(); f += 2) begin
++            bit [31:0] copied = {ring_received[4 * f + 1][15:0], ring_received[4 * f + 2][15:0]};
++            bit [31:0] mask_status = {ring_received[4 * f + 5][15:0], ring_received[4 * f + 6][15:0]};
++            if (copied[31:16] == boundaries && copied[STATUS_IDLE]) begin
++              string where = $sformatf("status order, gap %0d offset %0d, read %0d", gap, offset, (f - first_poll) / 2);
++              checked++;
++              tb_check(!mask_status[MASK_BUSY], {where, ": STATUS counted the boundary with the core idle, and the ",
++                                                 "MASK_STATUS read after it showed the waiting read busy"});
++            end
++            done = mask_status[2:0] == 3'b010;
++          end
++          tb_check(done, $sformatf("status order, gap %0d offset %0d: the mask read was not done by the last read",
++                                   gap, offset));
++          wait_reports();
++        end
++      shadow[REG_MASK_DATA_HIGH] = model.mask_now[row][63:32];
++      shadow[REG_MASK_DATA_LOW] = model.mask_now[row][31:0];
++      mask_busy = 0;
++      tb_check(checked >= 13 * 8, $sformatf("status order: only %0d STATUS reads showed the boundary with the core idle",
++                                            checked));
++      progress($sformatf("status order: %0d STATUS reads counted the boundary with the core idle", checked));
++      set_control(32'h1);
++    endtask
++
+     task test_mask_access();
+       bit [63:0] frames [$];
+       bit [63:0] replies [$];
+@@ -922,6 +1001,7 @@
+         model.resolve_unsure();
+         set_control(32'h1);
+       end
++      mask_status_order();
+       send_events_of_band(3, 0);
+       send_events_of_band(3, 1);
+       boundary(1);
+@@ -1218,6 +1298,403 @@
        tb_check(cases != 0, "tb/vector_cases.txt names no case");
      endtask
  
@@ -682,7 +784,7 @@
      // Run the selected test
      task run();
        progress($sformatf("clk period %0.3f ns, ring_clk period %0.1f ns", period_ns, ring_period_ns));
-@@ -1235,6 +1632,9 @@
+@@ -1235,6 +1712,9 @@
          "science": test_significance();
          "vectors": test_vectors();
          "fullscale": run_vector_case("fullscale");
