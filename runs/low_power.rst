@@ -44,6 +44,15 @@ held high), the derivative without the gating patch, a lane clock window without
 the ``scan_en`` gating and a sequencer without its handover tail. Sign-off runs the three tests and the
 workload under the monitor as an extra bench, which counts for coverage and mutants except at a release.
 
+The test patch also adds a check to the main bench's ``mask`` run, which counts at a release:
+``mask_status_order`` lets 104 mask reads wait behind a short boundary's scan, with a ``SNAPSHOT`` written
+near the scan's end, and reads ``STATUS`` and ``MASK_STATUS`` in turn; a ``STATUS`` read that counts the
+boundary and shows the core idle must be followed by a ``MASK_STATUS`` read that shows the access done,
+the order that the interface description states (Mask access). It was seen to fail on the RTL with the
+status transfer's start mutated (10 reads at bench seeds 1, 2, 3, 4, 5, 7 and 11), and passes on the
+design at the same seeds; ``runs/mutation_survivors.rst`` (Status order check) gives the probe that found
+it.
+
 The full-scale case of ECO 1 (``fullscale``) fails on the derivative and stays a listed miss. It preloads
 short-image words near full scale at pixels whose long image holds nothing, a state that the flight
 function cannot reach; the derivative adds those words into its long image at the next boundary, so both
@@ -140,20 +149,23 @@ check passed except ``record``, which needed the level's first row in ``runs/sig
 ``--record`` wrote it. Figures: setup slack +0.794 ns and hold +0.074 ns (worst over the modes and
 corners), clock skew 0.324 ns and port skew 0.135 ns by sign-off's ``clocks``, IR drop 0.062%, 0 router
 violations, DRC (main rules) and LVS clean, equivalence proved, coverage 100% of lines and branches,
-mutants 90.0% (27 of 30) and 75.0% of control logic (15 of 20), both by the main bench alone. The own
+mutants 90.0% (27 of 30) and 75.0% of control logic (15 of 20), with the extra benches counted. The own
 checks passed: scan shift through the eight chains (seven of 1,114 flip-flops on ``clk``, one of 599 on
 ``ring_clk``), outputs after reset in the four-state simulator, clock insertion 2.418 ns and skew
 0.520 ns late-derated at the slow corner (typical 1.534 and 0.336, fast 1.042 and 0.237), utilization
 46.64%, no TopMetal2, the spare clusters, and the repriced power.
 
 The mutants that survived are the ones that survived on the released levels, with the same arguments,
-and one new one; ``runs/mutation_survivors.rst`` lists them. Those figures count the extra benches. At a
-release the sign-off command counts the main bench alone, which reaches 90.0% of all mutants but only
-65% (13 of 20) of control logic, under the bar of 70%: the release 1.3 run (``runs/release_1.3.rst``)
-failed the derivative on ``mutants`` alone. The control survivors there are the released levels'
-equivalent and timing-only mutants and two that change only a clock window (the scan clock enable, and a
-short lane's clock enable, which delays a write-back until the lane's next command); only the bank
-monitor, which the main bench may not bind, sees the second. No port-level test was found for them.
+and new ones; ``runs/mutation_survivors.rst`` lists them. Those figures count the extra benches. At a
+release the sign-off command counts the main bench alone, which at that commit reached 90.0% of all
+mutants but only 65% (13 of 20) of control logic, under the bar of 70%: release 1.3's first run
+(``runs/release_1.3.rst``) failed the derivative on ``mutants`` alone. The status order check above
+(commit 7525c37) catches two more by the main bench alone, mutant 112 (the status transfer's start) and
+mutant 23 (the access start's ``served`` flag): 93.3% (28 of 30) and 70% (14 of 20), at the bar with no
+margin. The control survivors left are four equivalent mutants and two that change only a clock window
+(the scan clock enable, and a short lane's clock enable, which delays a write-back until the lane's next
+command and shows at the ports only through a full-scale flag, 16.8 million cycles away); only the bank
+monitor, which the main bench may not bind, sees the second.
 
 A second whole run without the release bars, on the same layout at commit 7718c43 after the recording
 run (``signoff run signoff/hortensia_ibt_low_power.toml -j 8``, 33 minutes), gave::
@@ -161,7 +173,7 @@ run (``signoff run signoff/hortensia_ibt_low_power.toml -j 8``, 33 minutes), gav
     SIGNOFF PASS hortensia_ibt_low_power: 31 passed; not applicable: rebuilt, levels, faults
 
 with the same figures, ``lock`` and ``record`` passing, and mutants at 90% and 75% with the extra bench
-counted (65% of control logic by the main bench alone).
+counted (65% of control logic by the main bench alone, before the status order check).
 
 The kit's extra DRC rules
 -------------------------
@@ -200,3 +212,6 @@ Not checked
   derivative's ``lp_shift`` test drives ``scan_en`` at the bench's core clock, not at the shift rate, and no
   assertion checks the tester's rule.
 - The power figures rest on the kit's Liberty of the macros, which is a model, and on one workload.
+- The status order check judges mask reads that wait behind a short boundary's scan; accesses that wait
+  behind a long boundary's scan or a sweep, and mask writes, are not tried there. With it the control
+  draw of the main bench is at the bar (14 of 20) with no margin.

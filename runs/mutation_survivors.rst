@@ -139,14 +139,21 @@ each reason below is a plain argument from the RTL.
        flag toggles while the request waits. It still runs once, with one done. The ports show only a later
        ``MASK_STATUS.DONE``, by one ``clk`` cycle, or by a whole scan when a tick ends the sequencer's idle
        time in exactly that cycle. The interface description fixes neither the start cycle nor which of a tick and an access
-       that meet in one cycle goes first, so no test that follows it can tell the two apart.
+       that meet in one cycle goes first, so no test that follows it can tell the two apart. It does now
+       state the order of a waiting access and the status transfers (Mask access), which a start one cycle
+       late breaks when a transfer is waiting to leave in the first idle cycle; the low-power derivative's
+       mask run tests that order and catches the same mutation there (mutant 23, below). The locked bench
+       of the released levels does not test it, so the mutant survives on them.
    * - 112, ``mask_start`` stuck at 0 in the status transfer's start
      - Timing only
      - A status transfer that falls due in the first cycle of a mask access may then leave in that cycle,
        without the done, and the done follows in the next transfer, about six ring cycles later. The ring
        loads a read's data only with a transfer that carries the done, which starts after the data register
        was loaded, so the data is never torn. The ports show only a later ``MASK_STATUS.DONE``, which the
-       specification does not bound.
+       specification does not bound, and a ``STATUS`` copy that shows the core idle while the access is
+       still busy. The interface description now states that order (Mask access); the low-power
+       derivative's mask run tests it and catches this mutant there, and the locked bench of the released
+       levels does not.
 
 Commands and times
 ------------------
@@ -175,20 +182,75 @@ The gate-level runs passed too (``signoff run signoff/hortensia_ibt.toml --only 
 were built from the frozen RTL.
 
 Not checked: the nine survivors are argued, not proved, and mutants 20 and 112 do change the timing of
-``MASK_STATUS.DONE`` at the ports.
+``MASK_STATUS.DONE`` at the ports, and the order of ``STATUS`` and ``MASK_STATUS`` that the interface
+description states, which the released levels' locked bench does not test.
 
 Low-power derivative
 --------------------
 
-The whole sign-off run of the low-power derivative (see its run record) drew its own mutants from the
-derivative's RTL and caught 27 of 30 (90.0%) over all modules and 15 of 20 (75.0%) in control logic, two
-more proved equivalent, with its extra benches counted. Its main bench alone, which is what a release
-counts, caught 27 of 30 and 13 of 20 (65%), under the bar of 70%: the extra bench's bank monitor caught
-mutant 109 (a short lane's clock enable) and a ``MASK_STATUS.DONE`` timing mutant. At the release run the
-command set aside mutant 107 (a bank's ``scan_en`` gating) by its own rule and drew mutant 112 in its
-place, which survived as on the released levels. Coverage was 100% of 1,115 lines and 413 branches.
-Seven of the survivors of the recorded run are the released survivors above, in the same RTL, with the
-same arguments:
+The whole sign-off run of the low-power derivative at commit 7718c43 (see its run record) drew its own
+mutants from the derivative's RTL and caught 27 of 30 (90.0%) over all modules and 15 of 20 (75.0%) in
+control logic, two more proved equivalent, with its extra benches counted. At a release the command counts
+the main bench alone. Release 1.3's first run, at commit 150ff0c, caught 27 of 30 and 13 of 20 (65%) with
+it, under the bar of 70%: the extra bench's bank monitor had caught mutant 109 (a short lane's clock
+enable), and the command set aside mutant 107 (a bank's ``scan_en`` gating) by its own rule and drew
+mutant 112 (the status transfer's start) in its place. Coverage was 100% of 1,115 lines and 413 branches.
+
+Status order check
+~~~~~~~~~~~~~~~~~~
+
+Mutant 112 lets a status transfer leave in the cycle in which a waiting mask access starts. A probe found
+where that reaches the ports. It applied the mutation to a copy of the derivative's RTL, added a scratch
+test to a copy of the bench, and ran both copies in Verilator (commands in the bench build's own form,
+outside the repository; the probe is not committed):
+
+* Configuration transfers alone never met an access: with ``SNAPSHOT`` written once or twice before or
+  after ``MASK_COMMAND``, at 0 to 28 idle ring cycles apart, the second transfer's answer always left one
+  ``clk`` cycle after the first one's had ended, and ``MASK_STATUS.DONE`` came at the same read in the
+  design and the mutant (87 placings).
+* An access waiting behind a short boundary's scan, with ``SNAPSHOT`` written 40 to 44 ring cycles after
+  ``MASK_COMMAND``, met the scan's end: the answer to the ``SNAPSHOT`` was still in flight when the
+  sequencer became idle, and the scan's own status transfer became due during it. The design then
+  started the access, held the status transfer and sent it with the done; the mutant sent it at once,
+  without the done, so the ring's ``STATUS`` showed the boundary counted and the core idle for six ring
+  cycles while ``MASK_STATUS`` still showed the access busy.
+
+The interface description now states that order (Mask access: no status transfer reports the core idle while
+an accepted access waits in it with the enable clear). The derivative's test patch adds
+``mask_status_order`` to the ``mask`` run: 104 accesses waiting behind a short boundary's scan, with the
+``SNAPSHOT`` at 36 to 48 idle ring cycles after the access and the first of ten ``STATUS``/``MASK_STATUS``
+read pairs at 0 to 7 idle ring cycles after the ``SNAPSHOT``; every ``STATUS`` read that counts the boundary
+and shows ``IDLE`` must be followed by a ``MASK_STATUS`` read without ``BUSY``, each access must be done by
+the last read, and at least 104 reads must have been judged (947 were). In the sign-off command's bench runs
+the ``mask`` run went from 414 us of simulated time (0.7 s) to about 2 ms (3.1 s). Seen to fail: on the RTL
+with mutant 112 applied by hand it failed 10 reads (gaps 40 to 44, read offsets 1 and 2) at bench seeds 1,
+2, 3, 4, 5, 7 and 11; the design passed at the same seeds.
+
+``signoff run`` with a copy of the derivative's configuration that leaves out its two extra benches (kept
+outside the repository, so that it counts as a release counts), ``--only bench,coverage,mutants -j 8`` on
+commit 7525c37, then gave:
+
+::
+
+    PASS  bench        16 of 16 items passed, 55 s
+    PASS  coverage     3 of 3 items passed, 56 s
+    PASS  mutants      2 of 2 items passed, 436 s
+            all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+            control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent, 1 set aside)
+
+The status order check caught mutant 112 and mutant 23 (``u_mask.served`` inverted, the released
+mutant 20), whose start one cycle late breaks the same order. The control draw passes at the bar itself,
+with no margin.
+
+A run of the same copy with ``patience = 4`` first (commit d3c02ed's bench) changed nothing: the proofs
+of mutants 91, 92, 101 and 110 stopped at their bound of eight time frames ("No output failed in 7
+frames"), not at a time-out, and stayed undecided.
+
+Survivors
+~~~~~~~~~
+
+With the main bench alone at commit 7525c37, two mutants survive over all modules and six in control
+logic. Five of them are the released survivors above, in the same RTL, with the same arguments:
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +276,6 @@ same arguments:
    * - 110, ``word_valid`` stuck at 1 as the load enable of ``peak_x``
      - Equivalent
      - As mutant 109 above; the derivative's scan still reads its 512 words in consecutive cycles.
-   * - 23, ``u_mask.served`` inverted
-     - Timing only
-     - As mutant 20 above.
    * - 100, ``access_valid`` inverted in the scan clock enable
      - Power only
      - New in the derivative. Inside a scan, ``scan_read``, ``read_valid``, ``capture_valid`` and
@@ -224,24 +283,17 @@ same arguments:
        runs as in the design; outside a scan the inverted term holds the scan clock on. Nothing reaches
        the ports. Only a check of the scan clock gate inside the design could catch it, as the bank
        monitor of the derivative's own bench does for the banks' enables; that check was not written.
-
-At the release run two more survived with the main bench alone:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 58
-
-   * - Mutant
-     - Verdict
-     - Argument
    * - 109, ``u_lane_s2.issue_valid`` inverted in the lane clock enable
      - Clock window only
-     - The lane clock then stops in a cycle whose only pending stage is the issue of a last access, and
-       the capture and write-back of that word wait for the lane's next command, where they land with the
-       word's own data, since no other read of the bank came between. The bank monitor of the extra bench
-       saw the late write in ``lp_sweep_ticks``; no report of the main bench changed.
-   * - 112, ``mask_start`` stuck at 0 in the status transfer's start
-     - Timing only
-     - As mutant 112 of the released levels.
+     - The lane clock then stops in a cycle whose only pending stage is the issue of a last access (the
+       last step of a sweep open in the lane, the two before it skipped), and the capture and write-back
+       of that word wait for the lane's next command, where they land with the word's own data, since no
+       other read of the bank came between: the stuck word is 255 or 511, and the next command reads word
+       0 or 256 first. The ports see it only through the full-scale flag: a write-back that wraps then
+       sets the flag after the scan has latched it, so the flag moves to the next interval's report. That
+       needs 65,535 sweeps into one short pixel, 16.8 million cycles or 140 ms of simulated time, which
+       takes 160 to 290 s at the 480 to 860 us a second that Verilator runs the bench at, against the 40 s
+       that the command asks of all twelve runs together. The bank monitor of the
+       extra bench saw the late write in ``lp_sweep_ticks``; it does not count at a release.
 
 None of these is proved by a tool.
