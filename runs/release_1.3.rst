@@ -1,9 +1,14 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 150ff0c. It adds the low-power derivative ``hortensia_ibt_low_power`` as a sixth
-level, and makes the compact derivative a released level with a layout digest of its own. A clean clone
-of that commit, with an empty ``build/`` and an empty ``HOME``, ran::
+Release 1.3 is commit 7525c37. It adds the low-power derivative ``hortensia_ibt_low_power`` as a sixth
+level, and makes the compact derivative a released level with a layout digest of its own. A first
+clean-clone run, at commit 150ff0c, failed the low-power derivative on one check, ``mutants``, with the
+release bars (see First run below). Commit 7525c37 adds a check of the status order to the derivative's
+``mask`` run, which the release bars count (``runs/mutation_survivors.rst``, Status order check); it changes
+the derivative's bench alone, not its RTL or layout, and nothing of the other levels.
+
+A clean clone of commit 7525c37, with an empty ``build/`` and an empty ``HOME``, ran::
 
     make signoff SIGNOFF_ARGS=--release
 
@@ -12,10 +17,9 @@ thread counts (``THREADS=8`` for the flow, ``ECO_THREADS=4`` for the ECO stages 
 the frozen RTL and the five patched copies, built the engineering model, the ECO stages, the spare step,
 A1 and both derivatives to GDS, ran the sign-off command with its release bars on each level, then the
 project's own checks on each layout, and compared the five released layouts with their digests. It
-started at 01:00:44 and took 86 minutes 44 seconds of wall time on the 15-core machine, with a views check and a
-power run of the build without gating beside it for its first 11 minutes, and a whole sign-off run of
-the low-power derivative beside its last 8. The machine's used memory
-peaked at 38,580 of 48,327 MB (sampled every 15 s with ``free``).
+started at 04:21:51 and ended at 05:52:56, 91 minutes 4 seconds of wall time on the 15-core machine, with
+nothing else running beside it. The machine's used memory peaked at 42,308 of 48,327 MB (sampled every
+15 s with ``free``).
 
 Layouts
 -------
@@ -30,7 +34,7 @@ Each released level's rule compared its DEF with the level's committed digest be
     layout digest: the compact derivative matches eco/hortensia_ibt_compact.digest (362932 components, 36482 nets, 2 special nets)
 
 The low-power derivative's DEF is byte for byte the one that its recorded sign-off run, its extra DRC run
-and its views check judged (``runs/low_power.rst``).
+and its views check judged (``runs/low_power.rst``), and the one of the first run (MD5 30df3f87...).
 
 Verdicts
 --------
@@ -42,45 +46,27 @@ Verdicts
     SIGNOFF PASS hortensia_ibt_flight: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS hortensia_ibt_flight_a1: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS hortensia_ibt_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
-    SIGNOFF FAIL hortensia_ibt_low_power (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hortensia_ibt_low_power: 30 passed; not applicable: lock, rebuilt, levels, faults
 
     engineering model: PASS
+    compact derivative: PASS
     ECO 1: PASS
     flight: PASS
     flight A1: PASS
-    compact derivative: PASS
-    low-power: FAIL (not built)
-    low-power derivative: FAIL
+    low-power derivative: PASS
 
-The line ``low-power: FAIL (not built)`` came from a fault of ``make signoff``: the derivative's rule
-wrote its verdict as ``low_power.txt``, and the summary looked for ``low-power.txt``, found none and
-wrote the second line. The level was built and judged; the derivative's own line is the one below it.
-Commit 7718c43 makes the rule write the name that the summary looks for.
+All six levels passed with the release bars. The release bars count mutants by the main bench alone; the
+low-power derivative's control draw passed at the bar itself::
 
-Five levels passed with the release bars. The low-power derivative passed 29 checks and failed one,
-``mutants``, on its control-logic draw::
+    PASS  mutants      2 of 2 items passed, 3063 s
+            all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+            control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent, 1 set aside)
 
-    FAIL  mutants      1 of 2 items passed, 2558 s
-            fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent, 1 set aside)
-
-At a release the sign-off command counts mutants by the main bench alone, and leaves out the extra
-benches. The main bench tests through the ports, and the command does not let it reach inside the
-design, so the derivative's own tests of its bank enables and lane clock windows (the bank monitor of
-``ibt_low_power_tb``) do not count there. Of the seven control survivors, four are the released levels'
-equivalent mutants (91 and 101, ``interval_long`` in the scan's latches; 92, the pass increment at
-``WINDOW`` 32; 110, ``word_valid`` as the peak's load enable), one changes only the timing of
-``MASK_STATUS.DONE`` (112, as on the released levels), and two change only clock windows: 100 (the scan
-clock enable) and 109 (a short lane's clock enable, which delays a write-back until the lane's next
-command). The extra bench caught 109 and 112 in the recorded run, where its benches count, and the
-command set mutant 107 (a bank's ``scan_en`` gating) aside at the release by its own rule, as a change of
-a RAM's idle pins or of scan mode, and drew 112 in its place. No port-level test was found for 100, 109
-or 112, and the draw was not changed. The derivative is therefore not signed off with the release bars.
-Its whole run without them, on the same layout at commit 7718c43 in the project's checkout (33 minutes at
-eight cores), gave ``SIGNOFF PASS hortensia_ibt_low_power: 31 passed; not applicable: rebuilt, levels,
-faults``, with 75% of control mutants caught with the extra bench counted (65% by the main bench alone).
+The other five levels caught 14 of 20 control mutants (70%) as at release 1.2, and 27 or 28 of 30 over
+all modules.
 
 The project's own checks passed on every level, the low-power derivative's repriced power included
-(40.37 mW against its 45 mW goal). ``lock`` has nothing to compare in a clone without the locked folder
+(``sign-off power_mw 30.831, bank clock edges +9.536 mW, corrected 40.366 mW, limit 45.0 mW``). ``lock`` has nothing to compare in a clone without the locked folder
 beside it; it passes in the project's own checkout.
 
 Each level's figures:
@@ -131,7 +117,36 @@ Each level's figures:
      - 30.83 (40.37 repriced)
      - 4,030,145
 
-The released levels' figures equal release 1.2's.
+The released levels' figures equal release 1.2's, and the low-power derivative's equal its recorded run's.
+
+First run (commit 150ff0c)
+--------------------------
+
+A clean clone of commit 150ff0c ran the same command from 01:00:44 for 86 minutes 44 seconds, with a views
+check and a power run of the build without gating beside it for its first 11 minutes, and a whole sign-off
+run of the low-power derivative beside its last 8; used memory peaked at 38,580 MB. The five released
+levels passed with the release bars, their layouts matched their digests, and the own checks passed on all
+six. The low-power derivative failed one check::
+
+    SIGNOFF FAIL hortensia_ibt_low_power (not signed off): 29 passed; failed: mutants; not applicable: lock, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 2558 s
+            fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent, 1 set aside)
+
+At a release the command counts mutants by the main bench alone, which tests through the ports and may not
+reach inside the design, so the derivative's bank monitor (``ibt_low_power_tb``) did not count there. The
+control survivors were four equivalent mutants, mutant 112 (the status transfer's start, which shows at the
+ports only as a later ``MASK_STATUS.DONE``), and two clock-enable mutants (the scan clock and a short
+lane's clock). The command set mutant 107 (a bank's ``scan_en`` gating) aside by its own rule and drew 112
+in its place. That run also printed a spurious ``low-power: FAIL (not built)`` line: the derivative's rule
+wrote its verdict as ``low_power.txt`` and the summary looked for ``low-power.txt``; commit 7718c43 fixed
+the name, and the second run printed one line per level. A whole run without the release bars on the same
+layout at commit 7718c43 gave ``SIGNOFF PASS hortensia_ibt_low_power: 31 passed``, with the extra bench
+counted (75% of control mutants).
+
+The status order check of commit 7525c37 then caught mutant 112 and mutant 23 by the main bench alone
+(``runs/mutation_survivors.rst``). Between the two runs only the verdict file's name in the Makefile, the
+README, the documents in ``doc/``, the records in ``runs/`` and the derivative's test patch changed: no
+RTL, constraint, flow setting, limit or draw.
 
 CI
 --
@@ -147,5 +162,6 @@ Not checked
 
 The kit's extra DRC rules, density and off-grid tables ran on both derivatives outside this run
 (``runs/drc_extra_rules.rst``), not on the four other levels in this release. The full-scale case of ECO 1
-and the derivative's own tests run as extra benches, which a release run does not count. The locked
-full-scale case fails on the low-power derivative (``runs/low_power.rst``).
+and the derivative's own tests of DR-27 and DR-28 run as extra benches, which a release run does not
+count. The locked full-scale case fails on the low-power derivative (``runs/low_power.rst``). The
+derivative's control mutants pass at the bar with no margin: one more survivor would fail it.

@@ -298,8 +298,16 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - 847,383 cells, 1,255,690 macros
-   * - `Release 1.3 <release_1.3.rst>`_, all six levels from a clean clone (commit 150ff0c)
+   * - `Release 1.3 <release_1.3.rst>`_, first run: all six levels from a clean clone (commit 150ff0c)
      - GDS of each level, whole sign-off with the release bars: SIGNOFF PASS on five levels, the low-power derivative failed ``mutants`` alone (control 65%); own checks passed on all six; five digests matched; 87 minutes
+     - sign-off +0.741, +0.741, +0.740, +0.740, +0.757, +0.794
+     - 0.00
+     - sign-off +0.105, +0.106, +0.105, +0.105, +0.068, +0.074
+     - not read
+     - 0 (router's check)
+     - not read
+   * - `Release 1.3 <release_1.3.rst>`_: all six levels from a clean clone (commit 7525c37), with the status order check in the low-power derivative's mask run
+     - GDS of each level, whole sign-off with the release bars: SIGNOFF PASS on all six (the low-power derivative's control mutants 70%, at the bar); own checks passed on all six; five digests matched; 91 minutes, memory peak 42,308 MB
      - sign-off +0.741, +0.741, +0.740, +0.740, +0.757, +0.794
      - 0.00
      - sign-off +0.105, +0.106, +0.105, +0.105, +0.068, +0.074

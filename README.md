@@ -83,7 +83,7 @@ and 0.05 ns hold uncertainty.
 | Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
 | Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 522 cycles | testbench `latency` |
 | Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 75.0% with its extra bench; by the main bench alone, which a release counts, 90.0% and 65% (fails) | sign-off `mutants` |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench alone, which a release counts (release 1.3, commit 7525c37); 90.0%, 75.0% with its extra bench (recorded run) | sign-off `mutants` |
 | Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | same | same | sign-off `placement` |
 | Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | 26,135 and 24,721 | 27,106 and 25,712 | synthesis, sign-off `size` |
 | Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout; ports, their edges and their order as released | new layout; ports, their edges and their order as released | sign-off `frozen`, `goals` |
@@ -98,13 +98,13 @@ The SRAM figures rest on the kit's Liberty views of the macros, which are models
 
 ## Status
 
-Release 1.3 is commit 150ff0c (`runs/release_1.3.rst`). A clean clone of that commit ran
-`make signoff SIGNOFF_ARGS=--release` in 87 minutes: `SIGNOFF PASS` with the release bars on the
-engineering model, ECO 1, the flight database, A1 and the compact derivative, and the project's own
-checks passed on all six levels. The low-power derivative passed 29 of sign-off's checks and its own
-checks, but failed `mutants` with the release bars, which count the main bench alone: 65% of its
-control-logic mutants against 70%. It is therefore signed off only without the release bars: `SIGNOFF PASS` in a whole run on the same
-layout at commit 7718c43, with the extra bench counted (`runs/low_power.rst`).
+Release 1.3 is commit 7525c37 (`runs/release_1.3.rst`). A clean clone of that commit ran
+`make signoff SIGNOFF_ARGS=--release` in 91 minutes: `SIGNOFF PASS` with the release bars on all six
+levels (engineering model, ECO 1, the flight database, A1, the compact derivative and the low-power
+derivative), and the project's own checks passed on each. A first run at commit 150ff0c had failed the
+low-power derivative on `mutants` alone (65% of control-logic mutants by the main bench, bar 70%); commit
+7525c37 adds a check of the order of `STATUS` and `MASK_STATUS` to its `mask` run, which the interface
+description now states, and that brings the main bench to 14 of 20 (`runs/mutation_survivors.rst`).
 The five released levels are unchanged: their DEFs match the committed digests.
 The RTL is frozen; the flight behaviour and the derivatives' functions live only in the patches of `eco/`,
 which the build applies to copies.
@@ -133,7 +133,8 @@ Closed:
   cycle later with a four-cycle clock window, its own tests of review findings DR-27 and DR-28 and its own
   full-scale case, the banks paired across the channels, a sized clock trunk, `scan_en` timed at the
   shift rate with a tree of 1,232 cells, 39 three-tie spare clusters, its power by step, the kit's extra
-  DRC rules on it and on the compact derivative (`runs/low_power.rst`, `runs/drc_extra_rules.rst`);
+  DRC rules on it and on the compact derivative, and its sign-off with the release bars in release 1.3
+  (`runs/low_power.rst`, `runs/drc_extra_rules.rst`, `runs/release_1.3.rst`);
 - layout digests of the five released levels, checked by each level's rule and by `make signoff`, and
   guards that keep the derivatives and the flow's layout rules out of the released levels' folders
   (`runs/layout_digest.rst`);
@@ -141,12 +142,11 @@ Closed:
   and a placement rule that removes it (`runs/spares_convergence.rst`).
 
 Open or left as they are:
-- the low-power derivative is not signed off with the release bars: at a release the sign-off command
-  counts mutants by the main bench alone, which tests through the ports and may not bind the bank
-  monitor, and catches 13 of 20 control-logic mutants (65%, bar 70%); the survivors are equivalent,
-  timing-only (`MASK_STATUS.DONE`), or change only a clock window (the scan clock enable, a short lane's
-  clock enable), and no port-level test was found for them (`runs/release_1.3.rst`,
-  `runs/mutation_survivors.rst`);
+- the low-power derivative's control-logic mutants pass the release bar with no margin (14 of 20 by the
+  main bench); four survivors are equivalent and two change only a clock window (the scan clock enable,
+  and a short lane's clock enable, which reaches the ports only through a full-scale flag 16.8 million
+  cycles away); the status order check judges mask reads behind a short boundary's scan only
+  (`runs/mutation_survivors.rst`, `runs/low_power.rst`);
 - sign-off's power prices a bank clock edge by the product of its enables' probabilities, so on the
   low-power derivative, whose wrapper drives a port's `MEN` and `REN` (`WEN`) from one select, it reads
   30.83 mW where the accesses cost 40.37 mW; nothing fails, since both figures are under the 45 mW goal,
@@ -167,7 +167,8 @@ Open or left as they are:
   the deck's density tables give 47 to 76 markers on each layout (the block has no fill) and its off-grid
   table 1,024 pins inside the kit's mask SRAM, neither fixed nor waived (`runs/drc_extra_rules.rst`);
 - five sign-off runs side by side filled the machine's 47 GB and lost a process to the out-of-memory
-  killer, so `make signoff` runs three at a time (`runs/release_1.2.rst`, `runs/release_1.3.rst`);
+  killer, so `make signoff` runs three at a time; release 1.3's run then peaked at 42.3 of 48.3 GB, a
+  margin of 6 GB (`runs/release_1.2.rst`, `runs/release_1.3.rst`);
 - the flight database's and A1's spare clusters keep their two tie cells with 11 and 10 loads, above the
   Liberty fanout limit of 8, and their spare count is held to a limit of 11; sign-off's `electrical`
   check passed them; the derivatives' clusters stay within 8;
