@@ -151,7 +151,11 @@ RTL, constraint, flow setting, limit or draw.
 CI
 --
 
-``.ci/run`` from a clean clone of commit 7718c43, with an empty ``HOME``, passed its eight steps
+``.ci/run`` from a clean clone of commit 23a4b40 (release 1.3's records on commit 7525c37), with an empty
+``HOME``, passed its eight steps (``ci: 8 passed, 0 failed``) in 13 minutes 42 seconds, the low-power
+derivative's step in 117 seconds, with nothing else running beside it.
+
+Earlier, ``.ci/run`` from a clean clone of commit 7718c43 passed its eight steps
 (``ci: 8 passed, 0 failed``) in 13 minutes 55 seconds, the low-power derivative's step (placement,
 floorplan and scan targets, utilization, early sign-off) in 109 seconds, while a whole sign-off run of the
 derivative went on beside it. An earlier run on commit 154d50e passed the same eight steps in about 17
