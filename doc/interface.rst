@@ -9,7 +9,8 @@ the engineering model (``hortensia_ibt``) and the flight database (``hortensia_i
 functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
 same in both. The flight database's metal revision A1 (``hortensia_ibt_flight_a1``) differs from the
 flight database only in the value of ``ID``, and so does the compact derivative (``hortensia_ibt_compact``),
-which is the flight function in a smaller layout. The intermediate database with the first ECO alone
+which is the flight function in a smaller layout. Flight revision B (``hortensia_ibt_flight_b``) is the
+flight function with a memory test and its two registers (see Memory test). The intermediate database with the first ECO alone
 (``hortensia_ibt_eco1``) behaves as the flight database in the pixels, ``peak``, ``flagged`` and
 ``full_scale``, and as the engineering model in the rate triggers and ``ID``. The specification gives the
 internal organization and the arithmetic.
@@ -333,7 +334,7 @@ Register map
 Every register is 32 bits and is held in the ring domain. Bits not listed read as zero and ignore writes.
 Reset values are those after a ring reset. A core reset leaves every register unchanged except the live
 bits of ``STATUS``. Addresses 0x14 to 0xFF are undefined: a read returns zero with error set, and a write
-is refused. The map and the access are the same in both databases, and so is every reset value except
+is refused. Flight revision B defines 0x14 and 0x15 for its memory test (see Memory test). The map and the access are the same in both databases, and so is every reset value except
 that of ``ID``. The flight column marks the only values and effects that differ.
 
 .. list-table::
@@ -353,8 +354,8 @@ that of ``ID``. The flight column marks the only values and effects that differ.
      - RO
      - 0x49425401
      - Block identifier and version
-     - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401, and the
-       compact derivative reads 0x49425410
+     - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401, the
+       compact derivative reads 0x49425410, and flight revision B reads 0x49425403
    * - 0x01
      - ``CONTROL``
      - [0] ``IMAGING``
@@ -564,7 +565,7 @@ transfer follows, so the last write always reaches the core. The core never sees
 six ring cycles.
 
 The core answers every configuration transfer with a status transfer, and it also sends one at the end of
-every boundary scan and when a mask access completes. The end-of-scan transfer leaves with the scan's last
+every boundary scan and when a mask access completes, and in revision B when a memory test ends. The end-of-scan transfer leaves with the scan's last
 report, so a report dropped at that boundary is counted in ``REPORTS_DROPPED`` by the next transfer.
 
 Mask access
@@ -622,6 +623,144 @@ Outcomes where requests meet
      - The new report is dropped whole and counted. Scans and sweeps go on.
    * - Configuration transfer within 64 cycles before a tick
      - The scan waits until the thresholds for the new configuration are computed, at most 64 cycles.
+
+Memory test (flight revision B)
+-------------------------------
+
+Revision B (``hortensia_ibt_flight_b``) adds a production test of the nine SRAM arrays, which software
+starts over the ring. It behaves as the flight database in everything else, and ``ID`` reads 0x49425403.
+The test runs March C- with a checkerboard and then a solid background on the eight banks and the mask
+macro, takes exactly 18,441 ``clk`` cycles (153.7 us at 120 MHz), and leaves every bank word and every mask
+word at zero when it passes. The specification gives the algorithm and its schedule. The test covers the
+port A reads and port B writes of the banks and the port of the mask macro, which are the paths that
+imaging uses. It does not cover port A writes and port B reads of the banks, which the block never uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 12 6 8 50
+
+   * - Addr
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Effect
+   * - 0x14
+     - ``MEMTEST_COMMAND``
+     - [1:0]
+     - WO
+     - 0
+     - ``01`` starts the test. Other values of [1:0] are refused, and bits [31:2] are ignored. Reads as
+       zero
+   * - 0x15
+     - ``MEMTEST_STATUS``
+     - [0] ``BUSY``
+     - RO
+     - 0
+     - A test was accepted and its end has not been reported
+   * -
+     -
+     - [1] ``DONE``
+     - RO
+     - 0
+     - The last test ended, and the fields below give its result
+   * -
+     -
+     - [2] ``ABORTED``
+     - RO
+     - 0
+     - The last test was ended by a core reset, or cancelled by one before it started
+   * -
+     -
+     - [3] ``PASS``
+     - RO
+     - 0
+     - The last test ended with every fail bit clear
+   * -
+     -
+     - [4] ``RUNNING``
+     - RO
+     - 0
+     - The core is running a test, as the ring domain sees it through a two-stage synchronizer (live)
+   * -
+     -
+     - [15:7] ``FAIL``
+     - RO
+     - 0
+     - One bit for each macro that returned a wrong word: bits 7 to 10 for S0 to S3, bits 11 to 14 for L0
+       to L3, bit 15 for the mask macro
+   * -
+     -
+     - [31:16] ``CYCLES``
+     - RO
+     - 0
+     - Core cycles from the edge that started the last test to the edge that ended it, 18,441 for a test
+       that ran to its end
+
+In revision B, addresses 0x16 to 0xFF are undefined. ``MEMTEST_COMMAND`` is refused (error set, ack
+clear, nothing changed) when it writes a value other than ``01``, when ``CONTROL.IMAGING`` is set, when
+``MASK_STATUS.BUSY`` is set, when ``BUSY`` or ``RUNNING`` is set, or when the core is in reset as the ring
+domain sees it. A ``MASK_COMMAND`` write is also refused while ``BUSY`` or ``RUNNING`` is set. When a test
+is accepted, ``BUSY`` is set and ``DONE``, ``ABORTED``, ``PASS``, ``FAIL`` and ``CYCLES`` are cleared at
+once. The status transfer that ends the test clears ``BUSY`` and sets ``DONE``, ``PASS``, ``FAIL`` and
+``CYCLES``. ``RUNNING`` follows the core with a delay of two to three ring cycles, so it may still be clear
+just after a test is accepted and still set just after the transfer that ends it.
+
+The core starts an accepted test once its copy of ``CONTROL.IMAGING`` is clear and the sequencer is idle,
+after the sweep in flight, the next event's sweep and any pending boundary's scan. In the cycle that starts
+the test, the core clears the four event counts and the four ``full_scale`` flags, as a core reset does,
+and the test then overwrites every bank word. The reports that follow a test therefore cover only the
+events swept after it. ``DISCARDED``, ``IDLE_DROPPED``, ``REPORTS_DROPPED`` and ``BOUNDARIES`` are not
+cleared, and the rate-trigger windows are kept.
+
+Production test sequence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Clear ``CONTROL.IMAGING`` and wait for ``STATUS.CONFIG_BUSY`` to clear.
+2. Write ``01`` to ``MEMTEST_COMMAND``. An error on that frame means that the test was refused, so check
+   ``MASK_STATUS.BUSY``, ``MEMTEST_STATUS`` and ``STATUS.CORE_RESET``.
+3. Poll ``MEMTEST_STATUS`` until ``BUSY`` clears, which takes about 0.2 ms after the sweeps in flight.
+4. The part passes when ``DONE`` and ``PASS`` are set and ``CYCLES`` reads 18,441. A set ``FAIL`` bit names
+   the failing macro. ``ABORTED`` means that a core reset ended the test, which must then be run again.
+5. Load the mask again (all 64 words), since the test overwrote it, and then set ``CONTROL.IMAGING``.
+
+Outcomes during a test
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Request or event
+     - Outcome
+   * - Event on ``evt_*``
+     - Taken and dropped, and counted in ``IDLE_DROPPED``, from the start to the end of the test, even if a
+       transfer sets ``CONTROL.IMAGING`` meanwhile. Imaging resumes at the end of the test if the core's
+       copy of the enable is set.
+   * - Tick on ``bnd_tick``
+     - Answered by a blank scan with the usual timing: the reports of the ending images have ``flagged``
+       0, ``peak`` 0 at (0, 0), ``overflow``, ``full_scale`` and ``fired`` 0, and ``events`` 0. The test
+       goes on. A scan that starts during the test stays blank even if the test ends before it does. A
+       tick within the first 45 cycles of the test waits for the thresholds of the cleared counts.
+   * - Configuration transfer
+     - Taken by the core and answered by a status transfer as usual. A set ``IMAGING`` takes effect at the
+       end of the test.
+   * - ``MASK_COMMAND`` or ``MEMTEST_COMMAND`` write
+     - Refused with error.
+   * - Core reset
+     - Ends the test at once. The ring sees the core in reset, clears ``BUSY`` and sets ``ABORTED``. The
+       clear after reset writes zeros into the banks, and the mask macro keeps what the test wrote.
+   * - Ring reset
+     - The ring registers return to their reset values and the test goes on. ``RUNNING`` reads set again
+       by the fourth ring edge after the release, before the first frame can execute a write, so test and
+       mask commands stay refused. The status
+       transfer that ends the test sets ``DONE``, ``PASS``, ``FAIL`` and ``CYCLES``, while ``BUSY`` stays
+       clear. A test that the core had received and not started is cancelled, and no result is reported.
+   * - ``scan_en`` high
+     - Every macro enable is low, as in functional operation of the flight database. The test logic is
+       scanned with the rest, and its state after shift is undefined, so you must reset the core afterwards.
+   * - Test after a test
+     - Accepted once ``BUSY`` and ``RUNNING`` are clear. The second test clears the results of the first.
 
 Resets
 ------

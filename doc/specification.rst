@@ -316,8 +316,8 @@ Design levels
 -------------
 
 The block is built at three levels from one RTL, and the flight level has one metal revision. A compact
-derivative carries the flight function in a smaller outline, and a low-power derivative carries it with
-fewer bank accesses (see Floorplan). Each ECO
+derivative carries the flight function in a smaller outline, a low-power derivative carries it with
+fewer bank accesses, and flight revision B adds a test of the SRAM arrays (see Floorplan). Each ECO
 is a scripted change of the routed database of the level before, with its RTL change kept as a patch, as
 the ECO page (Functional ECOs) describes. Everything not listed here is the same at every level.
 
@@ -360,6 +360,11 @@ the ECO page (Functional ECOs) describes. Everything not listed here is the same
      - Holds the pixel at 65,535 (a long pixel once per boundary)
      - The second of two consecutive compared bins over the limit
      - 0x49425420
+   * - Flight revision B, with the memory test
+     - ``hortensia_ibt_flight_b``
+     - Holds the pixel at 65,535
+     - The second of two consecutive compared bins over the limit
+     - 0x49425403
 
 Saturating pixels. At the first ECO and in the flight database, each of the two 16-bit increments in every
 update lane stops at 65,535. A pixel at 65,535 whose mask bit is set keeps 65,535, and the other pixel of
@@ -702,6 +707,162 @@ and the derivative drives ``MEN`` and ``REN`` (``WEN``) of a port from one selec
 banks at about two thirds of their accesses; priced with the enables taken together, the totals are
 40.37 mW and 47.80 mW. Both measures are therefore needed, as estimated, and the derivative stays under the
 45 mW limit by either figure. The run record of the low-power derivative gives the table by group.
+
+Flight revision B
+~~~~~~~~~~~~~~~~~
+
+Revision B, ``hortensia_ibt_flight_b``, is a full-layer stepping of the flight part that adds a production
+test of the nine SRAM arrays. Scan reaches the macro pins but not the arrays, and the macros' BIST inputs
+stay tied inactive. Software starts the test over the register ring, and it runs at speed in functional
+mode through the same ports and registers that the flight function uses. ``ID`` reads 0x49425403. The
+outline, the bank arrangement (short banks west, long banks east), the pins, clocks, modes, budgets and
+every other register and report are those of the flight database. The RTL is the flight RTL with B's
+own patches, applied to a copy. The lanes, the sweep sequencer, the mask unit, the image scan, the
+threshold unit's counts and the ring registers change, and the test sequencer ``ibt_memory_test`` is
+new. For a new mask set, revision B is the flight database that is handed over. A1 stays as released for
+the parts already made.
+
+Access path. The test drives the banks through the lanes' own address, command, write-data and capture
+registers, and the mask macro through the mask unit's. The tested paths are therefore those of the flight
+function: the port A reads and port B writes of every bank, and the single port of the mask macro, with
+their address decoders, arrays, sense amplifiers and write drivers. Port A's write circuits and port B's
+read circuits of the banks are never used by the block and are not tested. Neither are the BIST inputs,
+the byte masks (tied to all ones) nor the delay inputs.
+
+Algorithm. The test runs March C- twice on the eight banks in parallel at word addresses 0 to 511, and on
+the mask macro alongside at words 0 to 63. The first pass uses a checkerboard background, whose word ``a``
+is 0x55555555 for even ``a`` and 0xAAAAAAAA for odd ``a`` (0x5555555555555555 and 0xAAAAAAAAAAAAAAAA in
+the mask macro), so that neighbouring bits and the same bit of neighbouring words hold opposite values.
+The second pass uses a solid background of zeros. In the table, 0 stands for the background word ``D(a)``
+and 1 for its complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 16 16
+
+   * - Element
+     - Order
+     - Operations on each word
+     - Bank cycles a word
+     - Cycles in a pass
+   * - M0
+     - Down
+     - Write 0
+     - 1
+     - 512, then 3 idle
+   * - M1
+     - Up
+     - Read 0, write 1
+     - 4
+     - 2,048
+   * - M2
+     - Up
+     - Read 1, write 0
+     - 4
+     - 2,048
+   * - M3
+     - Down
+     - Read 0, write 1
+     - 4
+     - 2,048
+   * - M4
+     - Down
+     - Read 1, write 0
+     - 4
+     - 2,048
+   * - M5
+     - Up
+     - Read 0
+     - 1
+     - 512
+
+A lane command in cycle c reads its word on port A at the end of cycle c, captures the word at the end of
+c + 1, compares it with the expected word at the end of c + 2, and writes port B at the end of c + 3. In
+M1 to M4 each word therefore takes four cycles, so that every operation on a word ends before the next word
+is read, as March C- requires. A word is never read before every earlier write to it has landed, across
+element boundaries too. That is why three idle cycles follow M0, whose last write (word 0) lands at the end
+of cycle 514 while M1 reads word 0 at the end of cycle 515. M4's last write lands one cycle before M5's first
+read, and M5 writes nothing. Each port of a bank is used at most once a cycle: port A reads on every
+command (the data of a write-only command in M0 is not compared), and port B writes three cycles later
+except in M5.
+
+The mask macro's word m is handled while the banks take words 8m to 8m + 7. With the bank command of the
+first of these words in element order in cycle c, the mask macro is read at the end of cycle c + 1 (M1 to
+M5), captured at the end of c + 2, compared at the end of c + 3, and written at the end of c + 3 (M1 to M4)
+or at the end of c + 1 (M0). The single port is thus never used twice in a cycle, and every mask word is
+read after its last write.
+
+The first pass takes 9,219 cycles (commands in cycles 0 to 9,218 after the start), and the second pass
+repeats the schedule in cycles 9,219 to 18,437. The last compare is collected at the end of cycle 18,440,
+where the test ends. The test therefore takes 18,441 cycles from the clock edge that starts it to the edge
+that ends it, or 153.7 us at 120 MHz, and ``MEMTEST_STATUS.CYCLES`` reports that count. It leaves every
+word of the eight banks and the mask macro at zero on fault-free memories.
+
+Faults. A read that returns a word other than the expected one sets the sticky fail flag of its macro.
+March C- finds stuck-at bits, transition faults, address decoder faults (two addresses that reach one
+word, or an address that reaches none) and coupling faults between words in either direction. The
+checkerboard pass also finds bits that read wrongly only when a neighbouring bit holds the opposite value,
+which a solid background never exercises. A write that disturbs a bit of the word below is found in the
+down elements M3 and M4, where the disturbed word is read after the write. Each fault sets the fail flag of
+its own macro only.
+
+Lane and mask unit. The test sequencer sends its commands over the sweep's address and enable wires,
+through a multiplexer in the sweep sequencer: ``read_short`` and ``read_long`` are both high for a test
+command, with the test's word address and the clear bit low. Four background bits go with each command to
+every lane and to the mask unit: compare, write, checkerboard and value. A test command writes
+``D(a)`` inverted when value XOR compare is one, and writes only when write is set. Every lane carries
+these bits along its read pipeline beside the address, and its compare stands beside its capture register,
+so the bank read path keeps one flip-flop and no logic between ``A_DOUT`` and its capture. The compare
+register drives one fail wire back to the sequencer, which holds the nine sticky flags. The write-data
+multiplexer adds one gate ahead of the ``B_DIN`` hold cells. A test command never flags an increment at
+full scale. Outside test commands the compare's operands are held constant, so it does not toggle during
+imaging, and the sequencer's clock is gated off outside a test.
+
+Control. The test is requested by a ring write to ``MEMTEST_COMMAND``. The ring accepts it only with
+``CONTROL.IMAGING`` clear, no mask access or test busy, no test running as the ring domain sees it, and the
+core out of reset, and refuses it with the error bit otherwise. The request crosses to the core with the
+mask access's qualified transfer. The core starts an accepted test in the first cycle in which its own copy
+of ``CONTROL.IMAGING`` is clear and the sequencer is idle, that is, after the sweep in flight, the next
+event's sweep and a pending boundary's scan. In the cycle that starts the test, the core clears the four
+event counts and the four full-scale flags, as a core reset does, together with the nine fail flags and the
+cycle count. The test erases the images, so the reports after a test cover only the events swept after it.
+The core's test-running level crosses to the ring domain through a two-stage synchronizer, and the ring
+refuses test and mask commands while it is high. When the test ends, the core sends a status transfer with
+the result, the fail flags and the cycle count. If the ring is in reset when the test ends, the transfer
+waits and leaves once the ring is back.
+
+Events and ticks during the test. From the start to the end of a test the core's imaging enable counts as
+clear, even if a configuration transfer sets ``CONTROL.IMAGING`` meanwhile. Every event is taken and dropped
+as ``IDLE_DROPPED``, so the readout is never stalled, and every rate-trigger bin that spans part of the test
+is incomplete. A tick during the test is answered by a blank scan. The sequencer runs the scan with its
+usual timing while the test keeps the bank ports, and the image scan takes zeros in place of the bank words
+and clears nothing. A scan that starts while the test runs stays blank to its end, even if the test ends
+meanwhile. Its reports go out with the latency of an ordinary scan (at most 522 cycles from a tick with no
+sweep in flight), with ``flagged`` 0, ``peak`` 0 at (0, 0), ``overflow``, ``full_scale`` and ``fired`` 0,
+and the events counted since the start, which is 0. As after a configuration transfer, a tick within the
+first 45 cycles of a test waits until the thresholds of the cleared counts are ready.
+
+Resets and modes. A core reset ends the test at once. The ring domain sees the core in reset, clears
+``BUSY`` and sets ``ABORTED``, and the clear after reset then writes zeros into the eight banks. A ring
+reset returns the ring registers to their reset values and leaves the test running, and its result arrives
+with the status transfer that ends the test. A request that the core has received but not yet started is
+cancelled by a ring reset, as a waiting mask access is. In shift mode every macro enable stays low, as in
+the flight database, and the test logic is scanned with the rest.
+
+State after a test. The test writes every bank word and every mask word. After a passing test all of them
+hold zero. After a failing test they hold zero except where a fault keeps another value. After an aborted
+test the banks are cleared by the clear after reset, but the mask macro holds whatever the test left in it.
+In every case the mask must be loaded again before imaging.
+
+Floorplan. The test sequencer stands in the spine beside the sweep sequencer. Each half-channel gains the
+four background bits and the fail wires of its two lanes, six horizontal wires in all, so its wires to the
+spine need about 106 of the 162 Metal3 tracks over the channel's rows. The macro clock pins are those of
+the flight part. The test adds about 60 core-clock flip-flops (the sequencer, its counters and flags, and
+the lanes' pipeline bits) and about 30 ring-clock flip-flops (the command and the status copy) to the
+tree, which is built anew with the low-power derivative's trunk sizing, and its insertion and skew are
+measured on B. From the derivatives B takes its own design name, build and results folders and patched
+RTL copy, the ``scan_en`` timing of the sign-off modes with the tree near its minimum at fanout 8, scan
+chains ordered by clock leaf after the tree, and spare clusters of 13 cells with three tie cells.
 
 Clock tree
 ----------
