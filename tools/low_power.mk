@@ -12,8 +12,10 @@ LOW_POWER_NOGATE_PATCHES = $(filter-out %/low_power_gating.patch,$(LOW_POWER_PAT
 LOW_POWER_TEST_PATCHES = eco/eco1_tests.patch eco/eco2_tests.patch eco/low_power_tests.patch eco/low_power_fullscale.patch
 LOW_POWER_THREADS ?= 8
 LOW_POWER_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(LOW_POWER_CONFIG))
-$(call refuse_released,$(LOW_POWER_DIR),the low-power derivative)
-$(call refuse_released,$(LOW_POWER_NOGATE_DIR),the low-power derivative without gating)
+LOW_POWER_RELEASED = $(filter build/low_power,$(call released_folder,$(LOW_POWER_CONFIG)))
+LOW_POWER_NOGATE_RELEASED = $(filter build/low_power_nogate,$(call released_folder,$(LOW_POWER_CONFIG)))
+$(call refuse_released,$(LOW_POWER_DIR),the low-power derivative,$(LOW_POWER_RELEASED))
+$(call refuse_released,$(LOW_POWER_NOGATE_DIR),the low-power derivative without gating,$(LOW_POWER_NOGATE_RELEASED))
 
 # The patch adds a source file, so the list comes from the design's description, relative to its copy
 LOW_POWER_SOURCES := $(patsubst build/low_power/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOW_POWER_DESIGN)"))["files"]))'))
@@ -80,11 +82,15 @@ $(LOW_POWER_RESULTS)/6_1_fill.odb: $(LOW_POWER_RESULTS)/5_route.odb eco/spares.t
 	cp $(LOW_POWER_RESULTS)/5_1_grt.sdc $(LOW_POWER_RESULTS)/6_final.sdc
 	grep -E "^ECO:.*(spare cells|moved|grid)|VIOLATED" $(LOW_POWER_DIR)/spares.log
 
-# Final report and GDS merge on the database with the spares
+# Final report and GDS merge on the database with the spares. In the derivative's released folder the
+# DEF must match its layout digest before it is copied out.
 $(LOW_POWER_DIR)/final.def: $(LOW_POWER_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LOW_POWER_CONFIG)) \
 	  WORK_HOME=$(abspath $(LOW_POWER_DIR)/orfs) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LOW_POWER_THREADS) \
 	  do-6_report do-gds > $(LOW_POWER_DIR)/finish.log 2>&1 || (tail -30 $(LOW_POWER_DIR)/finish.log; exit 1)
+	$(if $(filter $(call folder_forms,$(LOW_POWER_RELEASED)),$(call folder_forms,$(LOW_POWER_DIR))), \
+	  $(call check_layout_digest,$(LOW_POWER_RESULTS)/6_final.def,low_power), \
+	  echo "layout digest: $(LOW_POWER_DIR) is not the low-power derivative's released folder, so its DEF is not checked")
 	cp $(LOW_POWER_RESULTS)/6_final.def $@
 	cp $(LOW_POWER_RESULTS)/6_final.v $(LOW_POWER_DIR)/final.v
 	cp $(LOW_POWER_RESULTS)/6_final.gds $(LOW_POWER_DIR)/final.gds
