@@ -170,3 +170,46 @@ copying it out, ``make check-digests`` compares five digests, and ``build/compac
 ``RELEASED_DIRS``, so that only the compact derivative's own rules may write there; the low-power
 derivative's rules call ``refuse_released`` on ``build/low_power`` and ``build/low_power_nogate``. The
 release 1.3 run from a clean clone (``runs/release_1.3.rst``) gives the five comparisons.
+
+The low-power derivative joins
+------------------------------
+
+The low-power derivative was released with release 1.3 (commit 7525c37), so it joins the layout digests
+and the guarded folders from then on. Its digest, ``eco/hortensia_ibt_low_power.digest``, was written by
+``scripts/layout_digest.py`` from the DEF of release 1.3's clean clone (MD5
+``30df3f87c3adc9cc22397207d2273967``, checked before the digest was written). It holds 520,245
+components, 37,313 nets and 2 special nets, and ``NETS`` hashes to ``e28d6a8cf32bfb6d``. The
+derivative's final rule in ``tools/low_power.mk`` now checks the DEF in ``build/low_power`` before copying
+it out, as the compact derivative's rule does, and ``make check-digests`` compares six digests. With each
+level's folder pointed at the clean clone's, all six matched::
+
+    layout digest: the engineering model matches eco/hortensia_ibt.digest (528934 components, 36750 nets, 2 special nets)
+    layout digest: ECO 1 matches eco/hortensia_ibt_eco1.digest (528330 components, 37143 nets, 2 special nets)
+    layout digest: the flight database matches eco/hortensia_ibt_flight.digest (527529 components, 37265 nets, 2 special nets)
+    layout digest: metal revision A1 matches eco/hortensia_ibt_flight_a1.digest (527529 components, 37276 nets, 2 special nets)
+    layout digest: the compact derivative matches eco/hortensia_ibt_compact.digest (362932 components, 36482 nets, 2 special nets)
+    layout digest: the low-power derivative matches eco/hortensia_ibt_low_power.digest (520245 components, 37313 nets, 2 special nets)
+
+The repository's ``build/low_power/final.def`` is the same file byte for byte, so its match says again
+that the build is the released one, not that a rebuild reproduces it.
+
+A scratch copy of that DEF outside the checkout had the cell ``u_regs.config_core_ack$_DFFE_PP0P_``
+moved one site east (x 846720 to 847200). The check that the derivative's rule expands, run on it from a
+scratch rule that would copy the DEF after it, stopped before the copy::
+
+      COMPONENTS: 520245 statements in the digest, 520245 in the database
+        bucket 117: 2132 records in the digest, 2132 in the database, holds FILLER_0_1125, FILLER_0_1733, FILLER_0_2550 and others
+    layout digest: the low-power derivative does not match eco/hortensia_ibt_low_power.digest (COMPONENTS: 1 of 256 buckets differ)
+
+``make check-digests LOW_POWER_DIR=<scratch folder>`` failed on the same bucket, and with
+``LAYOUT_DIGEST_CHECK=0`` the scratch rule printed that the derivative is not checked.
+
+``build/low_power`` and ``build/low_power_nogate`` are now in ``RELEASED_DIRS``, and both stand in
+``RELEASED_LAYOUTS`` with ``flow/low_power.mk``, the only settings that may run the flow there. The
+derivative's rules pass each folder as their own to ``refuse_released``, each only its own, so
+``LOW_POWER_DIR=build/low_power_nogate`` stops make, as do ``make -n place BUILD_DIR=build/low_power``
+(the released settings) and ``COMPACT_DIR=build/low_power/x``. The plans of ``make -n`` for
+``low-power``, ``low-power-nogate``, ``low-power-ci``, ``equivalence-low-power`` and ``signoff-low-power``
+are the same line for line as before, except for the added digest check. The build without the access
+gating has no digest, because it serves the power table only. As before, the check inside the rule was
+not seen at the end of a real ``make low-power``, which was not rebuilt.
