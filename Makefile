@@ -21,6 +21,7 @@ include tools/unit.mk
 include tools/eco.mk
 include tools/compact.mk
 include tools/low_power.mk
+include tools/flight_b.mk
 
 # Reference model checks
 .PHONY: model-check ci
@@ -142,9 +143,9 @@ check-digests:
 	  --digest $($(level)_DIGEST) --name "$($(level)_LEVEL)" || status=1;) \
 	exit $$status
 
-# Whole sign-off of the six levels (engineering model, ECO 1, flight, its metal revision A1, the compact
-# derivative and the low-power derivative): each database to GDS, the sign-off command on it, then the
-# project's own checks on it. Each level writes its own verdict, and make goes on past a level that fails
+# Whole sign-off of the seven levels (engineering model, ECO 1, flight, its metal revision A1, the compact
+# derivative, the low-power derivative and flight revision B): each database to GDS, the sign-off command
+# on it, then the project's own checks on it. Each level writes its own verdict, and make goes on past a level that fails
 # to build, so that a miss in one leaves the others' verdicts as they are. The levels run side by side,
 # SIGNOFF_PARALLEL at a time, with SIGNOFF_JOBS cores each. Three runs of five cores fit the machine's 15
 # cores and 47 GB with nothing else running; five side by side filled the memory and lost a run to the
@@ -157,7 +158,8 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= 5
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
-SIGNOFF_LEVELS = signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact signoff-low-power
+SIGNOFF_LEVELS = signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact signoff-low-power \
+	signoff-flight-b
 .PHONY: signoff $(SIGNOFF_LEVELS)
 signoff:
 	mkdir -p $(SIGNOFF_STATUS)
@@ -225,6 +227,16 @@ signoff-low-power: low-power build/flow/final.def
 	  > $(LOW_POWER_DIR)/checks/bank_power.log 2>&1 || status=FAIL; \
 	tail -2 $(LOW_POWER_DIR)/checks/bank_power.log; \
 	echo "low-power derivative: $$status" > $(SIGNOFF_STATUS)/low-power.txt
+
+# Flight revision B, in its own folder with its own settings and verdict. Its sign-off compares its pins
+# with the engineering model's.
+signoff-flight-b: flight-b build/flow/final.def
+	mkdir -p $(SIGNOFF_STATUS)
+	status=PASS; \
+	signoff run signoff/$(FLIGHT_B_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
+	BUILD_DIR=$(FLIGHT_B_DIR) FLOW_CONFIG=$(FLIGHT_B_CONFIG) SIGNOFF_SPEF_DIR=build/signoff/$(FLIGHT_B_NAME)/parasitics SPARE_CHECK_ARGS="--ties 3" \
+	  CHECK_DIR=$(FLIGHT_B_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
+	echo "flight revision B: $$status" > $(SIGNOFF_STATUS)/flight-b.txt
 
 # Sign-off's power multiplies the probabilities of a bank port's enables, which the derivative's wrapper
 # drives from one select, so its banks read low. The own check prices their clock edges again with the

@@ -52,6 +52,9 @@ step compact make THREADS="$threads" compact-ci
 # Place the low-power derivative, hold it to its own floorplan targets and judge its constraints
 step low_power make THREADS="$threads" low-power-ci
 
+# Place flight revision B, hold it to its own floorplan targets and judge its constraints
+step flight_b make THREADS="$threads" flight-b-ci
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps:$failures"
