@@ -41,11 +41,23 @@ MASK_DATA_HIGH = 0x0B
 MASK_DATA_LOW = 0x0C
 MASK_COMMAND = 0x0D
 SNAPSHOT = 0x0F
+MEMTEST_COMMAND = 0x14
+MEMTEST_STATUS = 0x15
 
-# Identifier, changed by the flight database's metal revision A1 and by the compact derivative
+# Memory test status of flight revision B, and its length in clk cycles
+MEMTEST_BUSY = 1 << 0
+MEMTEST_DONE = 1 << 1
+MEMTEST_ABORTED = 1 << 2
+MEMTEST_PASS = 1 << 3
+MEMTEST_FAIL_SHIFT = 7
+MEMTEST_CYCLES_SHIFT = 16
+MEMORY_TEST_CYCLES = 18_441
+
+# Identifier, changed by the flight database's metal revision A1, the compact derivative and revision B
 ID_VALUE = 0x4942_5401
 ID_VALUE_A1 = 0x4942_5402
 ID_VALUE_COMPACT = 0x4942_5410
+ID_VALUE_B = 0x4942_5403
 
 # Writable registers as (reset value, writable bits)
 REGISTERS = {
@@ -71,6 +83,7 @@ OP_EVENT = 0x03
 OP_TICK = 0x04
 OP_WAIT = 0x05
 OP_PRELOAD = 0x06
+OP_MEMORY_TEST = 0x07
 
 REPORT_KIND_IMAGE = 0b01
 END_OF_REPORTS = 0xFFFF_FFFF_FFFF_FFFF
@@ -219,13 +232,21 @@ class RateTrigger:
 class IbtModel:
 
     def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False, compact=False,
-                 carry_short_preload=False):
+                 carry_short_preload=False, revision_b=False):
         # Refuse A1 on the derivative, which is built from the flight RTL and not from A1's masks
         if metal_a1 and compact:
             raise ValueError("the compact derivative does not carry metal revision A1")
+
+        # Revision B is a stepping of the flight database, with neither A1's masks nor the derivative's layout
+        if revision_b and (metal_a1 or compact or not (saturate and consecutive)):
+            raise ValueError("revision B is the flight function with both ECOs, without A1 or the derivative")
         self.saturate = saturate
         self.carry_short_preload = carry_short_preload
-        self.identifier = ID_VALUE_A1 if metal_a1 else ID_VALUE_COMPACT if compact else ID_VALUE
+        self.revision_b = revision_b
+        self.identifier = (ID_VALUE_A1 if metal_a1 else ID_VALUE_COMPACT if compact
+                           else ID_VALUE_B if revision_b else ID_VALUE)
+        self.memory_test_running = False
+        self.memtest_status = 0
         self.registers = {address: reset for address, (reset, _) in REGISTERS.items()}
         self.mask = [0] * MASK_WORDS
         self.images = [[[0] * PIXELS for band in range(2)] for interval in range(2)]
@@ -263,6 +284,8 @@ class IbtModel:
         """Write one register as the ring does, and return False where the ring refuses it."""
         if address == MASK_COMMAND:
             return self.mask_command(value)
+        if address == MEMTEST_COMMAND and self.revision_b:
+            return self.memory_test_command(value)
         if address == SNAPSHOT:
             return True
         if address not in REGISTERS:
@@ -275,9 +298,13 @@ class IbtModel:
         return True
 
     def read_register(self, address):
-        """Read ID or a writable register, the only ones that the model keeps."""
+        """Read ID, a writable register or, in revision B, the memory test's registers."""
         if address == ID:
             return self.identifier
+        if self.revision_b and address == MEMTEST_STATUS:
+            return self.memtest_status
+        if self.revision_b and address == MEMTEST_COMMAND:
+            return 0
         return self.registers[address]
 
     def control_changed(self, previous):
@@ -291,7 +318,7 @@ class IbtModel:
                 self.triggers[trigger].disable()
 
     def mask_command(self, command):
-        if self.imaging or command not in (0b01, 0b10):
+        if self.imaging or command not in (0b01, 0b10) or self.memory_test_running:
             return False
         row = self.registers[MASK_ROW]
         if command == 0b10:
@@ -312,7 +339,7 @@ class IbtModel:
     def event(self, word):
         """Take one event word and return its band, or None where it is dropped."""
         column, row, energy = decode_event(word)
-        if not self.imaging:
+        if not self.imaging or self.memory_test_running:
             self.idle_dropped = min(self.idle_dropped + 1, STATUS_COUNT_MAX)
             return None
 
@@ -349,6 +376,37 @@ class IbtModel:
             total = PIXEL_MAX if self.saturate else total - PIXEL_MAX - 1
         self.images[1][band][pixel] = total
 
+    # Memory test of revision B, on fault-free memories
+    def memory_test_command(self, value):
+        """Take a write to MEMTEST_COMMAND, and start the test where the ring accepts it."""
+        if value & 0b11 != 0b01 or self.imaging or self.memtest_status & MEMTEST_BUSY or self.memory_test_running:
+            return False
+        self.memtest_status = MEMTEST_BUSY
+        self.start_memory_test()
+        return True
+
+    def start_memory_test(self):
+        # Erase the images, which the test overwrites, and the counts and flags that describe them. Bins that
+        # the test spans are incomplete.
+        self.memory_test_running = True
+        self.images = [[[0] * PIXELS for band in range(2)] for interval in range(2)]
+        self.counts = [[0, 0], [0, 0]]
+        self.full_scale = [[False, False], [False, False]]
+        self.bin_complete = [False, False]
+
+    def end_memory_test(self):
+        """End the running test, which leaves every mask word at zero, and report it passed."""
+        self.memory_test_running = False
+        self.mask = [0] * MASK_WORDS
+        self.memtest_status = MEMTEST_DONE | MEMTEST_PASS | MEMORY_TEST_CYCLES << MEMTEST_CYCLES_SHIFT
+
+    def memory_test(self):
+        """Run a whole test, and return False where the ring refuses it."""
+        if not self.write_register(MEMTEST_COMMAND, 0b01):
+            return False
+        self.end_memory_test()
+        return True
+
     # Boundary scan
     def tick(self, long_boundary=False):
         """Process one boundary and return its report words in the order they leave."""
@@ -359,7 +417,7 @@ class IbtModel:
         for interval in ending:
             for band in range(2):
                 words[interval, band] = self.close_image(interval, band)
-            self.bin_complete[interval] = self.imaging
+            self.bin_complete[interval] = self.imaging and not self.memory_test_running
 
         # Send band 0 before band 1, short before long
         reports = [words[interval, band] for band in range(2) for interval in ending]
@@ -417,6 +475,9 @@ def run_stimulus(operations, model):
             model.tick(bool(data & 1))
         elif op == OP_PRELOAD:
             model.preload_word(arg >> 12 & 1, arg >> 9 & 3, arg & 0x1FF, data & 0xFFFFFFFF)
+        elif op == OP_MEMORY_TEST:
+            if not model.memory_test():
+                raise ValueError("memory test refused")
         elif op != OP_WAIT:
             raise ValueError("unknown stimulus operation %02X" % op)
     return list(model.reports)
@@ -431,11 +492,14 @@ def main():
                         help="fire on two consecutive compared bins (second ECO)")
     parser.add_argument("--carry-short-preload", action="store_true",
                         help="add short preloads into the long image too (low-power derivative's cases)")
+    parser.add_argument("--revision-b", action="store_true",
+                        help="flight revision B with its memory test (implies --saturate --consecutive)")
     parser.add_argument("--check", metavar="EXPECT", help="compare with an expected-report file")
     options = parser.parse_args()
 
-    model = IbtModel(options.window, options.saturate, options.consecutive,
-                     carry_short_preload=options.carry_short_preload)
+    flight = options.revision_b
+    model = IbtModel(options.window, options.saturate or flight, options.consecutive or flight,
+                     carry_short_preload=options.carry_short_preload, revision_b=flight)
     operations = [decode_operation(word) for word in read_hex_words(options.stimulus)]
     reports = run_stimulus(operations, model)
 

@@ -671,6 +671,163 @@ def test_carried_preload_low_power():
             check("the patched bench runs case fullscale_lp", 'run_vector_case("fullscale_lp")' in file.read())
 
 
+def flight_b(**options):
+    return ibt.IbtModel(saturate=True, consecutive=True, revision_b=True, **options)
+
+
+def test_memory_test_registers_b():
+    # ID and the two registers of revision B, which the released levels leave undefined
+    model = flight_b()
+    check("revision B reads ID 0x49425403 and MEMTEST_STATUS 0 after reset",
+          model.read_register(ibt.ID) == 0x4942_5403 and model.read_register(ibt.MEMTEST_STATUS) == 0)
+    for options in ({"metal_a1": True}, {"compact": True}, {"saturate": False}):
+        arguments = dict({"saturate": True, "consecutive": True, "revision_b": True}, **options)
+        try:
+            ibt.IbtModel(**arguments)
+            refused = False
+        except ValueError:
+            refused = True
+        check("revision B refuses %s" % options, refused)
+    released = ibt.IbtModel(saturate=True, consecutive=True)
+    check("the flight database refuses a write to MEMTEST_COMMAND, an undefined address",
+          not released.write_register(ibt.MEMTEST_COMMAND, 1) and not released.memory_test_running)
+
+    # Refusals: other values of bits 1:0, IMAGING set, a test busy
+    for value in (0, 2, 3, 0xFFFF_FFFC):
+        check("MEMTEST_COMMAND 0x%X is refused" % value, not model.write_register(ibt.MEMTEST_COMMAND, value))
+    model.write_register(CONTROL, 0x01)
+    check("MEMTEST_COMMAND is refused with IMAGING set", not model.write_register(ibt.MEMTEST_COMMAND, 1))
+    model.write_register(CONTROL, 0x00)
+    check("MEMTEST_COMMAND 0xFFFFFFFD starts a test, bits 31:2 ignored",
+          model.write_register(ibt.MEMTEST_COMMAND, 0xFFFF_FFFD)
+          and model.read_register(ibt.MEMTEST_STATUS) == ibt.MEMTEST_BUSY and model.memory_test_running)
+    check("a second MEMTEST_COMMAND and a MASK_COMMAND are refused during the test",
+          not model.write_register(ibt.MEMTEST_COMMAND, 1) and not model.write_mask_row(3, 0x1234))
+    check("MEMTEST_COMMAND reads zero", model.read_register(ibt.MEMTEST_COMMAND) == 0)
+    model.end_memory_test()
+    status = model.read_register(ibt.MEMTEST_STATUS)
+    check("the test ends DONE and PASS with FAIL 0 and CYCLES 18441",
+          status == ibt.MEMTEST_DONE | ibt.MEMTEST_PASS | 18_441 << 16, "0x%08X" % status)
+    check("a test after a test is accepted and clears the result at once",
+          model.write_register(ibt.MEMTEST_COMMAND, 1) and model.read_register(ibt.MEMTEST_STATUS) == 1)
+    model.end_memory_test()
+
+
+def test_memory_test_outcome_b():
+    # The test erases images, counts and full-scale flags, and leaves the mask at zero
+    model = flight_b()
+    rng = random.Random(5)
+    for row in range(ibt.MASK_WORDS):
+        model.write_mask_row(row, rng.getrandbits(64))
+    model.write_register(CONTROL, 0x01)
+    model.preload_word(0, 1, 8 * 5 + 3, 0xFFFF_FFFF)
+    for count in range(6):
+        model.event(ibt.encode_event(rng.randrange(64), rng.randrange(32), 26 + 8 * count, 0))
+    before = (model.discarded, model.idle_dropped, model.boundaries)
+    model.write_register(CONTROL, 0x00)
+    check("a test is accepted with imaging stopped", model.memory_test())
+    check("the test clears the counts, the full-scale flags and the images, and zeroes the mask",
+          model.counts == [[0, 0], [0, 0]] and model.full_scale == [[False, False], [False, False]]
+          and not any(any(any(image) for image in interval) for interval in model.images)
+          and model.mask == [0] * ibt.MASK_WORDS)
+    check("the test keeps DISCARDED, IDLE_DROPPED and BOUNDARIES",
+          (model.discarded, model.idle_dropped, model.boundaries) == before)
+
+    # Events during the test are dropped even with IMAGING set meanwhile, and a tick gets blank reports
+    model.write_register(CONTROL, 0x31)
+    model.triggers[0].window.extend([0] * ibt.WINDOW)
+    model.write_register(CONTROL, 0x30)
+    model.write_register(ibt.MEMTEST_COMMAND, 1)
+    model.write_register(CONTROL, 0x31)
+    idle = model.idle_dropped
+    bands = [model.event(ibt.encode_event(column, 3, 100 + 40 * column, 0)) for column in range(60)]
+    check("events during the test are dropped as IDLE_DROPPED with IMAGING set",
+          bands == [None] * 60 and model.idle_dropped == idle + 60)
+    reports = model.tick(long_boundary=True)
+    blank = [ibt.report_word(interval, band, False, ibt.ScanResult(0, False, 0, 0, 0), False, 0)
+             for band in range(2) for interval in range(2)]
+    check("a long tick during the test gives four blank reports", reports == blank, reports)
+
+    # The bins that span the test are neither compared nor inserted, and the next whole bin is
+    model.end_memory_test()
+    model.event(ibt.encode_event(4, 4, 100, 0))
+    reports = model.tick()
+    check("imaging resumes at the end of the test, in a bin that is not compared or inserted",
+          ibt.decode_report(reports[0])["events"] == 1 and list(model.triggers[0].window) == [0] * ibt.WINDOW)
+    for count in range(2):
+        model.event(ibt.encode_event(4, 4, 100, 0))
+    model.tick()
+    check("the next whole bin is compared over the kept window and inserted",
+          model.triggers[0].window[-1] == 2 and model.triggers[0].last_exceeded)
+
+    # DR-29: 5,120 events before the test and 5,120 after, p = 0.5 and k = 5
+    model = flight_b()
+    model.write_register(CONTROL, 0x01)
+    model.counts[1][0] = 5_120
+    model.write_register(CONTROL, 0x00)
+    model.memory_test()
+    model.write_register(CONTROL, 0x01)
+    model.counts[1][0] += 5_120
+    t16 = ibt.threshold(model.counts[1][0], 0x8000, 0x50)
+    check("DR-29: the long threshold after the test counts 5,120 events, T = %d" % (t16 >> 16),
+          model.counts[1][0] == 5_120 and t16 >> 16 == 2_738 and ibt.threshold(10_240, 0x8000, 0x50) >> 16 == 5_372)
+
+
+def test_flight_b_cases():
+    import gen_flight_b_cases
+
+    # Revision B without a test replays every released flight case to the same reports
+    names = ("basic", "window", "significance", "rate")
+    for name in names:
+        operations = list(map(ibt.decode_operation, ibt.read_hex_words(os.path.join(CASES, name + ".stim"))))
+        same = (ibt.run_stimulus(operations, flight_b())
+                == ibt.run_stimulus(operations, ibt.IbtModel(saturate=True, consecutive=True)))
+        check("revision B replays case %s as the flight database" % name, same)
+
+    # Generate the memtest case, and replay it with and without the counts cleared by the test
+    with tempfile.TemporaryDirectory() as folder:
+        output = os.path.join(folder, "cases")
+        generated = subprocess.run([sys.executable, os.path.join(MODEL, "gen_flight_b_cases.py"), "--output", output],
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        check("gen_flight_b_cases.py runs", generated.returncode == 0, generated.stdout)
+        names = sorted(os.listdir(output)) if os.path.isdir(output) else []
+        check("the generator writes the memtest case only", names == ["memtest.expect", "memtest.stim"], names)
+        if not names:
+            return
+        stimulus = os.path.join(output, "memtest.stim")
+        operations = list(map(ibt.decode_operation, ibt.read_hex_words(stimulus)))
+        expected = ibt.read_hex_words(os.path.join(output, "memtest.expect"))[:-1]
+        kept = gen_flight_b_cases.KeptCountsModel(saturate=True, consecutive=True, revision_b=True)
+        check("memtest replays to its reports, and not with the counts kept over the test",
+              ibt.run_stimulus(operations, flight_b()) == expected and ibt.run_stimulus(operations, kept) != expected)
+        check("memtest holds one memory test",
+              [operation[0] for operation in operations].count(ibt.OP_MEMORY_TEST) == 1)
+        try:
+            ibt.run_stimulus(operations, ibt.IbtModel(saturate=True, consecutive=True))
+            replayed = True
+        except ValueError:
+            replayed = False
+        check("the flight database's model refuses the memtest case", not replayed)
+
+        # Apply the bench patches in revision B's order, and compare the patched case with the generated one
+        patch = os.path.join(REPOSITORY, "eco", "flight_b_tests.patch")
+        if not os.path.exists(patch):
+            check("eco/flight_b_tests.patch exists", False)
+            return
+        patched = os.path.join(folder, "patched")
+        for part in ("tb", "tests"):
+            shutil.copytree(os.path.join(REPOSITORY, part), os.path.join(patched, part))
+        for patch_name in ("eco1_tests.patch", "eco2_tests.patch", "flight_b_tests.patch"):
+            apply_patch(patched, patch_name)
+        _, mismatch, errors = filecmp.cmpfiles(output, os.path.join(patched, "tests", "cases"), names, shallow=False)
+        check("the patched bench's memtest case equals the generated one", not mismatch and not errors,
+              mismatch + errors)
+        with open(os.path.join(patched, "tb", "vector_cases.txt")) as file:
+            check("the patched bench replays memtest among its vector cases", "memtest" in file.read().split())
+        found = identifier_of(os.path.join(patched, "tb", "ibt_tb_pkg.sv"))
+        check("the patched bench holds ID 0x49425403", found == 0x4942_5403, found)
+
+
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
@@ -687,7 +844,8 @@ TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_
          test_rate_arithmetic, test_consecutive_eco2, test_sustained_rate, test_tie_rule,
          test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
          test_cases_replay, test_case_sensitivity, test_eco_cases, test_identifier_a1,
-         test_identifier_compact, test_carried_preload_low_power, test_cases_reproducible)
+         test_identifier_compact, test_carried_preload_low_power, test_memory_test_registers_b,
+         test_memory_test_outcome_b, test_flight_b_cases, test_cases_reproducible)
 
 
 def main():
