@@ -681,7 +681,8 @@ imaging uses. It does not cover port A writes and port B reads of the banks, whi
      - [4] ``RUNNING``
      - RO
      - 0
-     - The core is running a test, as the ring domain sees it through a two-stage synchronizer (live)
+     - The core is running a test or has not yet reported its end, as the ring domain sees it through a
+       two-stage synchronizer (live)
    * -
      -
      - [15:7] ``FAIL``
@@ -704,7 +705,8 @@ domain sees it. A ``MASK_COMMAND`` write is also refused while ``BUSY`` or ``RUN
 is accepted, ``BUSY`` is set and ``DONE``, ``ABORTED``, ``PASS``, ``FAIL`` and ``CYCLES`` are cleared at
 once. The status transfer that ends the test clears ``BUSY`` and sets ``DONE``, ``PASS``, ``FAIL`` and
 ``CYCLES``. ``RUNNING`` follows the core with a delay of two to three ring cycles, so it may still be clear
-just after a test is accepted and still set just after the transfer that ends it.
+just after a test is accepted. It clears only after the transfer that ends the test has arrived, so a new
+command is never accepted before the ring holds the last result.
 
 The core starts an accepted test once its copy of ``CONTROL.IMAGING`` is clear and the sequencer is idle,
 after the sweep in flight, the next event's sweep and any pending boundary's scan. In the cycle that starts

@@ -803,8 +803,10 @@ March C- finds stuck-at bits, transition faults, address decoder faults (two add
 word, or an address that reaches none) and coupling faults between words in either direction. The
 checkerboard pass also finds bits that read wrongly only when a neighbouring bit holds the opposite value,
 which a solid background never exercises. A write that disturbs a bit of the word below is found in the
-down elements M3 and M4, where the disturbed word is read after the write. Each fault sets the fail flag of
-its own macro only.
+down elements M3 and M4 at the latest, since they read each word right after writing the word above it. A
+disturbance that sets a bit which the word below already holds in the up elements, such as a one written
+into bit j setting bit j + 1 of the word below, is found by the down elements alone. Each fault sets the
+fail flag of its own macro only.
 
 Lane and mask unit. The test sequencer sends its commands over the sweep's address and enable wires,
 through a multiplexer in the sweep sequencer: ``read_short`` and ``read_long`` are both high for a test
@@ -826,8 +828,10 @@ of ``CONTROL.IMAGING`` is clear and the sequencer is idle, that is, after the sw
 event's sweep and a pending boundary's scan. In the cycle that starts the test, the core clears the four
 event counts and the four full-scale flags, as a core reset does, together with the nine fail flags and the
 cycle count. The test erases the images, so the reports after a test cover only the events swept after it.
-The core's test-running level crosses to the ring domain through a two-stage synchronizer, and the ring
-refuses test and mask commands while it is high. When the test ends, the core sends a status transfer with
+The core's test level, set from the start of the test until the status transfer that ends it has been
+acknowledged, crosses to the ring domain through a two-stage synchronizer, and the ring refuses test and
+mask commands while it is high. The ring therefore holds the result before it accepts another command,
+also after a ring reset in mid-test. When the test ends, the core sends a status transfer with
 the result, the fail flags and the cycle count. If the ring is in reset when the test ends, the transfer
 waits and leaves once the ring is back.
 
@@ -857,9 +861,9 @@ In every case the mask must be loaded again before imaging.
 Floorplan. The test sequencer stands in the spine beside the sweep sequencer. Each half-channel gains the
 four background bits and the fail wires of its two lanes, six horizontal wires in all, so its wires to the
 spine need about 106 of the 162 Metal3 tracks over the channel's rows. The macro clock pins are those of
-the flight part. The test adds about 60 core-clock flip-flops (the sequencer, its counters and flags, and
-the lanes' pipeline bits) and about 30 ring-clock flip-flops (the command and the status copy) to the
-tree, which is built anew with the low-power derivative's trunk sizing, and its insertion and skew are
+the flight part. The test adds about 160 core-clock flip-flops (42 in the sequencer, 72 in the lanes'
+pipelines and fail registers, 12 in the mask unit and about 30 status bits) and about 30 ring-clock
+flip-flops (the command and the status copy) to the tree, which is built anew with the low-power derivative's trunk sizing, and its insertion and skew are
 measured on B. From the derivatives B takes its own design name, build and results folders and patched
 RTL copy, the ``scan_en`` timing of the sign-off modes with the tree near its minimum at fanout 8, scan
 chains ordered by clock leaf after the tree, and spare clusters of 13 cells with three tie cells.

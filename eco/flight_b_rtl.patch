@@ -778,16 +778,17 @@
    logic                    load_mask_data;
    logic                    readable;
    logic                    writable;
-@@ -144,6 +168,8 @@
+@@ -144,6 +168,9 @@
    logic                    mask_waiting;
    logic                    mask_started;
    logic                    mask_orphan;
 +  logic                    mask_row_test;
 +  logic                    test_end_pending;
++  logic                    test_active;
    logic                    report_done;
    logic                    mask_read_clk;
    logic [63:0]             mask_read_hold;
-@@ -213,19 +239,28 @@
+@@ -213,19 +240,28 @@
        ADDRESS_DISCARDED: read_value = {16'd0, copy_discarded};
        ADDRESS_IDLE_DROPPED: read_value = {16'd0, copy_idle_dropped};
        ADDRESS_REPORTS_DROPPED: read_value = {16'd0, copy_reports_dropped};
@@ -817,7 +818,7 @@
    assign config_write = write_taken && (((reg_address >= ADDRESS_CONTROL) && (reg_address <= ADDRESS_RATE_SCALE3))
                                          || (reg_address == ADDRESS_SNAPSHOT));
  
-@@ -324,7 +359,7 @@
+@@ -324,7 +360,7 @@
      config_hold <= config_source;
    end
  
@@ -826,7 +827,7 @@
    assign mask_raise = mask_issue && core_alive && !mask_ring_request && !mask_acknowledged;
  
    ibt_sync #(
-@@ -344,6 +379,7 @@
+@@ -344,6 +380,7 @@
        mask_aborted <= 1'b0;
        mask_issue <= 1'b0;
        mask_issue_write <= 1'b0;
@@ -834,7 +835,7 @@
        mask_ring_request <= 1'b0;
      end else if (!core_alive) begin
        mask_busy <= 1'b0;
-@@ -355,8 +391,11 @@
+@@ -355,8 +392,11 @@
          mask_busy <= 1'b1;
          mask_complete <= 1'b0;
          mask_aborted <= 1'b0;
@@ -846,7 +847,7 @@
        end else if (mask_raise) begin
          mask_issue <= 1'b0;
        end
-@@ -380,7 +419,7 @@
+@@ -380,7 +420,7 @@
    );
  
    always_ff @(posedge mask_hold_clk) begin
@@ -855,7 +856,7 @@
    end
  
    // Write the mask data registers, or load them with the row of a completed read
-@@ -461,6 +500,55 @@
+@@ -461,6 +501,55 @@
      end
    end
  
@@ -904,14 +905,14 @@
 +  ) u_test_running_sync (
 +    .clk   (ring_clk),
 +    .rst_n (ring_rst_n),
-+    .d     (test_running),
++    .d     (test_active),
 +    .q     (core_testing)
 +  );
 +
    // Core domain
  
    // Show this domain's reset state to the ring
-@@ -534,7 +622,7 @@
+@@ -534,7 +623,7 @@
    assign {cfg_imaging, cfg_rate_enable, cfg_energy_min, cfg_energy_max, cfg_energy_split,
            cfg_open_fraction, cfg_sigma, cfg_rate_scale} = config_set;
  
@@ -920,7 +921,7 @@
    ibt_sync #(
      .WIDTH       (1),
      .RESET_VALUE (1'b0)
-@@ -568,7 +656,7 @@
+@@ -568,7 +657,7 @@
        end
        if (mask_arrive) begin
          mask_waiting <= 1'b1;
@@ -929,7 +930,7 @@
          mask_waiting <= 1'b0;
        end
        if (mask_start) begin
-@@ -595,17 +683,20 @@
+@@ -595,17 +684,20 @@
      if (!core_rst_n) begin
        mask_write <= 1'b0;
        mask_row <= '0;
@@ -951,7 +952,7 @@
  
    ibt_clock_gate u_mask_read_gate (
      .clk       (clk),
-@@ -618,7 +709,7 @@
+@@ -618,7 +710,7 @@
      mask_read_hold <= mask_read_data;
    end
  
@@ -960,7 +961,7 @@
    ibt_sync #(
      .WIDTH       (1),
      .RESET_VALUE (1'b0)
-@@ -630,7 +721,8 @@
+@@ -630,7 +722,8 @@
    );
  
    assign status_in_flight = status_request || status_acknowledged;
@@ -970,7 +971,7 @@
  
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -660,6 +752,17 @@
+@@ -660,6 +753,29 @@
      end
    end
  
@@ -985,10 +986,22 @@
 +    end
 +  end
 +
++  // Show a test to the ring from its start until the transfer that ends it is acknowledged, so that the
++  // ring refuses commands until it holds the result, also after a ring reset in mid-test
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      test_active <= 1'b0;
++    end else if (test_start) begin
++      test_active <= 1'b1;
++    end else if (!test_running && !test_end_pending) begin
++      test_active <= 1'b0;
++    end
++  end
++
    ibt_clock_gate u_status_snapshot_gate (
      .clk       (clk),
      .enable    (status_start),
-@@ -668,8 +771,9 @@
+@@ -668,8 +784,9 @@
    );
  
    always_ff @(posedge status_snapshot_clk) begin
