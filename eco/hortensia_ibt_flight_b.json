@@ -17,6 +17,7 @@
     "build/flight_b/rtl/ibt_report.sv",
     "build/flight_b/rtl/ibt_ring_node.sv",
     "build/flight_b/rtl/ibt_regs.sv",
+    "build/flight_b/rtl/ibt_memory_test.sv",
     "build/flight_b/rtl/hortensia_ibt.sv"
   ],
   "inc": [],
