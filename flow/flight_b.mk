@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = hortensia_ibt_flight_b
 export SCAN_ENABLE_TIMING = modes
 
 # Floorplan. The outline, the pins and the bank arrangement are the flight part's.
-export CORE_UTILIZATION_TARGET = 47.0
+export CORE_UTILIZATION_TARGET = 46.5
 export DIE_AREA = 0 0 2369.28 1701.00
 export CORE_AREA = 10.08 11.34 2359.20 1689.66
 export PIN_REFERENCE = $(FLOW_DIR)/hortensia_ibt.pins
