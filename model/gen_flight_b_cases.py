@@ -77,27 +77,27 @@ def case_memtest():
     case.configure(IMAGING, significances=(significance(0x8000, 0x30), significance(0x8000, 0x30)))
 
     # Short interval 1, then the first part of short interval 2, which the test erases
-    offer(case, 20, 16, source, 30)
+    offer(case, 8, 6, source, 12)
     first = case.tick()
-    offer(case, 24, 16, source, 36)
+    offer(case, 10, 8, source, 16)
     case.memory_test()
 
     # Load the mask again, since the test leaves zeros in it, and image the second part
     case.mask(rows)
     case.register(CONTROL, IMAGING)
-    offer(case, 20, 16, source, 30)
+    offer(case, 10, 8, source, 20)
     after = case.tick(long_boundary=True)
 
     # Every report after the test counts the events swept after it alone, and finds the source
     for fields in (report_of(after, 0, 0), report_of(after, 1, 0)):
-        assert fields["events"] == 50 and fields["flagged"] > 0, fields
+        assert fields["events"] == 30 and fields["flagged"] > 0, fields
         assert (fields["peak_x"], fields["peak_y"]) == source, fields
     for fields in (report_of(after, 0, 1), report_of(after, 1, 1)):
-        assert fields["events"] == 16, fields
+        assert fields["events"] == 8, fields
     assert report_of(first, 0, 0)["flagged"] > 0
 
     # Normal imaging goes on
-    offer(case, 12, 12, source, 0)
+    offer(case, 6, 6, source, 0)
     case.tick()
     return case, "images and counts erased by a memory test between two parts of an interval (DR-29)"
 
