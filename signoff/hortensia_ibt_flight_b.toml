@@ -32,9 +32,11 @@ reason = "the layout flow swaps every flip-flop for a scan flip-flop and stitche
 # Kit SRAMs
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$b/tb/ibt_fault_sram_2p.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$b/tb/ibt_fault_sram_1p.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Scan ports in functional mode, idle there, on the event port's budget
 [[timing.port]]
@@ -108,6 +110,12 @@ scheme = "synchroniser"
 from = ["u_regs.config_request", "u_regs.config_core_ack", "u_regs.mask_ring_request", "u_regs.mask_core_ack", "u_regs.status_request", "u_regs.status_ring_ack"]
 reason = "level request and acknowledge of the configuration, mask and status transfers, each through a two-stage synchronizer"
 
+# The core's memory test level, from its start until the transfer that ends it is acknowledged
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.test_active"]
+reason = "the core's test level, through a two-stage synchronizer in the ring domain, where it refuses test and mask commands while a test runs or its end is not yet reported"
+
 # Reset state of each domain, seen by the other
 [[crossing]]
 scheme = "synchroniser"
@@ -139,8 +147,8 @@ reason = "the configuration set is held unchanged from the request's rise to the
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.mask_hold"]
-to = ["u_regs.mask_row", "u_regs.mask_write", "u_regs.mask_write_data"]
-reason = "the mask access is held unchanged from the request's rise to the acknowledge's fall, and the core loads it on the synchronized request"
+to = ["u_regs.mask_row", "u_regs.mask_write", "u_regs.mask_write_data", "u_regs.mask_row_test"]
+reason = "the mask access or test request is held unchanged from the request's rise to the acknowledge's fall, and the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
