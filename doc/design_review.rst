@@ -5,9 +5,10 @@ The plan was reviewed before design work against the requirements alone, by work
 through it. A second review of the plan added five cases (R2-1 to R2-5), the plan's section on spare
 cells and metal-only changes brought five more (DR-11 to DR-15), and its section on the compact derivative
 seven more (DR-16 to DR-22). A plan for a faster speed grade brought three (DR-23 to DR-25) and was
-withdrawn, and the section on the low-power derivative three more (DR-26 to DR-28). These two reviews have
-parts of their own below. Each row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+withdrawn, the section on the low-power derivative three more (DR-26 to DR-28), and the section on flight
+revision B six (DR-29 to DR-34). These three reviews have parts of their own below. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench
+runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,80 @@ accumulation without a fault. The review found the three cases below.
      - The testbench's bank-enable monitor and ``test=lp_shift`` in the derivative's test patch, and the
        macros' share, bank by bank, in the derivative's power table (run record of the low-power
        derivative)
+
+Review of flight revision B
+---------------------------
+
+The plan's section on flight revision B and its memory test was reviewed against the requirements and the
+whole plan in the same way. The test time, utilization in the frozen outline, channel tracks, setup and hold
+of the added multiplexers and compares, scan shift, back-to-back tests and events during a test without a
+fault were worked through without a fault. The review found the six cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - Band 0's long interval takes 5,120 events in its first 256 ms, imaging is stopped for a test and
+       started again, and 5,120 more arrive. At the long boundary N is 10,240, so with p = 0.5 and k = 5
+       the threshold is 5,373, while no pixel can exceed the 5,120 events swept after the test. Nothing can
+       be flagged, and the report looks normal.
+     - serious
+     - The core clears the four event counts and the full-scale flags in the cycle that starts the test,
+       as a core reset does. The interface states that the reports after a test cover only the events
+       swept after it.
+     - ``test=vectors``, case ``memtest`` (``model/gen_flight_b_cases.py``): events, a test, events again in
+       one interval, with the reports' counts and thresholds against the model, in revision B's test patch
+   * - DR-30
+     - Refusals are decided in the ring domain. A ring reset 300 ring cycles into a test returns the ring's
+       view of the test to idle, and a mask write or a second test command four ring cycles after the
+       release is accepted while the core still tests. The mask row is overwritten by the test, or the mask
+       macro's fail bit is set on a good part.
+     - serious
+     - The core's test-running level crosses to the ring domain through a two-stage synchronizer
+       (``MEMTEST_STATUS.RUNNING``), and the ring refuses test and mask commands while it is set.
+     - ``test=resets``: three ring resets in mid-test with mask and test commands at the third, fourth and
+       fifth ring edge after the release and at later offsets, all refused, then the result, and a ring reset
+       across the end of the test, after which no command is accepted before the result has arrived
+   * - DR-31
+     - A release counts the main bench alone and needs 14 of 20 control mutants. With one faulty bank, a
+       stuck fail flag of another bank, a stuck checkerboard inversion or an element direction stuck
+       upward changes nothing that the planned runs check, and none of these mutants is equivalent.
+     - serious
+     - Two fault runs over disjoint sets of macros, each checking the exact fail bits and the pass bit, a
+       fault that only the checkerboard finds and one that only a down element finds, and the exact cycle
+       count checked.
+     - ``test=energy`` (faults in S0, S2, L0, L2 and the mask macro) and ``test=ticks`` (S1, S3, L1, L3), each
+       checking the exact ``FAIL`` bits and ``PASS``; the cycle count in every test; sign-off's ``mutants`` by
+       the main bench alone (run record of flight revision B)
+   * - DR-32
+     - A lane writes three cycles after its read command. With the first element at one word a cycle, word 0
+       is written in cycle c + 3 but read by the next element in c + 1, so the solid pass reads the
+       checkerboard and every fail bit is set on a good part.
+     - minor
+     - No word is read before every earlier write to it has landed, across element boundaries too. Three
+       idle cycles follow M0, and the read-write elements take four cycles a word (specification, Flight
+       revision B).
+     - The passing test on fault-free models in ``test=vectors`` and the other runs, each with ``CYCLES``
+       18,441 and ``PASS`` set
+   * - DR-33
+     - The test adds core-clock and ring-clock flip-flops and B's tree is built anew. The last new layout in
+       this outline first came out at 2.846 ns of late-derated insertion against 2.7 ns and needed its trunk
+       sized.
+     - minor
+     - B takes the low-power derivative's trunk sizing, and its insertion and skew are measured on B.
+     - The project's clock tree check on B at every corner: 2.321 ns of insertion and 0.528 ns of skew at the
+       slow corner (run record of flight revision B)
+   * - DR-34
+     - With the tick held until the test ends, a tick one cycle after a test starts is reported about
+       18,950 cycles later, against 540.
+     - minor
+     - An interval in which a test has started holds no event, so a tick during the test is answered by a
+       blank scan with the usual timing and zeros in place of the bank words, while the test goes on.
+     - ``test=latency``: long and short ticks during a test, and one whose scan outlasts the test, with the
+       blank reports against the model and the worst latency, 520 cycles, against 540
