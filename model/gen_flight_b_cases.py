@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ibt_model as ibt
 from gen_cases import IMAGING, random_mask, significance
-from gen_eco_cases import EcoCase, report_of
+from gen_eco_cases import EcoCase, pixel_of, report_of
 from ibt_model import CONTROL, OP_MEMORY_TEST
 
 GENERATOR = "model/gen_flight_b_cases.py"
@@ -31,6 +31,15 @@ class KeptCountsModel(ibt.IbtModel):
         counts = [list(row) for row in self.counts]
         super().start_memory_test()
         self.counts = counts
+
+
+class KeptFlagsModel(ibt.IbtModel):
+    """Revision B with the full-scale flags kept over a memory test, which erases the images."""
+
+    def start_memory_test(self):
+        flags = [list(row) for row in self.full_scale]
+        super().start_memory_test()
+        self.full_scale = flags
 
 
 class FlightBCase(EcoCase):
@@ -102,7 +111,61 @@ def case_memtest():
     return case, "images and counts erased by a memory test between two parts of an interval (DR-29)"
 
 
-CASES = (case_memtest,)
+def case_fullscale_memtest():
+    case = FlightBCase("fullscale_memtest", 32)
+    rows = random_mask(case.rng)
+    case.mask(rows)
+    case.configure(IMAGING)
+
+    # One word of each band as (bank, address), its low pixel at 65,535 in both the short and the long bank
+    places = ((1, 8 * 5 + 3), (2, 256 + 8 * 20 + 6))
+    pixels = [pixel_of(*place)[0] for place in places]
+
+    def fill_to_full_scale():
+        # Preload both images of both bands, then sweep increments into the full pixels
+        for interval in range(2):
+            for bank, address in places:
+                case.preload(interval, bank, address, 1000, 65_535)
+        for band in range(2):
+            for count in range(2):
+                case.covering_event(band, [pixels[band]], [], case.rng.randint(*ENERGIES[band]),
+                                    case.rng.randrange(200))
+            for count in range(3):
+                case.random_event(band, ENERGIES, case.rng.randrange(200))
+
+    # Control interval without a test: all four images report full scale
+    fill_to_full_scale()
+    control = case.tick(long_boundary=True)
+    for interval in range(2):
+        for band in range(2):
+            fields = report_of(control, interval, band)
+            assert fields["full_scale"] == 1 and fields["peak"] == 65_535, fields
+            assert (fields["peak_x"], fields["peak_y"]) == pixels[band], fields
+
+    # The same again, with the flags set when the memory test starts
+    fill_to_full_scale()
+    assert case.model.full_scale == [[True, True], [True, True]]
+    case.memory_test()
+
+    # Reload the mask and image a short interval, then a long boundary
+    case.mask(rows)
+    case.register(CONTROL, IMAGING)
+    offer(case, 4, 4, pixels[0], 0)
+    short = case.tick()
+    offer(case, 4, 4, pixels[0], 0)
+    after = case.tick(long_boundary=True)
+
+    # Every report after the test is clear of full scale and counts its own events alone
+    for fields in (report_of(short, 0, 0), report_of(short, 0, 1), report_of(after, 0, 0), report_of(after, 0, 1)):
+        assert fields["full_scale"] == 0 and fields["events"] == 4 and fields["peak"] < 8, fields
+    for band in range(2):
+        fields = report_of(after, 1, band)
+        assert fields["full_scale"] == 0 and fields["events"] == 8 and fields["peak"] < 12, fields
+    return case, "full-scale flags set in all four images when a memory test starts, and clear after it"
+
+
+# Each case with the faulty model whose reports it must not match
+CASES = ((case_memtest, KeptCountsModel), (case_fullscale_memtest, KeptFlagsModel))
 
 
 def replay(case, model):
@@ -116,15 +179,15 @@ def main():
     options = parser.parse_args()
     os.makedirs(options.output, exist_ok=True)
 
-    for build in CASES:
+    for build, faulty in CASES:
         case, purpose = build()
         length = case.finish()
 
-        # Check that the case tells a test that keeps the counts from one that clears them
-        kept = replay(case, KeptCountsModel(saturate=True, consecutive=True, revision_b=True))
-        assert kept != case.model.reports, "case %s does not depend on the counts cleared by the test" % case.name
+        # Check that the case tells the faulty model from revision B
+        faulty_reports = replay(case, faulty(saturate=True, consecutive=True, revision_b=True))
+        assert faulty_reports != case.model.reports, "case %s does not tell revision B from %s" % (case.name, faulty.__name__)
         case.write(options.output, purpose)
-        print("case %-12s %4d events %3d boundaries %3d reports  about %7d clk cycles"
+        print("case %-17s %4d events %3d boundaries %3d reports  about %7d clk cycles"
               % (case.name, case.events, case.ticks, len(case.model.reports), length))
     return 0
 

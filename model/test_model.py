@@ -791,7 +791,9 @@ def test_flight_b_cases():
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         check("gen_flight_b_cases.py runs", generated.returncode == 0, generated.stdout)
         names = sorted(os.listdir(output)) if os.path.isdir(output) else []
-        check("the generator writes the memtest case only", names == ["memtest.expect", "memtest.stim"], names)
+        check("the generator writes the memtest and fullscale_memtest cases",
+              names == ["fullscale_memtest.expect", "fullscale_memtest.stim", "memtest.expect", "memtest.stim"],
+              names)
         if not names:
             return
         stimulus = os.path.join(output, "memtest.stim")
@@ -809,6 +811,23 @@ def test_flight_b_cases():
             replayed = False
         check("the flight database's model refuses the memtest case", not replayed)
 
+        # Replay fullscale_memtest with and without the full-scale flags cleared by the test
+        operations = list(map(ibt.decode_operation,
+                              ibt.read_hex_words(os.path.join(output, "fullscale_memtest.stim"))))
+        expected = ibt.read_hex_words(os.path.join(output, "fullscale_memtest.expect"))[:-1]
+        kept = gen_flight_b_cases.KeptFlagsModel(saturate=True, consecutive=True, revision_b=True)
+        check("fullscale_memtest replays to its reports, and not with the full-scale flags kept over the test",
+              ibt.run_stimulus(operations, flight_b()) == expected and ibt.run_stimulus(operations, kept) != expected)
+        test = [operation[0] for operation in operations].index(ibt.OP_MEMORY_TEST)
+        model = flight_b()
+        ibt.run_stimulus(operations[:test], model)
+        check("fullscale_memtest holds one memory test, started with all four full-scale flags set",
+              [operation[0] for operation in operations].count(ibt.OP_MEMORY_TEST) == 1
+              and model.full_scale == [[True, True], [True, True]], model.full_scale)
+        flags = [ibt.decode_report(word)["full_scale"] for word in expected]
+        check("fullscale_memtest reports full scale in all four images before the test and in none after it",
+              flags[:4] == [1] * 4 and flags[4:] == [0] * (len(flags) - 4), flags)
+
         # Apply the bench patches in revision B's order, and compare the patched case with the generated one
         patch = os.path.join(REPOSITORY, "eco", "flight_b_tests.patch")
         if not os.path.exists(patch):
@@ -820,10 +839,13 @@ def test_flight_b_cases():
         for patch_name in ("eco1_tests.patch", "eco2_tests.patch", "flight_b_tests.patch"):
             apply_patch(patched, patch_name)
         _, mismatch, errors = filecmp.cmpfiles(output, os.path.join(patched, "tests", "cases"), names, shallow=False)
-        check("the patched bench's memtest case equals the generated one", not mismatch and not errors,
-              mismatch + errors)
+        check("the patched bench's memtest and fullscale_memtest cases equal the generated ones",
+              not mismatch and not errors, mismatch + errors)
         with open(os.path.join(patched, "tb", "vector_cases.txt")) as file:
             check("the patched bench replays memtest among its vector cases", "memtest" in file.read().split())
+        with open(os.path.join(patched, "tb", "ibt_tb_tests.sv")) as file:
+            check("the patched bench runs case fullscale_memtest",
+                  'run_vector_case("fullscale_memtest")' in file.read())
         found = identifier_of(os.path.join(patched, "tb", "ibt_tb_pkg.sv"))
         check("the patched bench holds ID 0x49425403", found == 0x4942_5403, found)
 

@@ -12,6 +12,13 @@ synth = "$b/synth/hortensia_ibt.v"
 def = "$b/final.def"
 gds = "$b/final.gds"
 
+# Full-scale pixels, reached by preloading the bank models, since 65,535 sweeps into one pixel take
+# 16.8 million cycles. The second case sets the full-scale flags and then runs a memory test.
+[[extra_bench]]
+top = "ibt_fullscale_tb"
+files = ["build/flight_b/tb/ibt_tb_ports.sv", "build/flight_b/tb/ibt_tb_pkg.sv", "build/flight_b/tb/ibt_tb_bench.sv", "build/flight_b/tb/ibt_tb_tests.sv", "build/flight_b/tb/ibt_port_checks.sv", "build/flight_b/tb/ibt_tb.sv", "build/flight_b/tb/ibt_fullscale_tb.sv"]
+plusargs = ["+test=fullscale +vector_root=build/flight_b/", "+test=fullscale_memtest +vector_root=build/flight_b/"]
+
 # Functional mode, test controls held inactive
 [[mode]]
 name = "func"
