@@ -268,6 +268,15 @@ low-power-figures:
 	grep -c "not judged" $(LOW_POWER_FIGURES).new | grep -qx 3
 	mv $(LOW_POWER_FIGURES).new $(LOW_POWER_FIGURES)
 
+# Power of revision B while its memory test runs: sign-off's power on the window of the vectors run in
+# which the test runs on fault-free models, with the table by group
+FLIGHT_B_TEST_POWER = build/signoff/$(FLIGHT_B_NAME)_memtest
+.PHONY: flight-b-test-power
+flight-b-test-power: $(FLIGHT_B_DIR)/final.def $(FLIGHT_B_DIR)/tb/.patched
+	signoff run signoff/$(FLIGHT_B_NAME)_memtest.toml --only power -j $(FLIGHT_B_THREADS) --out $(FLIGHT_B_TEST_POWER)
+	python3 scripts/power_table.py --level "Memory test" $(FLIGHT_B_TEST_POWER)/report.json \
+	  $(FLIGHT_B_TEST_POWER)/power/instances.tsv
+
 # Worst paths into the memory test's endpoints of revision B, setup at the slow corner and hold at the
 # fast one, on sign-off's parasitics
 FLIGHT_B_PATHS = $(FLIGHT_B_DIR)/checks/memory_test_paths

@@ -38,6 +38,10 @@ the database:
      - Low-power derivative ``hortensia_ibt_low_power``, the flight function in the flight part's outline
        with the bank accesses cut, which reads ``ID`` as 0x49425420
      - ``build/low_power/views``
+   * - ``flight_b``
+     - Flight revision B ``hortensia_ibt_flight_b``, the flight function with a memory test of the SRAM
+       macros in the flight part's outline, which reads ``ID`` as 0x49425403
+     - ``build/flight_b/views``
 
 Two databases are handed over: the engineering model (``LEVEL=base``) and, for the flight part, metal
 revision A1 (``LEVEL=flight_a1``). From release 1.1 on, A1 replaces the flight database before it, whose
@@ -67,6 +71,17 @@ description, on which the derivative's layout timed ``scan_en``. Its views were 
 (``make check-views LEVEL=low_power``): every clock-to-output
 arc lies within 9.2 ps (slow) and 6.7 ps (fast) of the flat figure, and every port slack equals sign-off's,
 on the layout whose sign-off ``runs/low_power.rst`` gives.
+
+Flight revision B is the flight database that is handed over for a new mask set, with the same set of
+views. Its cell keeps the name ``hortensia_ibt``, the flight part's outline and every pin at its released
+place, so its views replace A1's in a top level without a change of netlist or floorplan. It adds the
+memory test and its registers ``MEMTEST_COMMAND`` (0x14) and ``MEMTEST_STATUS`` (0x15), and otherwise
+behaves as A1 apart from ``ID``. Its power on the testbench's workload at the typical corner is 81.63 mW,
+0.68 mW above A1's (``runs/flight_b.rst``). Its clock arrives a little earlier than A1's: sign-off's mean
+``clk`` arrival at its registers is 2.046 ns (slow), 1.311 ns (typical) and 0.891 ns (fast), and
+``ring_clk`` 1.176, 0.748 and 0.507 ns. Its views were checked like the others (``make check-views
+LEVEL=flight_b``): every clock-to-output arc lies within 10.0 ps (slow) and 8.0 ps (fast) of the flat
+figure, and every port slack equals sign-off's, on the layout whose sign-off ``runs/flight_b.rst`` gives.
 
 ``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 
@@ -254,6 +269,13 @@ both clocks at 25 MHz. ``test_mode`` also bypasses both reset synchronizers, so 
 registers' resets directly from ``rst_n`` and ``ring_rst_n``. In functional operation both must be low.
 ``scan_en`` is buffered inside the block, so a single driver at the pin serves. The SRAMs are disabled
 while ``scan_en`` is high, and their built-in self-test inputs are tied inactive.
+
+Scan does not reach the SRAM arrays. In flight revision B, test them with the block's memory test, which
+runs at speed in functional mode: with the chip in functional mode and both clocks at their functional
+rates, follow the production test sequence of the interface description (Memory test). It takes 18,441
+``clk`` cycles (153.7 us at 120 MHz) after the sweeps in flight, and ``MEMTEST_STATUS`` then names each
+failing macro. It covers the port A reads and port B writes of the banks and the mask macro's port, the
+paths that imaging uses. Load the mask again after the test.
 
 Ring node
 ---------

@@ -74,6 +74,23 @@ hortensia_ibt_flight_a1,setup_slack_ns,0.739982
 hortensia_ibt_flight_a1,synth_cells,26136
 hortensia_ibt_flight_a1,timed_endpoints,48165
 hortensia_ibt_flight_a1,wire_length_um,2.30077e+06
+hortensia_ibt_flight_b,bench_events_per_s,468769
+hortensia_ibt_flight_b,bench_memtest_from_ns,9804
+hortensia_ibt_flight_b,bench_memtest_to_ns,149804
+hortensia_ibt_flight_b,bench_report_latency_cycles,520
+hortensia_ibt_flight_b,cell_area_um2,839726
+hortensia_ibt_flight_b,core_area_um2,3.94258e+06
+hortensia_ibt_flight_b,die_area_um2,4.03015e+06
+hortensia_ibt_flight_b,excepted_endpoints,17274
+hortensia_ibt_flight_b,exceptions,12
+hortensia_ibt_flight_b,hold_slack_ns,0.042861
+hortensia_ibt_flight_b,max_delays_ns,8
+hortensia_ibt_flight_b,period_ns,8.333
+hortensia_ibt_flight_b,power_mw,81.6327
+hortensia_ibt_flight_b,setup_slack_ns,0.58338
+hortensia_ibt_flight_b,synth_cells,27253
+hortensia_ibt_flight_b,timed_endpoints,49269
+hortensia_ibt_flight_b,wire_length_um,2.61199e+06
 hortensia_ibt_low_power,bench_events_per_s,468769
 hortensia_ibt_low_power,bench_report_latency_cycles,522
 hortensia_ibt_low_power,cell_area_um2,847383

@@ -14,12 +14,12 @@ image banks and one 64x64 mask SRAM.
 The picture shows metal revision A1 of the flight database, the level that is handed over for the flight
 part, drawn from its GDS with Metal5 and the TopMetal1 supply straps: the eight image banks in two columns
 with channels A and B, the spine between them, and the mask macro at the spine's north end, each macro
-outlined and named. The compact derivative is drawn the same way in `doc/layout_compact.png`, and the
-low-power derivative in `doc/layout_low_power.png`.
+outlined and named. The compact derivative is drawn the same way in `doc/layout_compact.png`, the
+low-power derivative in `doc/layout_low_power.png`, and flight revision B in `doc/layout_flight_b.png`.
 
 ## Levels
 
-The block comes in four databases and two derivatives. The engineering model is built by the layout
+The block comes in four databases, two derivatives and a flight stepping with a memory test. The engineering model is built by the layout
 flow from the frozen RTL. ECO 1 (flight stepping) makes every pixel increment hold at 65,535 instead of wrapping, and the flight
 database adds ECO 2 on top, so that a rate trigger fires only on two consecutive compared bins over its
 threshold. Each ECO is an RTL patch in `eco/` and a scripted stage on the routed database of the level
@@ -45,6 +45,14 @@ every idle bank port holds `MEN`, `WEN` and `REN` low. Its RTL patches, a layout
 facing its long bank across one channel half, a sized clock trunk and a `scan_en` tree timed at the shift
 rate are in `runs/low_power.rst`.
 
+Flight revision B `hortensia_ibt_flight_b` is a full-layer stepping of the flight part with `ID`
+0x49425403 that adds a production test of the nine SRAM arrays, which scan does not reach. Software starts
+it over the ring (`MEMTEST_COMMAND`, `MEMTEST_STATUS`); it runs March C- with a checkerboard and then a
+solid background through the banks' and the mask macro's functional ports in exactly 18,441 cycles, names
+each failing macro, and leaves every word zero. It is laid out in the flight part's outline with every pin
+at its released place, and for a new mask set it is the flight database that is handed over
+(`runs/flight_b.rst`).
+
 | Level | Sign-off configuration | Build | `ID` |
 |---|---|---|---|
 | Engineering model | `signoff/hortensia_ibt.toml` | `make final` | 0x49425401 |
@@ -53,6 +61,7 @@ rate are in `runs/low_power.rst`.
 | Flight, metal revision A1 | `signoff/hortensia_ibt_flight_a1.toml` | `make flight_a1` | 0x49425402 |
 | Compact derivative | `signoff/hortensia_ibt_compact.toml` | `make compact` | 0x49425410 |
 | Low-power derivative | `signoff/hortensia_ibt_low_power.toml` | `make low-power` | 0x49425420 |
+| Flight revision B | `signoff/hortensia_ibt_flight_b.toml` | `make flight-b` | 0x49425403 |
 
 ## Targets and results
 
@@ -69,30 +78,30 @@ check-clock-tree`) with the 5% derate on sign-off's parasitics. Slack is the wor
 125 C), typical and fast corners and both modes, with extracted parasitics, 5% derates and 0.25 ns setup
 and 0.05 ns hold uncertainty.
 
-| Target | Limit | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Low power | Measured by |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | +0.794 ns | sign-off `slack` |
-| Hold | >= 0 in every mode and corner (+0.030 ns kept for the ECOs) | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | +0.074 ns | sign-off `slack` |
-| Ring clock and scan shift | 80 ns, 40 ns | met | met | met | met | met | met | sign-off `slack` |
-| Clock insertion delay, late-derated | <= 2.7 ns at every corner | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | 2.418 ns (slow), after the trunk sizing | `scripts/clock_tree.py` |
-| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | 0.520 ns (slow) | `scripts/clock_tree.py` |
-| Utilization at the floorplan | 46% | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% against its own 54.3% | 46.64% in the flight outline, against its own 46.6% | `scripts/floorplan_utilization.py` |
-| Outline | about 1.4:1, frozen at RTL freeze | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | as the flight part, pins at their released places | sign-off `goals` (`die_area_um2`), `frozen` |
-| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | met | met | met | met | met | met | sign-off `routing`, `scripts/check_gds.py` |
-| Static IR drop | <= 3% per rail | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | sign-off `ir` |
-| Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
-| Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 522 cycles | testbench `latency` |
-| Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench alone, which a release counts (release 1.3, commit 7525c37); 90.0%, 75.0% with its extra bench (recorded run) | sign-off `mutants` |
-| Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | same | same | sign-off `placement` |
-| Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | 26,135 and 24,721 | 27,106 and 25,712 | synthesis, sign-off `size` |
-| Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout; ports, their edges and their order as released | new layout; ports, their edges and their order as released | sign-off `frozen`, `goals` |
-| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | 43 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | 39 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | `scripts/count_spares.py` |
-| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | not applicable | not applicable | sign-off `frozen` (`base_layers`, `layers`) |
-| Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | proved | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1`, `equivalence-compact`, `equivalence-low-power` |
-| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own (release 1.3) | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
-| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | `make check-views LEVEL=...` |
-| Power | none given; the low-power derivative at most 45 mW | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW with the banks' edges priced with their enables together; goal at most 45 mW | sign-off `power`, `workload` run, typical corner; `scripts/bank_power.py` |
+| Target | Limit | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Low power | Flight B | Measured by |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | +0.794 ns | +0.583 ns | sign-off `slack` |
+| Hold | >= 0 in every mode and corner (+0.030 ns kept for the ECOs) | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | +0.074 ns | +0.043 ns | sign-off `slack` |
+| Ring clock and scan shift | 80 ns, 40 ns | met | met | met | met | met | met | met | sign-off `slack` |
+| Clock insertion delay, late-derated | <= 2.7 ns at every corner | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | 2.418 ns (slow), after the trunk sizing | 2.321 ns (slow), with the low-power derivative's trunk sizing | `scripts/clock_tree.py` |
+| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | 0.520 ns (slow) | 0.528 ns (slow) | `scripts/clock_tree.py` |
+| Utilization at the floorplan | 46% | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% against its own 54.3% | 46.64% in the flight outline, against its own 46.6% | 46.48% in the flight outline, against its own 46.5% | `scripts/floorplan_utilization.py` |
+| Outline | about 1.4:1, frozen at RTL freeze | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | as the flight part, pins at their released places | as the flight part, pins at their released places | sign-off `goals` (`die_area_um2`), `frozen` |
+| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | met | met | met | met | met | met | met | sign-off `routing`, `scripts/check_gds.py` |
+| Static IR drop | <= 3% per rail | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | 0.081% | sign-off `ir` |
+| Sustained sweep rate | >= 468,000 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | 468,769 events/s | testbench `workload` |
+| Report latency, tick to last short report | <= 540 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 520 cycles | 522 cycles | 520 cycles, and within 540 for ticks during a memory test | testbench `latency` |
+| Coverage of the RTL by the testbench | >= 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control logic | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench alone, which a release counts (release 1.3, commit 7525c37); 90.0%, 75.0% with its extra bench (recorded run) | 93.3%, 80.0% by the main bench alone | sign-off `mutants` |
+| Macro area | >= 1,255,000 um2 | 1,255,690 um2 | same | same | same | same | same | same | sign-off `placement` |
+| Size | at most 62,000 cells; the plan's 31,000, corrected to the measured count | 26,061 cells after synthesis, 24,727 logic cells | 26,123 and 24,756 | 26,144 and 24,816 | 26,136 and 24,773 | 26,135 and 24,721 | 27,106 and 25,712 | 27,253 and 25,849 | synthesis, sign-off `size` |
+| Cells changed by the level | ECOs: at most 500 moved; A1: none added, removed, moved or resized | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout; ports, their edges and their order as released | new layout; ports, their edges and their order as released | new layout; ports, their edges and their order as released | sign-off `frozen`, `goals` |
+| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | 43 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | 39 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | 39 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | `scripts/count_spares.py` |
+| Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | not applicable | not applicable | not applicable | sign-off `frozen` (`base_layers`, `layers`) |
+| Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | proved | proved | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1`, `equivalence-compact`, `equivalence-low-power`, `equivalence-flight_b` |
+| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own (release 1.3) | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own | clean (main rules); LVS clean | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
+| Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | within 10.0 ps and 8.0 ps | `make check-views LEVEL=...` |
+| Power | none given; the low-power derivative at most 45 mW | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW with the banks' edges priced with their enables together; goal at most 45 mW | 81.63 mW | sign-off `power`, `workload` run, typical corner; `scripts/bank_power.py` |
 
 The SRAM figures rest on the kit's Liberty views of the macros, which are models, not measurements.
 
@@ -135,13 +144,27 @@ Closed:
   shift rate with a tree of 1,232 cells, 39 three-tie spare clusters, its power by step, the kit's extra
   DRC rules on it and on the compact derivative, and its sign-off with the release bars in release 1.3
   (`runs/low_power.rst`, `runs/drc_extra_rules.rst`, `runs/release_1.3.rst`);
-- layout digests of the five released levels, checked by each level's rule and by `make signoff`, and
+- layout digests of the six released levels, checked by each level's rule and by `make signoff`, and
   guards that keep the derivatives and the flow's layout rules out of the released levels' folders
   (`runs/layout_digest.rst`);
 - the cause of the spare step's routing failures at release 1.1, spares placed under design nets' Metal2,
-  and a placement rule that removes it (`runs/spares_convergence.rst`).
+  and a placement rule that removes it (`runs/spares_convergence.rst`);
+- flight revision B: the memory test in the specification and the interface description, its RTL patch
+  with the test sequencer, the lanes' compares and the blank scans, the reference model, its test patch
+  with faults forced in the macros' models over two disjoint sets of macros, review findings DR-29 to DR-34
+  with their tests, its layout in the flight outline with the released pins, its power against A1's, its
+  views, and its sign-off with the release bars run on its own (`runs/flight_b.rst`);
+- the low-power derivative as a released level, with its layout digest and guarded folders, so that
+  `make signoff` compares six digests (`runs/layout_digest.rst`).
 
 Open or left as they are:
+- revision B's main bench catches 28 of 30 mutants and 16 of 20 in control logic; the survivors are argued
+  equivalent, not proved; two scratch mutations of the test logic survive the twelve runs (M0's direction,
+  which no March C- result shows, and a blank scan that ends with the test), and a third (the full-scale
+  flags kept over a test) is caught only by B's extra bench, which a release does not count
+  (`runs/flight_b.rst`);
+- revision B's twelve runs took 42 s together in one sign-off run on a loaded machine, over the 40 s that
+  sign-off asks of them; the check passed with a note;
 - the low-power derivative's control-logic mutants pass the release bar with no margin (14 of 20 by the
   main bench); four survivors are equivalent and two change only a clock window (the scan clock enable,
   and a short lane's clock enable, which reaches the ports only through a full-scale flag 16.8 million
@@ -192,16 +215,16 @@ which runs what CI runs on every landing: the reference model checks, the unit b
 coverage and mutation testing on the RTL (through the sign-off command), synthesis and layout through
 detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the constraints, and the same placement, floorplan and scan targets,
-utilization check and early sign-off for each derivative. It ends with a line "ci: N passed,
+utilization check and early sign-off for each derivative and for flight revision B. It ends with a line "ci: N passed,
 N failed" (`THREADS` sets the count, 8 by default; `runs/release_1.3.rst` gives the time of the last run).
-`make signoff` rebuilds all six levels from the RTL to GDS, runs the whole sign-off on each, three runs
+`make signoff` rebuilds all seven levels from the RTL to GDS, runs the whole sign-off on each, three runs
 side by side at five cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks on
-each, and compares the five released layouts with their digests. Each level writes its own verdict line;
-`make signoff-compact` and `make signoff-low-power` run one derivative alone. Add `SIGNOFF_ARGS=--release`
+each, and compares the six released layouts with their digests. Each level writes its own verdict line;
+`make signoff-compact`, `make signoff-low-power` and `make signoff-flight-b` run one level alone. Add `SIGNOFF_ARGS=--release`
 for the release bars; `runs/release_1.3.rst` gives the time and the peak memory. The Makefile's default layout thread counts
 (`THREADS=8` for the flow, `ECO_THREADS=4` for the ECO stages and A1) are the ones that built the released
 databases, so `make signoff` with its defaults rebuilds them and their digest checks pass.
-`make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`, `low_power`) then writes a level's hand-off
+`make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`, `low_power`, `flight_b`) then writes a level's hand-off
 views, and `make check-views` checks them.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
@@ -216,13 +239,13 @@ checkout if you want results to survive a fresh clone.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/` | Self-checking top-level testbench, twelve runs |
-| `eco/` | The two ECOs, metal revision A1 and the two derivatives: RTL and test patches, the scripted layout stages, the spare step, the released levels' layout digests and the flight database's cell digest, their design descriptions |
+| `eco/` | The two ECOs, metal revision A1, the two derivatives and flight revision B: RTL and test patches, the scripted layout stages, the spare step, the released levels' layout digests and the flight database's cell digest, their design descriptions |
 | `model/` | Reference model, its checks, and the generators of the model vectors |
 | `tests/cases/` | Model vectors that the testbench replays |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and for the flow (`hortensia_ibt.sdc`) |
-| `flow/` | Flow settings (`config.mk`, and `compact.mk` and `low_power.mk` for the derivatives), the released pin order, and the floorplan, macro, pin, power grid, scan and repair scripts |
+| `flow/` | Flow settings (`config.mk`, and `compact.mk`, `low_power.mk` and `flight_b.mk` for the derivatives and revision B), the released pin order, and the floorplan, macro, pin, power grid, scan and repair scripts |
 | `scripts/` | The project's own checks of the placed and finished layout |
-| `signoff/` | Sign-off configurations of the six levels and the locked limits |
+| `signoff/` | Sign-off configurations of the seven levels, revision B's power configuration for its memory test, and the locked limits |
 | `tools/` | Everything that names the design tools, with their versions |
 | `doc/` | Specification, interface, integration notes, design review, ECO plan |
 | `runs/` | Table of runs and a record of each run that decided something |
