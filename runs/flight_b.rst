@@ -240,7 +240,8 @@ Power
 -----
 
 Sign-off's ``power`` at the typical corner on the locked workload reads 81.63 mW for B against 80.95 mW for
-A1 (``runs/flight_b_power.rst``, written by ``make flight-b-figures``). The test adds 0.68 mW while it is
+A1 (``runs/flight_b_power.rst``, written by ``make flight-b-figures`` from A1's whole sign-off run of
+release 1.3 and B's run with the release bars below). The test adds 0.68 mW while it is
 idle: 0.31 mW in the clock network, 0.14 mW in flip-flops and 0.24 mW in gates, within the plan's 1 mW. The
 banks are unchanged, and the bank repricing (``scripts/bank_power.py``) changes neither total, because the
 flight wrapper's ``A_REN`` and ``B_WEN`` are tied high.
