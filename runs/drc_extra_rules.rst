@@ -367,3 +367,40 @@ layouts. The density rules gave 47 markers on the compact derivative and 75 on t
 (76 on the engineering model at release 1.0), all from the missing fill: ``M1Fil.h`` to ``M5Fil.h`` by
 window (compact 39, low power 67) and one each of ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c`` and
 ``TM2.c``. Neither kind is fixed or waived, for the reasons above.
+
+Release 1.4: flight revision B
+------------------------------
+
+The script ran unchanged on the GDS of revision B's layout (MD5 a3dd757e..., the layout that its sign-off
+with the release bars judged, ``runs/flight_b.rst``), on five pinned cores beside other work::
+
+    python3 scripts/drc_extra.py --gds build/drc_extra_flight_b/hortensia_ibt.gds --top hortensia_ibt \
+        --out build/drc_extra_flight_b/run --cores 5 --limit-minutes 150
+
+Every group finished with no marker, in 104 minutes (08:32 to 10:16)::
+
+    group        mode  threads rules layers state                   minutes  peak GB  markers
+    latchup_c1   tiled       4     1     23 finished                   38.8     2.88        0
+    latchup_a    deep        1     1     55 finished                   77.2     2.68        0
+    latchup_d    deep        1     1     18 finished                   57.7     3.31        0
+    latchup_d1   deep        1     1     66 finished                   54.8     3.50        0
+    implant      deep        1    28     85 finished                   61.5     3.42        0
+    metal        flat        1    15     27 finished                   24.0     4.82        0
+    latchup_c    deep        1     1     22 finished                   20.2     2.61        0
+    active       deep        1    14    106 finished                   17.4     2.38        0
+    contact      deep        1    18     60 finished                   14.8     3.07        0
+    well         deep        1    24     80 finished                   10.3     2.11        0
+    device       deep        1    39     84 finished                    6.7     2.23        0
+    slit         deep        1    44     63 finished                    4.0     1.39        0
+    pad_seal     deep        1    47    167 finished                    4.6     0.94        0
+    via          deep        1     8     26 finished                    3.1     1.02        0
+    filler       deep        1    30     11 finished                    0.3     0.72        0
+
+    drc_extra: PASS, every group finished without markers
+
+The deck's off-grid and density tables ran with the kit's runner on the same GDS, as for the derivatives.
+The off-grid table gave 1,024 ``metal1_pin_Offgrid`` markers, all in the cell of the kit's mask SRAM
+(at y 33.6 to 34.2 um of that cell, its pin row), as on every earlier layout. The density rules gave 75
+markers, all from the missing fill: ``M1Fil.h`` 4, ``M2Fil.h`` 17, ``M3Fil.h`` 13, ``M4Fil.h`` 13 and
+``M5Fil.h`` 20 by window, and one each of ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c`` and ``TM2.c``.
+Neither kind is fixed or waived, for the reasons above.
