@@ -99,7 +99,7 @@ and 0.05 ns hold uncertainty.
 | Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | none | none | 39 clusters, 8 in the ring region, 8 in the rate-trigger region | same, 11 spares used | 43 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | 39 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | 39 clusters of 13 with three tie nets of at most 8 loads, 8 in the ring region, 8 in the rate-trigger region | `scripts/count_spares.py` |
 | Layers changed by the level | A1: metal only, every other layer held | not applicable | not applicable | not applicable | Metal1, Via1, Metal2, Via2, Metal3 | not applicable | not applicable | not applicable | sign-off `frozen` (`base_layers`, `layers`) |
 | Equivalence | routed netlist equal to its RTL | proved | proved | proved, with the spares | proved | proved | proved | proved | sign-off `equiv`, `rtl`; `make equivalence`, `equivalence-eco1`, `equivalence-flight`, `equivalence-flight_a1`, `equivalence-compact`, `equivalence-low-power`, `equivalence-flight_b` |
-| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own (release 1.3) | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own | clean (main rules); LVS clean | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
+| DRC and LVS | no marker | clean (main rules, as a release of a block over 10,000 cells takes them); LVS clean | same | same | same, and the 272 extra rules clean in a run of their own | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own (release 1.3) | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own | clean (main rules); LVS clean; the 272 extra rules clean in a run of their own | sign-off `drc`, `lvs`; `scripts/drc_extra.py` |
 | Hand-off views | agree with the layout and sign-off | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at 1.0 before the spares; not written again, since A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | within 10.0 ps and 8.0 ps | `make check-views LEVEL=...` |
 | Power | none given; the low-power derivative at most 45 mW | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW with the banks' edges priced with their enables together; goal at most 45 mW | 81.63 mW | sign-off `power`, `workload` run, typical corner; `scripts/bank_power.py` |
 
@@ -186,9 +186,10 @@ Open or left as they are:
   which no sign-off mode times and no assertion checks, and its equivalence of long pixels with the
   flight part's needs short intervals under about 140 ms, which the specification states;
 - the kit's DRC with its extra rules runs outside sign-off (`make drc-extra`, `scripts/drc_extra.py`):
-  all 272 extra rules finished with no marker on A1 (release 1.1) and on both derivatives (release 1.3);
-  the deck's density tables give 47 to 76 markers on each layout (the block has no fill) and its off-grid
-  table 1,024 pins inside the kit's mask SRAM, neither fixed nor waived (`runs/drc_extra_rules.rst`);
+  all 272 extra rules finished with no marker on A1 (release 1.1), on both derivatives (release 1.3) and
+  on flight revision B (release 1.4); the deck's density tables give 47 to 76 markers on each layout (the
+  block has no fill) and its off-grid table 1,024 pins inside the kit's mask SRAM, neither fixed nor
+  waived (`runs/drc_extra_rules.rst`);
 - five sign-off runs side by side filled the machine's 47 GB and lost a process to the out-of-memory
   killer, so `make signoff` runs three at a time; release 1.3's run then peaked at 42.3 of 48.3 GB, a
   margin of 6 GB (`runs/release_1.2.rst`, `runs/release_1.3.rst`);
