@@ -314,3 +314,19 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - not read
+   * - `Flight revision B <flight_b.rst>`_, flight function with the ID patch alone in B's settings
+     - Global route
+     - placement +0.729
+     - 0.00
+     - placement -0.680 (before repair)
+     - 19 tracks on 18 edges, all with free tracks
+     - not routed
+     - 46.07% at the floorplan
+   * - `Flight revision B <flight_b.rst>`_, with the memory test
+     - GDS, whole sign-off with the release bars (38 minutes at 8 cores), every check passed but ``record``; a recording run wrote the row
+     - global route +0.21, sign-off +0.583
+     - 0.00
+     - sign-off +0.043
+     - 5 tracks on 3 edges, all with free tracks
+     - 0 (router's check)
+     - 839,726 cells, 1,255,690 macros
