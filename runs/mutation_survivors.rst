@@ -297,3 +297,18 @@ logic. Five of them are the released survivors above, in the same RTL, with the 
        extra bench saw the late write in ``lp_sweep_ticks``; it does not count at a release.
 
 None of these is proved by a tool.
+
+Flight revision B
+-----------------
+
+Revision B's RTL adds the memory test, and its test patch adds the test to the main bench's twelve runs,
+with faults forced in the macros' models over two disjoint sets of macros and the status order check of
+the low-power derivative's ``mask`` run. Sign-off's ``mutants`` with the release bars, by the main bench
+alone, caught 28 of 30 over all modules and 16 of 20 in control logic. Two test-logic survivors of the
+first test patch (S0's zero-for-one compare and bit 29 of L3's one-for-zero compare) and ``u_mask.served``
+inverted were caught after the faults were rearranged so that each lane's compare path shows alone, and
+the status order check was added. The survivors left are the released levels' equivalent mutants
+(``word_index`` never reset, ``interval_long`` stuck at 1 twice, ``step[1]`` inverted), ``next_band``
+never reset, and the guard that keeps a test command from flagging full scale, which a test command's zero
+mask bits make redundant. The run record of flight revision B gives the argument for each. None of them is
+proved by a tool.
