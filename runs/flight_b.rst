@@ -198,6 +198,11 @@ fanout of 8 needs at least, and no repair added a cell to it (``scripts/scan_ena
 signed-off layout). ``scripts/hold_cells.py`` counts 1,418 hold cells (893 on SRAM inputs), against 1,250
 on the low-power derivative.
 
+In the routed layout each lane's fail register stands in its half-channel within 35 um of the row of its
+32 capture flip-flops (S0 at (651, 1058) um beside a row at y 1058 to 1066 um), and the placer put the
+test sequencer's 43 flip-flops among the sweep sequencer's, north of the bank columns beside the mask
+macro (x 923 to 1,424 um against 961 to 1,594 um, both at y 1,304 to 1,686 um), read from the DEF.
+
 The worst paths into the test's endpoints (``make flight-b-paths``, sign-off's parasitics, setup at the slow
 corner and hold at the fast one):
 
