@@ -330,3 +330,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - 5 tracks on 3 edges, all with free tracks
      - 0 (router's check)
      - 839,726 cells, 1,255,690 macros
+   * - `Release 1.4 <release_1.4.rst>`_: all seven levels from a clean clone (commit ed9111f)
+     - GDS of each level, whole sign-off with the release bars: SIGNOFF PASS on all seven; own checks passed on all seven; six digests matched; 136 minutes, memory peak 39,931 MB
+     - sign-off +0.741, +0.741, +0.740, +0.740, +0.757, +0.794, +0.583
+     - 0.00
+     - sign-off +0.105, +0.106, +0.105, +0.105, +0.068, +0.074, +0.043
+     - not read
+     - 0 (router's check)
+     - not read

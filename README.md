@@ -107,16 +107,14 @@ The SRAM figures rest on the kit's Liberty views of the macros, which are models
 
 ## Status
 
-Release 1.3 is commit 7525c37 (`runs/release_1.3.rst`). A clean clone of that commit ran
-`make signoff SIGNOFF_ARGS=--release` in 91 minutes: `SIGNOFF PASS` with the release bars on all six
-levels (engineering model, ECO 1, the flight database, A1, the compact derivative and the low-power
-derivative), and the project's own checks passed on each. A first run at commit 150ff0c had failed the
-low-power derivative on `mutants` alone (65% of control-logic mutants by the main bench, bar 70%); commit
-7525c37 adds a check of the order of `STATUS` and `MASK_STATUS` to its `mask` run, which the interface
-description now states, and that brings the main bench to 14 of 20 (`runs/mutation_survivors.rst`).
-The five released levels are unchanged: their DEFs match the committed digests.
-The RTL is frozen; the flight behaviour and the derivatives' functions live only in the patches of `eco/`,
-which the build applies to copies.
+Release 1.4 is commit ed9111f (`runs/release_1.4.rst`). A clean clone of that commit ran
+`make signoff SIGNOFF_ARGS=--release` in 136 minutes, at a memory peak of 39.9 of 48.3 GB: `SIGNOFF PASS`
+with the release bars on all seven levels (engineering model, ECO 1, the flight database, A1, the compact
+derivative, the low-power derivative and flight revision B), the project's own checks passed on each, and
+the six released layouts matched their digests. Revision B's DEF equals the one that its recorded runs
+judged (`runs/flight_b.rst`). The later commits change only the records.
+The RTL is frozen; the flight behaviour, the derivatives' functions and revision B's memory test live only
+in the patches of `eco/`, which the build applies to copies.
 
 Closed:
 - the specification, the interface description with the `ID` of each database, the integration notes
@@ -192,7 +190,8 @@ Open or left as they are:
   waived (`runs/drc_extra_rules.rst`);
 - five sign-off runs side by side filled the machine's 47 GB and lost a process to the out-of-memory
   killer, so `make signoff` runs three at a time; release 1.3's run then peaked at 42.3 of 48.3 GB, a
-  margin of 6 GB (`runs/release_1.2.rst`, `runs/release_1.3.rst`);
+  margin of 6 GB, and release 1.4's seven levels at 39.9 GB (`runs/release_1.2.rst`,
+  `runs/release_1.3.rst`, `runs/release_1.4.rst`);
 - the flight database's and A1's spare clusters keep their two tie cells with 11 and 10 loads, above the
   Liberty fanout limit of 8, and their spare count is held to a limit of 11; sign-off's `electrical`
   check passed them; the derivatives' clusters stay within 8;
@@ -217,12 +216,12 @@ coverage and mutation testing on the RTL (through the sign-off command), synthes
 detailed placement with the checks of the placed design, the equivalence proof of the placed netlist against
 the RTL, the early sign-off of the constraints, and the same placement, floorplan and scan targets,
 utilization check and early sign-off for each derivative and for flight revision B. It ends with a line "ci: N passed,
-N failed" (`THREADS` sets the count, 8 by default; `runs/release_1.3.rst` gives the time of the last run).
+N failed" (`THREADS` sets the count, 8 by default; `runs/release_1.4.rst` gives the time of the last run).
 `make signoff` rebuilds all seven levels from the RTL to GDS, runs the whole sign-off on each, three runs
 side by side at five cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks on
 each, and compares the six released layouts with their digests. Each level writes its own verdict line;
 `make signoff-compact`, `make signoff-low-power` and `make signoff-flight-b` run one level alone. Add `SIGNOFF_ARGS=--release`
-for the release bars; `runs/release_1.3.rst` gives the time and the peak memory. The Makefile's default layout thread counts
+for the release bars; `runs/release_1.4.rst` gives the time and the peak memory. The Makefile's default layout thread counts
 (`THREADS=8` for the flow, `ECO_THREADS=4` for the ECO stages and A1) are the ones that built the released
 databases, so `make signoff` with its defaults rebuilds them and their digest checks pass.
 `make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`, `low_power`, `flight_b`) then writes a level's hand-off
