@@ -73,7 +73,10 @@ Figures of the flight database and A1 are from their whole sign-off runs on the 
 derivative are from its whole sign-off run on the layout of commit a806e79 (`runs/compact.rst`), which release 1.2
 repeated from a clean clone (`runs/release_1.2.rst`). Figures of the low-power derivative are from its
 whole sign-off run on the layout that commit 59ac8a5's settings build (`runs/low_power.rst`), which release
-1.3 repeated from a clean clone (`runs/release_1.3.rst`). Clock tree figures are the project's own check (`make
+1.3 repeated from a clean clone (`runs/release_1.3.rst`). Figures of flight revision B are from its
+sign-off run with the release bars on the layout that commit 0e66438's files build, with its test patch of
+commit 14f6c25 (`runs/flight_b.rst`), which release 1.4 repeated from a clean clone of commit ed9111f
+(`runs/release_1.4.rst`). Clock tree figures are the project's own check (`make
 check-clock-tree`) with the 5% derate on sign-off's parasitics. Slack is the worst over the slow (1.08 V,
 125 C), typical and fast corners and both modes, with extracted parasitics, 5% derates and 0.25 ns setup
 and 0.05 ns hold uncertainty.
