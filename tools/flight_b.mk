@@ -10,7 +10,8 @@ FLIGHT_B_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch eco/flight_b_rtl.patch 
 FLIGHT_B_TEST_PATCHES = eco/eco1_tests.patch eco/eco2_tests.patch eco/flight_b_tests.patch
 FLIGHT_B_THREADS ?= 8
 FLIGHT_B_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(FLIGHT_B_CONFIG))
-$(call refuse_released,$(FLIGHT_B_DIR),flight revision B,$(call released_folder,$(FLIGHT_B_CONFIG)))
+FLIGHT_B_RELEASED = $(filter build/flight_b,$(call released_folder,$(FLIGHT_B_CONFIG)))
+$(call refuse_released,$(FLIGHT_B_DIR),flight revision B,$(FLIGHT_B_RELEASED))
 
 # The RTL patch adds a source file, so the list comes from the design's description, relative to its copy
 FLIGHT_B_SOURCES := $(patsubst build/flight_b/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLIGHT_B_DESIGN)"))["files"]))'))
@@ -51,11 +52,15 @@ $(FLIGHT_B_RESULTS)/6_1_fill.odb: $(FLIGHT_B_RESULTS)/5_route.odb eco/spares.tcl
 	cp $(FLIGHT_B_RESULTS)/5_1_grt.sdc $(FLIGHT_B_RESULTS)/6_final.sdc
 	grep -E "^ECO:.*(spare cells|moved|grid)|VIOLATED" $(FLIGHT_B_DIR)/spares.log
 
-# Final report and GDS merge on the database with the spares
+# Final report and GDS merge on the database with the spares. In revision B's released folder the DEF
+# must match its layout digest before it is copied out.
 $(FLIGHT_B_DIR)/final.def: $(FLIGHT_B_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLIGHT_B_CONFIG)) \
 	  WORK_HOME=$(abspath $(FLIGHT_B_DIR)/orfs) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLIGHT_B_THREADS) \
 	  do-6_report do-gds > $(FLIGHT_B_DIR)/finish.log 2>&1 || (tail -30 $(FLIGHT_B_DIR)/finish.log; exit 1)
+	$(if $(filter $(call folder_forms,$(FLIGHT_B_RELEASED)),$(call folder_forms,$(FLIGHT_B_DIR))), \
+	  $(call check_layout_digest,$(FLIGHT_B_RESULTS)/6_final.def,flight_b), \
+	  echo "layout digest: $(FLIGHT_B_DIR) is not revision B's released folder, so its DEF is not checked")
 	cp $(FLIGHT_B_RESULTS)/6_final.def $@
 	cp $(FLIGHT_B_RESULTS)/6_final.v $(FLIGHT_B_DIR)/final.v
 	cp $(FLIGHT_B_RESULTS)/6_final.gds $(FLIGHT_B_DIR)/final.gds
