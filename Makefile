@@ -6,14 +6,15 @@
 # No other build may write under them: a level's rules call $(call refuse_released,FOLDER,WHAT,OWN)
 # on each folder that they write, so that make stops while it reads the makefiles, before any rule runs.
 # OWN names the released folder of that level itself, if any, which its own rules may write.
-RELEASED_DIRS = build/flow build/eco1 build/flight build/flight_a1 build/compact build/low_power build/low_power_nogate
+RELEASED_DIRS = build/flow build/eco1 build/flight build/flight_a1 build/compact build/low_power build/low_power_nogate \
+	build/flight_b
 folder_forms = $(abspath $(1)) $(realpath $(1))
 folder_within = $(strip $(foreach dir,$(2),$(filter $(call folder_forms,$(dir)) $(addsuffix /%,$(call folder_forms,$(dir))),$(call folder_forms,$(1)))))
 refuse_released = $(if $(call folder_within,$(1),$(filter-out $(3),$(RELEASED_DIRS))),$(error $(2) would write $(1), which lies in a released level's folder ($(RELEASED_DIRS)); give it a folder of its own))
 
 # Released folders that the layout flow builds, each with the only settings that may build it
 RELEASED_LAYOUTS = build/flow:flow/config.mk build/compact:flow/compact.mk build/low_power:flow/low_power.mk \
-	build/low_power_nogate:flow/low_power.mk
+	build/low_power_nogate:flow/low_power.mk build/flight_b:flow/flight_b.mk
 
 include tools/flow.mk
 include tools/sim.mk
@@ -105,27 +106,30 @@ check-spares:
 # Layout digests of the released levels
 # Each level's rule compares the DEF that it is about to copy out with the level's committed digest of
 # cells, wires and vias, and stops on a mismatch. LAYOUT_DIGEST_CHECK=0 turns that off for development.
-# check-digests compares the six DEFs as they stand, whatever the setting, and make signoff runs it.
+# check-digests compares the seven DEFs as they stand, whatever the setting, and make signoff runs it.
 LAYOUT_DIGEST_CHECK ?= 1
-DIGEST_LEVELS = base eco1 flight flight_a1 compact low_power
+DIGEST_LEVELS = base eco1 flight flight_a1 compact low_power flight_b
 base_DIGEST = eco/$(TOP).digest
 eco1_DIGEST = eco/$(TOP)_eco1.digest
 flight_DIGEST = eco/$(TOP)_flight.digest
 flight_a1_DIGEST = eco/$(TOP)_flight_a1.digest
 compact_DIGEST = eco/$(TOP)_compact.digest
 low_power_DIGEST = eco/$(TOP)_low_power.digest
+flight_b_DIGEST = eco/$(TOP)_flight_b.digest
 base_DIGEST_DEF = $(BUILD_DIR)/final.def
 eco1_DIGEST_DEF = $(ECO1_DIR)/final.def
 flight_DIGEST_DEF = $(FLIGHT_DIR)/final.def
 flight_a1_DIGEST_DEF = $(A1_DIR)/final.def
 compact_DIGEST_DEF = $(COMPACT_DIR)/final.def
 low_power_DIGEST_DEF = $(LOW_POWER_DIR)/final.def
+flight_b_DIGEST_DEF = $(FLIGHT_B_DIR)/final.def
 base_LEVEL = the engineering model
 eco1_LEVEL = ECO 1
 flight_LEVEL = the flight database
 flight_a1_LEVEL = metal revision A1
 compact_LEVEL = the compact derivative
 low_power_LEVEL = the low-power derivative
+flight_b_LEVEL = flight revision B
 
 # $(call check_layout_digest,DEF,LEVEL)
 check_layout_digest = $(if $(filter 0,$(LAYOUT_DIGEST_CHECK)), \
@@ -151,7 +155,7 @@ check-digests:
 # cores and 47 GB with nothing else running; five side by side filled the memory and lost a run to the
 # out-of-memory killer (runs/release_1.2.rst gives the peaks). SIGNOFF_ARGS=--release applies the release
 # bars. The layout's thread counts (THREADS for the flow, ECO_THREADS for the ECO stages) are those that
-# built the released databases, whose digests each level checks. Once every level has run, the six
+# built the released databases, whose digests each level checks. Once every level has run, the seven
 # released layouts are compared with their committed digests.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 3

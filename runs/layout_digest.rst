@@ -213,3 +213,32 @@ derivative's rules pass each folder as their own to ``refuse_released``, each on
 are the same line for line as before, except for the added digest check. The build without the access
 gating has no digest, because it serves the power table only. As before, the check inside the rule was
 not seen at the end of a real ``make low-power``, which was not rebuilt.
+
+Flight revision B joins
+-----------------------
+
+Flight revision B was released with release 1.4 (commit ed9111f), so it joins the layout digests and the
+guarded folders. Its digest, ``eco/hortensia_ibt_flight_b.digest``, was written by
+``scripts/layout_digest.py`` from the DEF of release 1.4's clean clone (MD5
+``05f8b97471b4dae2ba291c0e6d850526``, the DEF that release 1.4's records judged and the same file as the
+repository's ``build/flight_b/final.def``). It holds 522,860 components, 37,676 nets and 2 special nets.
+Revision B's final rule in ``tools/flight_b.mk`` now checks the DEF in ``build/flight_b`` before copying it
+out, and ``make check-digests`` compares seven digests. With each level's folder pointed at release 1.4's
+clean clone, all seven matched::
+
+    layout digest: the low-power derivative matches eco/hortensia_ibt_low_power.digest (520245 components, 37313 nets, 2 special nets)
+    layout digest: flight revision B matches eco/hortensia_ibt_flight_b.digest (522860 components, 37676 nets, 2 special nets)
+
+A scratch copy of that DEF outside the checkout had the cell ``ANTENNA_1`` moved one site east (x 150720
+to 151200). The check stopped on it with exit status 1::
+
+      COMPONENTS: 522860 statements in the digest, 522860 in the database
+        bucket 146: 1934 records in the digest, 1934 in the database, holds ANTENNA_1, FILLER_0_2652, FILLER_0_2940 and others
+    layout digest: flight revision B does not match eco/hortensia_ibt_flight_b.digest (COMPONENTS: 1 of 256 buckets differ)
+
+``build/flight_b`` is now in ``RELEASED_DIRS`` and stands in ``RELEASED_LAYOUTS`` with
+``flow/flight_b.mk``, the only settings that may run the flow there. ``make -n place
+BUILD_DIR=build/flight_b`` (the engineering model's settings) and ``LOW_POWER_DIR=build/flight_b/x`` stop
+make, while the plans of ``flight-b-ci``, ``equivalence-flight_b``, ``flight-b-test-power`` and
+``signoff-flight-b`` still expand. The check inside revision B's rule was not seen at the end of a real
+``make flight-b``, which was not rebuilt.
