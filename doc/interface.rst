@@ -10,7 +10,9 @@ functional ECOs). Where they differ, the tables say so in their flight column, a
 same in both. The flight database's metal revision A1 (``hortensia_ibt_flight_a1``) differs from the
 flight database only in the value of ``ID``, and so does the compact derivative (``hortensia_ibt_compact``),
 which is the flight function in a smaller layout. Flight revision B (``hortensia_ibt_flight_b``) is the
-flight function with a memory test and its two registers (see Memory test). The intermediate database with the first ECO alone
+flight function with a memory test and its two registers (see Memory test), and the single-port derivative
+(``hortensia_ibt_single_port``) is revision B on single-port bank macros with one more test register (see
+Single-port derivative). The intermediate database with the first ECO alone
 (``hortensia_ibt_eco1``) behaves as the flight database in the pixels, ``peak``, ``flagged`` and
 ``full_scale``, and as the engineering model in the rate triggers and ``ID``. The specification gives the
 internal organization and the arithmetic.
@@ -355,7 +357,8 @@ that of ``ID``. The flight column marks the only values and effects that differ.
      - 0x49425401
      - Block identifier and version
      - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401, the
-       compact derivative reads 0x49425410, and flight revision B reads 0x49425403
+       compact derivative reads 0x49425410, flight revision B reads 0x49425403, and the single-port derivative
+       reads 0x49425430
    * - 0x01
      - ``CONTROL``
      - [0] ``IMAGING``
@@ -763,6 +766,114 @@ Outcomes during a test
        scanned with the rest, and its state after shift is undefined, so you must reset the core afterwards.
    * - Test after a test
      - Accepted once ``BUSY`` and ``RUNNING`` are clear. The second test clears the results of the first.
+
+Single-port derivative
+----------------------
+
+The single-port derivative (``hortensia_ibt_single_port``) behaves as flight revision B at every port and
+in every register, with the differences below. ``ID`` reads 0x49425430. Its banks are single-port macros,
+two a lane, and its memory test names each of the seventeen macros in a register of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 12 6 8 50
+
+   * - Addr
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Effect
+   * - 0x00
+     - ``ID``
+     - [31:0]
+     - RO
+     - 0x49425430
+     - Block identifier of the single-port derivative
+   * - 0x15
+     - ``MEMTEST_STATUS``
+     - [15:7] ``FAIL``
+     - RO
+     - 0
+     - As in revision B, one bit a lane and one for the mask macro. A lane's bit is set when either of its
+       two macros returned a wrong word.
+   * -
+     -
+     - [31:16] ``CYCLES``
+     - RO
+     - 0
+     - As in revision B, 18,443 for a test that ran to its end
+   * - 0x16
+     - ``MEMTEST_FAIL``
+     - [16:0]
+     - RO
+     - 0
+     - One bit for each macro that returned a wrong word in the last test, as listed below
+
+.. list-table:: ``MEMTEST_FAIL`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+     - Bit
+     - Macro
+   * - 0
+     - S0 even
+     - 8
+     - L0 even
+   * - 1
+     - S0 odd
+     - 9
+     - L0 odd
+   * - 2
+     - S1 even
+     - 10
+     - L1 even
+   * - 3
+     - S1 odd
+     - 11
+     - L1 odd
+   * - 4
+     - S2 even
+     - 12
+     - L2 even
+   * - 5
+     - S2 odd
+     - 13
+     - L2 odd
+   * - 6
+     - S3 even
+     - 14
+     - L3 even
+   * - 7
+     - S3 odd
+     - 15
+     - L3 odd
+   * - 16
+     - Mask macro
+     -
+     -
+
+Lane word w of a lane is in its even macro when w is even and in its odd macro when w is odd, so a set bit
+names the failing half of the lane's words. ``MEMTEST_FAIL`` changes together with ``FAIL`` and ``CYCLES``:
+a ring reset and the acceptance of a test clear it, it reads as zero until ``DONE`` is set, and the status
+transfer that ends a test sets it. ``PASS`` is set when all 17 bits are clear. A write to 0x16 is refused
+(error set, ack clear, nothing changed), as for every read-only register. Addresses 0x17 to 0xFF are
+undefined.
+
+The test takes exactly 18,443 ``clk`` cycles (153.7 us at 120 MHz) from the edge that starts it to the edge
+that ends it, two more than in revision B, because each run on the banks starts in an even cycle (see the
+specification). The core may also wait one cycle more before it starts an accepted test. It covers the read
+and the write circuits of every bank macro, since each has one port. Step 4 of the production test sequence
+reads: the part passes when ``DONE`` and ``PASS`` are set and ``CYCLES`` reads 18,443, and a set bit of
+``MEMTEST_FAIL`` names the failing macro.
+
+Software written for revision B runs unchanged. It sees the new ``ID``, finds a failing lane in
+``MEMTEST_STATUS.FAIL`` as before, and reads 18,443 in ``CYCLES``, so a program that compares ``CYCLES``
+with 18,441 must take the derivative's figure. A read of 0x16, which revision B answers with error and zero,
+returns ``MEMTEST_FAIL``. Events, reports, ticks, ring frames, refusals, resets and the outcomes during a
+test are those of revision B. A boundary's reports may come one cycle later than in revision B, and at most
+523 cycles after a tick with no sweep in flight.
 
 Resets
 ------

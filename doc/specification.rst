@@ -317,7 +317,8 @@ Design levels
 
 The block is built at three levels from one RTL, and the flight level has one metal revision. A compact
 derivative carries the flight function in a smaller outline, a low-power derivative carries it with
-fewer bank accesses, and flight revision B adds a test of the SRAM arrays (see Floorplan). Each ECO
+fewer bank accesses, flight revision B adds a test of the SRAM arrays, and a single-port derivative carries
+revision B's function on single-port bank macros (see Floorplan). Each ECO
 is a scripted change of the routed database of the level before, with its RTL change kept as a patch, as
 the ECO page (Functional ECOs) describes. Everything not listed here is the same at every level.
 
@@ -365,6 +366,11 @@ the ECO page (Functional ECOs) describes. Everything not listed here is the same
      - Holds the pixel at 65,535
      - The second of two consecutive compared bins over the limit
      - 0x49425403
+   * - Single-port derivative, with the memory test
+     - ``hortensia_ibt_single_port``
+     - Holds the pixel at 65,535
+     - The second of two consecutive compared bins over the limit
+     - 0x49425430
 
 Saturating pixels. At the first ECO and in the flight database, each of the two 16-bit increments in every
 update lane stops at 65,535. A pixel at 65,535 whose mask bit is set keeps 65,535, and the other pixel of
@@ -867,6 +873,273 @@ flip-flops (the command and the status copy) to the tree, which is built anew wi
 measured on B. From the derivatives B takes its own design name, build and results folders and patched
 RTL copy, the ``scan_en`` timing of the sign-off modes with the tree near its minimum at fanout 8, scan
 chains ordered by clock leaf after the tree, and spare clusters of 13 cells with three tie cells.
+
+Single-port derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``hortensia_ibt_single_port`` carries revision B's function, its memory test included, for a
+chip that needs it in less area and power. Each two-port bank is replaced by two single-port
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros, one for the even and one for the odd words of its lane, so the
+block holds sixteen bank macros and the mask macro, 842,305 um2 of macros against 1,255,690 um2. It is a
+full-layer layout in an outline of its own. ``ID`` reads 0x49425430. The RTL is revision B's RTL with the
+derivative's own patches, applied to a copy. The bank wrapper, the lanes, the sweep sequencer, the test
+sequencer and the ring registers change. Clocks, modes, port names, the edge and order of every port, port
+budgets, the report word and every register of revision B are kept. Four things differ at the registers:
+``ID``, the new register ``MEMTEST_FAIL`` at 0x16, the lane bits of ``MEMTEST_STATUS.FAIL``, which now
+stand for two macros each, and the test's length of 18,443 cycles (see Memory test below).
+
+Memory organization
+^^^^^^^^^^^^^^^^^^^
+
+The lanes keep the word addresses of Image organization. Lane word w (0 to 511) is word ``w / 2`` (bits 8:1
+of w) of macro ``w mod 2``, so the even macro holds the lane's even words and the odd macro its odd words.
+Band 0 takes words 0 to 127 of each macro and band 1 words 128 to 255. Each of the 16 bank macros stands for
+one lane and one word parity, named S0 even to S3 odd and L0 even to L3 odd. Their instances are
+``u_lane_<lane>/u_bank/u_sram_even`` and ``u_lane_<lane>/u_bank/u_sram_odd``, with lane ``s0`` to ``s3``
+and ``l0`` to ``l3``.
+
+The bank wrapper ``ibt_bank_ram`` keeps the lane's interface of a read port and a write port, each with a
+9-bit address, and drives both macros. A read selects the macro given by bit 0 of its address, and a write
+the macro given by bit 0 of its address. In the table, m is 0 for the even and 1 for the odd macro, a read
+select is ``read_enable`` with ``read_address[0] == m`` and a write select is ``write_enable`` with
+``write_address[0] == m``. Both selects are low while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Macro pin
+     - Driven by
+   * - ``A_CLK``
+     - ``clk``, the same net as the other bank clock pins
+   * - ``A_MEN``
+     - Read select or write select of macro m
+   * - ``A_REN``
+     - Read select of macro m
+   * - ``A_WEN``
+     - Write select of macro m
+   * - ``A_ADDR[7:0]``
+     - ``write_address[8:1]`` while the write select of macro m is high, otherwise ``read_address[8:1]``
+   * - ``A_DIN[31:0]``
+     - ``write_data``, shared by both macros
+   * - ``A_BM[31:0]``
+     - All ones, because both pixels of a word are always written
+   * - ``A_DLY``
+     - 1, as the kit requires
+   * - ``A_BIST_*``
+     - 0, since the memory test uses the functional port
+
+A macro that neither reads nor writes in a cycle therefore holds ``MEN``, ``WEN`` and ``REN`` low, in shift
+mode too, which the Liberty prices at zero. ``A_DOUT`` of a single-port macro keeps the word of its last
+read until the next read. A flip-flop in the wrapper takes ``read_address[0]`` at every ``clk`` edge, and in
+the cycle after a read this registered bit selects the ``A_DOUT`` of the macro that was read. The 2:1
+multiplexer is the only logic between the two ``A_DOUT`` buses and the lane's capture flip-flop. Clock to
+``A_DOUT`` is 5.13 to 5.26 ns at the slow corner, 5.52 ns with the 5% derate, so after 0.25 ns of
+uncertainty and about 0.35 ns of setup about 2.2 ns remain for the multiplexer, the wire and skew.
+
+The wrapper refuses nothing. A read and a write that select one macro in the same cycle are a design error,
+which the junction rule below excludes. Should one occur, the macro writes the write word at the write
+address and the read returns that word. A check in the wrapper, compiled only for RTL simulation, stops the
+testbench with an error in that cycle.
+
+Junction rule
+^^^^^^^^^^^^^
+
+A lane command in cycle c reads its word at the end of cycle c and writes it back at the end of cycle
+c + 3, in the same macro. Within a run of commands on consecutive words the read of cycle c + 3 is three
+words away from the write-back, and so in the other macro. The table gives the distance in every run that
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Run
+     - Commands
+     - Read in cycle c + 3
+     - Macro of that read
+   * - Sweep
+     - One a cycle, word ``256*b + s`` up
+     - Word w + 3
+     - The other one
+   * - Boundary scan, read and clear
+     - One a cycle, words 0 to 511 up
+     - Word w + 3
+     - The other one
+   * - Clear after reset
+     - One a cycle, words 0 to 511 up
+     - Word w + 3
+     - The other one
+   * - Memory test M0
+     - One a cycle, words 511 to 0 down
+     - Word w - 3
+     - The other one
+   * - Memory test M1 to M4
+     - One every four cycles
+     - None, the next read is in c + 4
+     - No read
+   * - Memory test M5
+     - One a cycle, words 0 to 511 up
+     - Word w + 3, with no write-back
+     - No write
+
+A read and a write can therefore meet only at a junction, where a new run starts within three cycles of the
+old run's last read. The sequencer prevents it with a parity bit that toggles at every ``clk`` edge and is
+reset to 0 by the core reset, so the bit is known in four-state simulation. The first cycle after the core's
+reset ends, which is the cycle between the second and the third ``clk`` edge after ``rst_n`` rises, is cycle
+0 and even. Every even-numbered cycle after it is even, and the bit is 1 in the odd ones.
+
+Every run starts only in an even cycle: a sweep, a boundary scan (a blank one too), the clear after reset
+and each element of the memory test. In an up run that starts in an even cycle, the read of cycle t takes
+the macro of t's parity and the write-back of cycle t the other one. Sweeps, scans and the clear are all up
+runs that start on an even word, so two of them can follow each other at any distance without a collision.
+The memory test starts only when the sequencer is idle, after every write-back has landed, and its
+elements never overlap a write-back of another element (see Memory test below). A run that could start in
+an odd cycle waits one cycle. The table gives every junction, where e is the cycle of the old run's last
+command and the wait is counted against revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Junction
+     - First command of the new run
+     - Wait
+   * - Sweep to sweep, next event taken in time for the prefetch
+     - e + 1
+     - None
+   * - Sweep to sweep after an idle gap of g cycles, in which the sequencer had no event to take
+     - e + 5 + g for even g, e + 6 + g for odd g
+     - 0 for g = 0 and 2, 1 cycle for g = 1 and 3
+   * - Sweep to boundary scan
+     - e + 5, after the last write-back (e + 3)
+     - 1 cycle
+   * - Boundary scan to sweep, short or long boundary
+     - e + 5 at the earliest
+     - None
+   * - Boundary scan to the next boundary scan
+     - e + 5
+     - 1 cycle
+   * - Idle to boundary scan, tick registered in cycle t
+     - t + 1 when t is odd, t + 2 when t is even
+     - 0 or 1 cycle
+   * - Core reset to the clear after reset
+     - Cycle 0
+     - None
+   * - Clear after reset to sweep or scan
+     - e + 5 at the earliest
+     - None for a sweep, 1 cycle for a scan that is already pending
+   * - Idle to memory test
+     - The test's start edge is the end of an odd cycle, so M0 starts in the even cycle after it
+     - 0 or 1 cycle, before the start edge
+   * - M0 to M1
+     - After M0 and four idle cycles
+     - 1 cycle
+   * - M1 to M2, M2 to M3, M3 to M4, M4 to M5, M5 to the second pass's M0
+     - In the cycle after the element's last cycle
+     - None
+   * - Memory test to sweep or scan
+     - As from idle. M5 writes nothing.
+     - As from idle
+
+An idle gap counts the cycles between a sweep's last step and the cycle in which the sequencer takes up the
+next event and requests its first mask row. That request is made only in an even cycle, and the sweep's first
+step follows four cycles after it. A core reset clears the lanes' write-back registers at once, so no
+write-back is pending when the clear starts.
+
+Back-to-back sweeps take 256 cycles and lose nothing. A boundary loses at most one cycle, at the start of
+its scan, and a sweep from idle at most one. The sustained rate becomes (7,680,000 - 514) / 256 events an
+interval, still about 468,719 events/s, and the last short-interval report of a tick with no sweep in flight
+is offered at most 523 cycles after the tick, within the requirement's 540.
+
+Memory test
+^^^^^^^^^^^
+
+The test runs revision B's algorithm and order of operations on the sixteen bank macros through the lanes'
+word addresses, and on the mask macro alongside, with two changes. The checkerboard background of lane word
+w is 0x55555555 when bit 1 of w is 0 and 0xAAAAAAAA when it is 1. Bit 1 of w is bit 0 of the macro's own
+word address, so neighbouring words of one macro hold opposite values, as neighbouring words of a two-port
+bank did in revision B. The lanes form the expected word in the same way. The mask macro keeps revision B's
+background, inverted on bit 0 of its own word address. The second change is the junction rule: the test
+starts only when its first command falls in an even cycle, and M0 is followed by four idle cycles instead
+of three, so that M1 starts in an even cycle. The other elements last an even number of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 16 16
+
+   * - Element
+     - Order
+     - Operations on each word
+     - Bank cycles a word
+     - Cycles in a pass
+   * - M0
+     - Down
+     - Write 0
+     - 1
+     - 512, then 4 idle
+   * - M1
+     - Up
+     - Read 0, write 1
+     - 4
+     - 2,048
+   * - M2
+     - Up
+     - Read 1, write 0
+     - 4
+     - 2,048
+   * - M3
+     - Down
+     - Read 0, write 1
+     - 4
+     - 2,048
+   * - M4
+     - Down
+     - Read 1, write 0
+     - 4
+     - 2,048
+   * - M5
+     - Up
+     - Read 0
+     - 1
+     - 512
+
+A pass takes 9,220 cycles. Counting the cycle after the start edge as cycle 0, the first pass's commands are
+in cycles 0 to 9,219 and the second pass's in cycles 9,220 to 18,439. The last compare is collected at the
+end of cycle 18,442, where the test ends. The test therefore takes exactly 18,443 cycles from the clock edge
+that starts it to the edge that ends it, 153.7 us at 120 MHz, and ``MEMTEST_STATUS.CYCLES`` reports 18,443.
+It leaves every word of the sixteen bank macros and the mask macro at zero on fault-free memories.
+
+Each macro has a single port, so the test now covers both the read and the write circuits of every bank
+macro: address decoder, array, sense amplifiers, write drivers and the data and enable inputs. Only the
+BIST inputs, the byte masks (tied to all ones) and ``A_DLY`` stay untested. The faults that revision B's
+test finds are found in the same way, with "the word below" meaning the macro's own lower word, lane word
+w - 2. The down elements read that word two commands after writing the word above it.
+
+Each lane's compare takes bit 0 of the captured word address and drives one of two fail wires, one for each
+macro of the lane. The test sequencer holds 17 sticky fail flags, which the status transfer that ends the
+test carries to ``MEMTEST_FAIL``, one bit a macro. ``MEMTEST_STATUS.FAIL`` keeps revision B's nine bits, and
+a lane's bit is set when either of its macros failed.
+
+Software written for revision B runs unchanged on the derivative. It reads ``ID`` 0x49425430, finds a
+failing lane in ``MEMTEST_STATUS.FAIL`` as before, and reads 18,443 in ``CYCLES``, so a program that
+compares ``CYCLES`` with revision B's 18,441 must take the derivative's figure. Address 0x16 is defined,
+where revision B refuses a read with error.
+
+Power
+^^^^^
+
+A sweep step reads one macro of a lane and writes the other, where revision B read and wrote both ports of
+one bank. The derivative must stay at or below 70 mW at the typical corner on the testbench's workload.
+Sign-off's power engine prices each macro's ``MEN``, ``WEN`` and ``REN`` as independent signals, although the
+wrapper drives ``MEN`` from the same selects as ``REN`` and ``WEN``, so it reads the banks low. The
+project's own repricing of the bank edges, with the enables taken together, is judged against the same 70 mW.
+
+Floorplan
+^^^^^^^^^
+
+The outline, the places of the seventeen macros and the channel width are derived here from the die-area
+ceiling of 2,900,000 um2 and the regions' cell area and density.
 
 Clock tree
 ----------
