@@ -29,11 +29,11 @@ def fail(message):
     sys.exit(2)
 
 
-def liberty_edges(path):
+def liberty_edges(path, ports):
     """Rise energy (pJ) of each clock pin by its when-condition."""
     text = open(path).read()
     edges = {}
-    for port in "AB":
+    for port in ports:
         match = re.search(r"pin\(%s_CLK\)\s*\{" % port, text)
         if not match:
             fail("%s has no pin %s_CLK" % (path, port))
@@ -68,12 +68,12 @@ def read_activity(path):
     return activity
 
 
-def bank_nets(path):
+def bank_nets(path, cell):
     """Source net of the enables and clocks of each bank instance in the netlist, traced back through
     buffers and delay cells, since hold repair gives two enables of one select buffers of their own."""
     text = open(path).read()
     banks = {}
-    for match in re.finditer(r"%s\s+\\?(\S+)\s*\((.*?)\);" % BANK_CELL, text, re.S):
+    for match in re.finditer(r"%s\s+\\?(\S+)\s*\((.*?)\);" % cell, text, re.S):
         pins = dict(re.findall(r"\.([AB]_(?:MEN|WEN|REN|CLK))\(([^)]*)\)", match.group(2)))
         banks[match.group(1)] = {pin: net.strip() for pin, net in pins.items()}
     source = {}
@@ -121,6 +121,9 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off's run folder of the power check")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--cell", default=BANK_CELL, help="bank macro (default %(default)s)")
+    parser.add_argument("--banks", type=int, default=8, help="bank macros in the design (default %(default)s)")
+    parser.add_argument("--ports", default="AB", help="ports of the bank macro (default %(default)s)")
     limit = parser.add_mutually_exclusive_group(required=True)
     limit.add_argument("--limit-mw", type=float)
     limit.add_argument("--limits", help="limits file whose power_mw goal gives the limit")
@@ -141,18 +144,18 @@ def main():
     internal = {}
     for line in open(options.run + "/power/instances.tsv"):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) == 6 and fields[1] == BANK_CELL:
+        if len(fields) == 6 and fields[1] == options.cell:
             internal[fields[0]] = float(fields[2]) * 1e3
-    edges = liberty_edges(options.liberty)
-    netlist = bank_nets(options.netlist)
-    if sorted(netlist) != sorted(internal) or len(internal) != 8:
+    edges = liberty_edges(options.liberty, options.ports)
+    netlist = bank_nets(options.netlist, options.cell)
+    if sorted(netlist) != sorted(internal) or len(internal) != options.banks:
         fail("banks in the netlist %s and in the power list %s differ" % (sorted(netlist), sorted(internal)))
 
     print("%-26s %10s %10s %10s %10s" % ("bank", "internal", "as priced", "joint", "corrected"))
     correction = 0.0
     for bank in sorted(internal):
         priced = joint = 0.0
-        for port in "AB":
+        for port in options.ports:
             pins = {name: "%s.%s_%s" % (bank, port, name) for name in ENABLES + ("CLK",)}
             missing = [pin for pin in pins.values() if pin not in activity]
             if missing:

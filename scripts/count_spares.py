@@ -170,10 +170,19 @@ def derive_floorplan(rows, sites, units, components, masters, halo_x, halo_y, fa
         x, y = place[0] / units, place[1] / units
         macros.append((name, master, [x, y, x + width, y + height]))
     banks = [box for name, master, box in macros if master == BANK_MASTER]
-    if len(banks) != 8 or not any(master == MASK_MASTER for _, master, _ in macros):
-        faults.append(f"expected 8 banks and the mask macro, found {len(banks)} banks and "
+    if len(banks) not in (8, 16) or not any(master == MASK_MASTER for _, master, _ in macros):
+        faults.append(f"expected 8 or 16 banks and the mask macro, found {len(banks)} banks and "
                       f"{sum(master == MASK_MASTER for _, master, _ in macros)} mask macros, so no regions can be drawn")
         return core, macros, {}, {}
+
+    # Merge the macros that stand side by side in one row of a column into one box
+    if len(banks) == 16:
+        centre_x = (core[0] + core[2]) / 2
+        rows_by_key = defaultdict(list)
+        for box in banks:
+            rows_by_key[((box[0] + box[2]) / 2 < centre_x, round(box[1], 2))].append(box)
+        banks = [[min(box[0] for box in row), min(box[1] for box in row), max(box[2] for box in row),
+                  max(box[3] for box in row)] for row in rows_by_key.values()]
 
     # Find the columns, stack, spine and channels
     centre_x = (core[0] + core[2]) / 2
@@ -246,15 +255,18 @@ def write_table(path, clusters, def_path):
 
 
 def main():
+    global BANK_MASTER
     parser = argparse.ArgumentParser(description="Count the spare gate clusters of a DEF by region and check them against the plan.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", help="write an RST list-table of the clusters here")
     parser.add_argument("--free-only", action="store_true", help="fail on spares already connected to design nets")
     parser.add_argument("--config", default=str(REPO / "flow" / "config.mk"), help="flow settings with the macro halo")
     parser.add_argument("--ties", type=int, choices=[2, 3], default=2, help="tie cells a cluster (default 2)")
+    parser.add_argument("--bank-master", default=BANK_MASTER, help=f"bank macro (default {BANK_MASTER})")
     parser.add_argument("--fanout-limit", type=int, default=FANOUT_LIMIT,
                         help=f"most input pins on one tie net (default {FANOUT_LIMIT}, the Liberty fanout limit)")
     args = parser.parse_args()
+    BANK_MASTER = args.bank_master
     roles = [role for role in CLUSTER_CELLS if role not in TIE_ROLES] + TIE_ROLES[:args.ties]
     print(f"Expecting clusters of {len(roles)} cells with {args.ties} tie cells, at most {args.fanout_limit} loads a tie net")
 

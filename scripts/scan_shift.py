@@ -17,6 +17,7 @@ SRAM_FILES = [
     "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
     "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 CHAINS = 8
