@@ -215,3 +215,11 @@ Not checked
 - The status order check judges mask reads that wait behind a short boundary's scan; accesses that wait
   behind a long boundary's scan or a sweep, and mask writes, are not tried there. With it the control
   draw of the main bench is at the bar (14 of 20) with no margin.
+- A long pixel is held at full scale once per boundary, so the derivative's long images equal the flight
+  part's only for short intervals under about 140 ms, the condition on the boundary spacing that the
+  specification gives (Low-power derivative).
+- Sign-off's power figure and the repriced one are both under the 45 mW goal, so the command's own power
+  check passes on either, and no entry in ``signoff/pending`` can hold the difference. The repricing is
+  judged only in ``make signoff-low-power``.
+- The locked full-scale case ``fullscale`` and the derivative's own ``fullscale_lp`` run only as extra
+  benches, with the DR-27 and DR-28 tests, and a release run does not count them.

@@ -90,7 +90,9 @@ keeps ports, pins, pin order, outline and clock tree, with the four ECO 2 flip-f
 of the tree, so the spares move no cell and add no clock sink. The tie nets carry 11 (low) and 10 (high)
 input pins, above the Liberty fanout limit of 8 that binds logic nets. Sign-off's ``electrical`` check
 passed them, and a tie net holds a constant, so no slew or delay depends on it, but the count is above
-that limit.
+that limit. The project's spare check (``scripts/count_spares.py``) therefore holds the flight database
+and A1 to a tie fanout of 11 (``SPARE_CHECK_ARGS`` in the Makefile). The derivatives and revision B place
+three tie cells a cluster and stay within 8.
 
 Stopping on the router's markers
 --------------------------------
