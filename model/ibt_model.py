@@ -43,6 +43,7 @@ MASK_COMMAND = 0x0D
 SNAPSHOT = 0x0F
 MEMTEST_COMMAND = 0x14
 MEMTEST_STATUS = 0x15
+MEMTEST_FAIL = 0x16
 
 # Memory test status of flight revision B, and its length in clk cycles
 MEMTEST_BUSY = 1 << 0
@@ -58,6 +59,7 @@ ID_VALUE = 0x4942_5401
 ID_VALUE_A1 = 0x4942_5402
 ID_VALUE_COMPACT = 0x4942_5410
 ID_VALUE_B = 0x4942_5403
+ID_VALUE_SINGLE_PORT = 0x4942_5430
 
 # Writable registers as (reset value, writable bits)
 REGISTERS = {
@@ -229,10 +231,168 @@ class RateTrigger:
         return fired
 
 
+# Memory test: March C- twice, with a checkerboard and a solid background, on the bank macros at the lanes'
+# word addresses and on the mask macro alongside. Each element is (order, value read, value written), with
+# None for no read or no write, and 0 standing for the background word.
+MARCH_ELEMENTS = (("down", None, 0), ("up", 0, 1), ("up", 1, 0), ("down", 0, 1), ("down", 1, 0), ("up", 0, None))
+LANE_WORDS = 512
+BANK_WORD_BITS = 32
+MASK_WORD_BITS = 64
+BANK_MACROS = 16
+MASK_MACRO = 16
+MEMTEST_MACROS = 17
+
+
+def memory_test_cycles(single_port=False):
+    """Test length from the edge that starts it to the edge that ends it.
+
+    Elements of one command a word take one cycle a word, the others four. Idle cycles follow M0 (three in
+    revision B, four in the single-port derivative, so that M1 starts in an even cycle). The last command of
+    the second pass is compared three cycles later, at the end of the test.
+    """
+    idle_after_m0 = 4 if single_port else 3
+    pass_cycles = idle_after_m0
+    for _, read, write in MARCH_ELEMENTS:
+        pass_cycles += LANE_WORDS * (1 if read is None or write is None else 4)
+    return 2 * pass_cycles + 3
+
+
+def background(word, solid, width, inversion_bit):
+    """Background word: checkerboard of alternate bits, inverted where the given address bit is set."""
+    if solid:
+        return 0
+    ones = (1 << width) - 1
+    checker = ones // 3
+    return checker ^ ones if word >> inversion_bit & 1 else checker
+
+
+class MacroModel:
+    """One single-port macro as the memory test sees it, with faults forced in it as the testbench forces
+    them in its macro models. A fault is (kind, word, bit, other); word is the macro's own address.
+
+    Kinds: stuck_at_0, stuck_at_1, alias (address other reaches the word), bit_neighbour (the bit reads as
+    the bit above it), bit_one_neighbour (the bit reads one while the bit above holds one), word_neighbours
+    (the bit reads as the same bit of both neighbouring words while they are equal), set_below and
+    clear_below (a write of one, or zero, into the bit sets, or clears, the bit above it in the word below,
+    until that word is written), write_driver (every write stores other in the bit) and write_recovery (the
+    first read after a write returns the bit just written).
+    """
+
+    def __init__(self, words, faults=()):
+        self.contents = [None] * words
+        self.faults = list(faults)
+        self.below = [0] * len(self.faults)
+        self.above = [0] * len(self.faults)
+        self.disturbed = [False] * len(self.faults)
+        self.recovering = [None] * len(self.faults)
+
+    def physical(self, word):
+        for kind, target, _, other in self.faults:
+            if kind == "alias" and word == other:
+                return target
+        return word
+
+    def write(self, word, data):
+        word = self.physical(word)
+        for index, (kind, target, bit, other) in enumerate(self.faults):
+            if kind == "write_driver":
+                data = data & ~(1 << bit) | other << bit
+        for index, (kind, target, bit, other) in enumerate(self.faults):
+            value = data >> bit & 1
+            if kind == "word_neighbours":
+                if word == target - 1:
+                    self.below[index] = value
+                if word == target + 1:
+                    self.above[index] = value
+            elif kind in ("set_below", "clear_below"):
+                if word == target and value == (kind == "set_below"):
+                    self.disturbed[index] = True
+                elif word == target - 1:
+                    self.disturbed[index] = False
+            elif kind == "write_recovery":
+                self.recovering[index] = value
+        self.contents[word] = data
+
+    def read(self, word):
+        word = self.physical(word)
+        stored = self.contents[word]
+        if stored is None:
+            raise ValueError("the memory test read word %d before writing it" % word)
+        data = stored
+        for index, (kind, target, bit, other) in enumerate(self.faults):
+            mask = 1 << bit
+            if word == target:
+                if kind == "stuck_at_0":
+                    data &= ~mask
+                elif kind == "stuck_at_1":
+                    data |= mask
+                elif kind == "bit_neighbour":
+                    data = data & ~mask | (stored >> (bit + 1) & 1) << bit
+                elif kind == "bit_one_neighbour":
+                    data |= (stored >> (bit + 1) & 1) << bit
+                elif kind == "word_neighbours" and self.below[index] == self.above[index]:
+                    data = data & ~mask | self.below[index] << bit
+            if word == target - 1 and self.disturbed[index]:
+                if kind == "set_below":
+                    data |= mask << 1
+                elif kind == "clear_below":
+                    data &= ~(mask << 1)
+            if kind == "write_recovery" and self.recovering[index] is not None:
+                data = data & ~mask | self.recovering[index] << bit
+                self.recovering[index] = None
+        return data
+
+
+def run_memory_test(faults=None, checkerboard_bit=None, all_up=False):
+    """Run March C- on the single-port derivative's 17 macros and return (fail bits, macros).
+
+    faults maps a macro (0 to 15, two a lane in MEMTEST_FAIL's order, 16 the mask macro) to its faults. Lane
+    word w is word w / 2 of macro w mod 2 of its lane, and the checkerboard is inverted on bit 1 of w, each
+    macro's own word parity (checkerboard_bit replaces that bit, and all_up runs every element up, to show
+    what a fault needs). The mask macro keeps revision B's checkerboard on its own word parity, and takes
+    its word m with the first of its eight bank words in element order. A macro fails when one of its
+    compared reads returns a word other than the expected one.
+    """
+    faults = faults or {}
+    inversion = 1 if checkerboard_bit is None else checkerboard_bit
+    macros = [MacroModel(LANE_WORDS // 2, faults.get(macro, ())) for macro in range(BANK_MACROS)]
+    macros.append(MacroModel(MASK_WORDS, faults.get(MASK_MACRO, ())))
+    fail = 0
+    for solid in (False, True):
+        for order, read, write in MARCH_ELEMENTS:
+            words = range(LANE_WORDS) if order == "up" or all_up else range(LANE_WORDS - 1, -1, -1)
+            for step, lane_word in enumerate(words):
+                targets = [(2 * lane + lane_word % 2, lane_word // 2,
+                            background(lane_word, solid, BANK_WORD_BITS, inversion), BANK_WORD_BITS)
+                           for lane in range(BANK_MACROS // 2)]
+                if step % 8 == 0:
+                    mask_word = lane_word // 8
+                    targets.append((MASK_MACRO, mask_word, background(mask_word, solid, MASK_WORD_BITS, 0),
+                                    MASK_WORD_BITS))
+                for macro, word, expected, width in targets:
+                    ones = (1 << width) - 1
+                    if read is not None and macros[macro].read(word) != expected ^ (ones if read else 0):
+                        fail |= 1 << macro
+                    if write is not None:
+                        macros[macro].write(word, expected ^ (ones if write else 0))
+    return fail, macros
+
+
+def lane_fail_bits(fail):
+    """MEMTEST_STATUS.FAIL of the single-port derivative: a lane's bit is set when either macro failed."""
+    lanes = 0
+    for lane in range(BANK_MACROS // 2):
+        if fail >> 2 * lane & 3:
+            lanes |= 1 << lane
+    if fail >> MASK_MACRO & 1:
+        lanes |= 1 << 8
+    return lanes
+
+
 class IbtModel:
 
     def __init__(self, window=WINDOW, saturate=False, consecutive=False, metal_a1=False, compact=False,
-                 carry_short_preload=False, revision_b=False):
+                 carry_short_preload=False, revision_b=False, single_port=False):
         # Refuse A1 on the derivative, which is built from the flight RTL and not from A1's masks
         if metal_a1 and compact:
             raise ValueError("the compact derivative does not carry metal revision A1")
@@ -240,13 +400,21 @@ class IbtModel:
         # Revision B is a stepping of the flight database, with neither A1's masks nor the derivative's layout
         if revision_b and (metal_a1 or compact or not (saturate and consecutive)):
             raise ValueError("revision B is the flight function with both ECOs, without A1 or the derivative")
+
+        # The single-port derivative carries revision B's function
+        if single_port and not revision_b:
+            raise ValueError("the single-port derivative is revision B's function on single-port banks")
         self.saturate = saturate
         self.carry_short_preload = carry_short_preload
         self.revision_b = revision_b
+        self.single_port = single_port
         self.identifier = (ID_VALUE_A1 if metal_a1 else ID_VALUE_COMPACT if compact
-                           else ID_VALUE_B if revision_b else ID_VALUE)
+                           else ID_VALUE_SINGLE_PORT if single_port else ID_VALUE_B if revision_b else ID_VALUE)
         self.memory_test_running = False
         self.memtest_status = 0
+        self.memtest_fail = 0
+        self.macro_faults = {}
+        self.macros = None
         self.registers = {address: reset for address, (reset, _) in REGISTERS.items()}
         self.mask = [0] * MASK_WORDS
         self.images = [[[0] * PIXELS for band in range(2)] for interval in range(2)]
@@ -305,6 +473,8 @@ class IbtModel:
             return self.memtest_status
         if self.revision_b and address == MEMTEST_COMMAND:
             return 0
+        if self.single_port and address == MEMTEST_FAIL:
+            return self.memtest_fail
         return self.registers[address]
 
     def control_changed(self, previous):
@@ -382,6 +552,7 @@ class IbtModel:
         if value & 0b11 != 0b01 or self.imaging or self.memtest_status & MEMTEST_BUSY or self.memory_test_running:
             return False
         self.memtest_status = MEMTEST_BUSY
+        self.memtest_fail = 0
         self.start_memory_test()
         return True
 
@@ -395,10 +566,20 @@ class IbtModel:
         self.bin_complete = [False, False]
 
     def end_memory_test(self):
-        """End the running test, which leaves every mask word at zero, and report it passed."""
+        """End the running test, which leaves every mask word at zero, and report its result.
+
+        Revision B's test is reported passed. The single-port derivative's is run on its 17 macros, with the
+        faults of macro_faults, and reports the macros that failed.
+        """
         self.memory_test_running = False
         self.mask = [0] * MASK_WORDS
-        self.memtest_status = MEMTEST_DONE | MEMTEST_PASS | MEMORY_TEST_CYCLES << MEMTEST_CYCLES_SHIFT
+        if not self.single_port:
+            self.memtest_status = MEMTEST_DONE | MEMTEST_PASS | MEMORY_TEST_CYCLES << MEMTEST_CYCLES_SHIFT
+            return
+        self.memtest_fail, self.macros = run_memory_test(self.macro_faults)
+        self.memtest_status = (MEMTEST_DONE | (MEMTEST_PASS if self.memtest_fail == 0 else 0)
+                               | lane_fail_bits(self.memtest_fail) << MEMTEST_FAIL_SHIFT
+                               | memory_test_cycles(single_port=True) << MEMTEST_CYCLES_SHIFT)
 
     def memory_test(self):
         """Run a whole test, and return False where the ring refuses it."""
@@ -494,12 +675,15 @@ def main():
                         help="add short preloads into the long image too (low-power derivative's cases)")
     parser.add_argument("--revision-b", action="store_true",
                         help="flight revision B with its memory test (implies --saturate --consecutive)")
+    parser.add_argument("--single-port", action="store_true",
+                        help="the single-port derivative, revision B's function on single-port banks (implies --revision-b)")
     parser.add_argument("--check", metavar="EXPECT", help="compare with an expected-report file")
     options = parser.parse_args()
 
-    flight = options.revision_b
+    flight = options.revision_b or options.single_port
     model = IbtModel(options.window, options.saturate or flight, options.consecutive or flight,
-                     carry_short_preload=options.carry_short_preload, revision_b=flight)
+                     carry_short_preload=options.carry_short_preload, revision_b=flight,
+                     single_port=options.single_port)
     operations = [decode_operation(word) for word in read_hex_words(options.stimulus)]
     reports = run_stimulus(operations, model)
 

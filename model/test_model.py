@@ -850,6 +850,108 @@ def test_flight_b_cases():
         check("the patched bench holds ID 0x49425403", found == 0x4942_5403, found)
 
 
+def single_port(**options):
+    return ibt.IbtModel(saturate=True, consecutive=True, revision_b=True, single_port=True, **options)
+
+
+# Faults of the single-port derivative's two fault runs, as the testbench forces them: macro 2 * lane + odd
+# for lanes S0 to S3 and L0 to L3, macro 16 for the mask macro, words in the macro's own addresses
+SINGLE_PORT_FAULTS = (
+    {0: [("stuck_at_0", 18, 5, 0)], 3: [("word_neighbours", 75, 10, 0)], 4: [("alias", 38, 0, 166)],
+     7: [("set_below", 200, 3, 0)], 8: [("bit_neighbour", 100, 12, 0)], 11: [("write_driver", 0, 7, 1)],
+     12: [("stuck_at_1", 150, 30, 0)], 15: [("write_recovery", 0, 9, 0)], 16: [("word_neighbours", 41, 44, 0)]},
+    {1: [("stuck_at_1", 2, 0, 0)], 2: [("word_neighbours", 130, 21, 0)], 5: [("clear_below", 205, 5, 0)],
+     6: [("write_driver", 0, 22, 0)], 9: [("alias", 200, 0, 201)], 10: [("bit_one_neighbour", 201, 29, 0)],
+     13: [("stuck_at_0", 255, 31, 0)], 14: [("set_below", 1, 0, 0)]})
+SINGLE_PORT_FAIL = (0x1_9999, 0x0_6666)
+
+
+def test_memory_test_single_port():
+    # Registers: ID, MEMTEST_FAIL at 0x16 read-only and zero after reset
+    model = single_port()
+    check("the single-port derivative reads ID 0x49425430 and MEMTEST_FAIL 0 after reset",
+          model.read_register(ibt.ID) == 0x4942_5430 and model.read_register(ibt.MEMTEST_FAIL) == 0)
+    check("a write to MEMTEST_FAIL is refused", not model.write_register(ibt.MEMTEST_FAIL, 0x1FFFF))
+    try:
+        ibt.IbtModel(saturate=True, consecutive=True, single_port=True)
+        refused = False
+    except ValueError:
+        refused = True
+    check("the single-port derivative without revision B's function is refused", refused)
+
+    # Length: M0 followed by four idle cycles instead of revision B's three
+    check("the test takes 18,443 cycles, and revision B's schedule gives its 18,441",
+          ibt.memory_test_cycles(single_port=True) == 18_443
+          and ibt.memory_test_cycles(single_port=False) == ibt.MEMORY_TEST_CYCLES == 18_441)
+
+    # Fault-free memories: the test passes and leaves every word of the 17 macros zero
+    check("MEMTEST_COMMAND starts a test", model.write_register(ibt.MEMTEST_COMMAND, 1) and model.memory_test_running)
+    model.end_memory_test()
+    status = model.read_register(ibt.MEMTEST_STATUS)
+    check("a fault-free test ends DONE and PASS with FAIL 0 and CYCLES 18443",
+          status == ibt.MEMTEST_DONE | ibt.MEMTEST_PASS | 18_443 << 16 and model.read_register(ibt.MEMTEST_FAIL) == 0,
+          "0x%08X" % status)
+    check("a fault-free test leaves all 17 macros zero",
+          len(model.macros) == 17 and all(word == 0 for macro in model.macros for word in macro.contents))
+    check("a test after a test clears MEMTEST_FAIL at once",
+          model.write_register(ibt.MEMTEST_COMMAND, 1) and model.read_register(ibt.MEMTEST_FAIL) == 0)
+    model.end_memory_test()
+
+    # The bench's two fault runs, over disjoint macros, with the two macros of every lane in different runs
+    check("the two fault runs take disjoint macros, and each lane's macros in different runs",
+          not set(SINGLE_PORT_FAULTS[0]) & set(SINGLE_PORT_FAULTS[1])
+          and all((2 * lane in SINGLE_PORT_FAULTS[0]) != (2 * lane + 1 in SINGLE_PORT_FAULTS[0]) for lane in range(8))
+          and set(SINGLE_PORT_FAULTS[0]) | set(SINGLE_PORT_FAULTS[1]) == set(range(17)))
+    for run, faults in enumerate(SINGLE_PORT_FAULTS):
+        model = single_port()
+        model.macro_faults = faults
+        model.write_register(ibt.MEMTEST_COMMAND, 1)
+        model.end_memory_test()
+        fail = model.read_register(ibt.MEMTEST_FAIL)
+        status = model.read_register(ibt.MEMTEST_STATUS)
+        check("fault run %d sets MEMTEST_FAIL 0x%05X" % (run + 1, SINGLE_PORT_FAIL[run]),
+              fail == SINGLE_PORT_FAIL[run], "0x%05X" % fail)
+        check("fault run %d sets the lane bits of MEMTEST_STATUS.FAIL and clears PASS" % (run + 1),
+              status == ibt.MEMTEST_DONE | ibt.lane_fail_bits(fail) << 7 | 18_443 << 16
+              and ibt.lane_fail_bits(fail) == (0x1FF if run == 0 else 0xFF), "0x%08X" % status)
+        for macro, macro_faults in faults.items():
+            alone, _ = ibt.run_memory_test({macro: macro_faults})
+            check("fault %s in macro %d sets its own bit alone" % (macro_faults[0][0], macro), alone == 1 << macro,
+                  "0x%05X" % alone)
+
+    # The neighbour-word faults need the checkerboard on the macro's own word parity (review DR-35), and
+    # the faults in the word below need a down element
+    for run, faults in enumerate(SINGLE_PORT_FAULTS):
+        for macro, macro_faults in faults.items():
+            kind = macro_faults[0][0]
+            if macro < 16 and kind == "word_neighbours":
+                escaped, _ = ibt.run_memory_test({macro: macro_faults}, checkerboard_bit=0)
+                check("neighbour-word fault in macro %d escapes a checkerboard inverted on bit 0 of the lane word"
+                      % macro, escaped == 0)
+            if kind in ("set_below", "clear_below"):
+                escaped, _ = ibt.run_memory_test({macro: macro_faults}, all_up=True)
+                check("%s fault in macro %d escapes when every element runs up" % (kind, macro), escaped == 0)
+
+    # Revision B's cases replay on the derivative's model as on revision B's
+    names = ("basic", "window", "significance", "rate")
+    for name in names:
+        operations = list(map(ibt.decode_operation, ibt.read_hex_words(os.path.join(CASES, name + ".stim"))))
+        check("the single-port derivative replays case %s as revision B" % name,
+              ibt.run_stimulus(operations, single_port()) == ibt.run_stimulus(operations, flight_b()))
+    with tempfile.TemporaryDirectory() as folder:
+        output = os.path.join(folder, "cases")
+        subprocess.run([sys.executable, os.path.join(MODEL, "gen_flight_b_cases.py"), "--output", output],
+                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        stimulus = os.path.join(output, "memtest.stim")
+        if not os.path.exists(stimulus):
+            check("gen_flight_b_cases.py writes the memtest case", False)
+            return
+        operations = list(map(ibt.decode_operation, ibt.read_hex_words(stimulus)))
+        expected = ibt.read_hex_words(os.path.join(output, "memtest.expect"))[:-1]
+        check("the single-port derivative replays revision B's memtest case to its reports",
+              ibt.run_stimulus(operations, single_port()) == expected)
+
+
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, os.path.join(MODEL, "gen_cases.py"), "--output", folder],
@@ -867,7 +969,7 @@ TESTS = (test_threshold_dr8, test_quiet_band_dr8, test_overflow_dr2, test_pause_
          test_report_word, test_sweep_geometry, test_energy_window, test_full_scale_eco1,
          test_cases_replay, test_case_sensitivity, test_eco_cases, test_identifier_a1,
          test_identifier_compact, test_carried_preload_low_power, test_memory_test_registers_b,
-         test_memory_test_outcome_b, test_flight_b_cases, test_cases_reproducible)
+         test_memory_test_outcome_b, test_flight_b_cases, test_memory_test_single_port, test_cases_reproducible)
 
 
 def main():
