@@ -23,6 +23,7 @@ include tools/eco.mk
 include tools/compact.mk
 include tools/low_power.mk
 include tools/flight_b.mk
+include tools/single_port.mk
 
 # Reference model checks
 .PHONY: model-check ci
@@ -38,7 +39,7 @@ PYTHON_EXE ?= python3
 CHECK_DIR ?= $(BUILD_DIR)/checks
 SIGNOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 OWN_CHECKS = scan-shift reset-x clock-tree utilization top-metal eco-room
-TYPICAL_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+TYPICAL_LIB_FILES ?= $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
                     $(PLATFORM_LIBS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 .PHONY: own-checks signoff check-spares $(addprefix check-,$(OWN_CHECKS))
@@ -163,7 +164,7 @@ SIGNOFF_JOBS ?= 5
 LEVEL_CHECKS = scan-shift reset-x clock-tree top-metal
 SIGNOFF_STATUS = build/signoff_status
 SIGNOFF_LEVELS = signoff-base signoff-eco1 signoff-flight signoff-flight_a1 signoff-compact signoff-low-power \
-	signoff-flight-b
+	signoff-flight-b signoff-single-port
 .PHONY: signoff $(SIGNOFF_LEVELS)
 signoff:
 	mkdir -p $(SIGNOFF_STATUS)
@@ -241,6 +242,25 @@ signoff-flight-b: flight-b build/flow/final.def
 	BUILD_DIR=$(FLIGHT_B_DIR) FLOW_CONFIG=$(FLIGHT_B_CONFIG) SIGNOFF_SPEF_DIR=build/signoff/$(FLIGHT_B_NAME)/parasitics SPARE_CHECK_ARGS="--ties 3" \
 	  CHECK_DIR=$(FLIGHT_B_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
 	echo "flight revision B: $$status" > $(SIGNOFF_STATUS)/flight-b.txt
+
+# The single-port derivative, in its own folder with its own settings and verdict. Its sign-off compares
+# its pins with the engineering model's, and its bank macros' clock edges are priced again against its
+# power goal, since sign-off's power multiplies the probabilities of each macro's enables.
+SINGLE_PORT_BANK_LIB = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+SINGLE_PORT_SIGNOFF ?= build/signoff/$(SINGLE_PORT_NAME)
+single_port_power = python3 scripts/bank_power.py --run $(1) --netlist $(2)/final.v --liberty $(SINGLE_PORT_BANK_LIB) \
+	--cell RM_IHPSG13_1P_256x32_c2_bm_bist --banks 16 --ports A $(3)
+signoff-single-port: single-port build/flow/final.def
+	mkdir -p $(SIGNOFF_STATUS) $(SINGLE_PORT_DIR)/checks
+	status=PASS; \
+	signoff run signoff/$(SINGLE_PORT_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
+	BUILD_DIR=$(SINGLE_PORT_DIR) FLOW_CONFIG=$(SINGLE_PORT_CONFIG) SIGNOFF_SPEF_DIR=$(SINGLE_PORT_SIGNOFF)/parasitics \
+	  SPARE_CHECK_ARGS="--ties 3 --bank-master RM_IHPSG13_1P_256x32_c2_bm_bist" \
+	  CHECK_DIR=$(SINGLE_PORT_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
+	$(call single_port_power,$(SINGLE_PORT_SIGNOFF),$(SINGLE_PORT_DIR),--limits signoff/$(SINGLE_PORT_NAME).limits.toml) \
+	  > $(SINGLE_PORT_DIR)/checks/bank_power.log 2>&1 || status=FAIL; \
+	tail -2 $(SINGLE_PORT_DIR)/checks/bank_power.log; \
+	echo "single-port derivative: $$status" > $(SIGNOFF_STATUS)/single-port.txt
 
 # Sign-off's power multiplies the probabilities of a bank port's enables, which the derivative's wrapper
 # drives from one select, so its banks read low. The own check prices their clock edges again with the

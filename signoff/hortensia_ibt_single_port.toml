@@ -1,0 +1,172 @@
+include = "signoff/hortensia_ibt_single_port.limits.toml"
+design = "eco/hortensia_ibt_single_port.json"
+
+# The derivative's build, and the engineering model's layout whose ports and pin order it keeps
+[vars]
+b = "build/single_port"
+released = "build/flow"
+
+# Netlist from synthesis of the patched RTL, layout from the derivative's own flow
+[files]
+synth = "$b/synth/hortensia_ibt.v"
+def = "$b/final.def"
+gds = "$b/final.gds"
+
+# Functional mode, test controls held inactive
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift at 25 MHz on both clocks, reset synchronizers bypassed
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flip-flop for a scan flip-flop and stitches eight chains by location after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$b/tb/ibt_fault_sram_bank.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$b/tb/ibt_fault_sram_1p.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# Scan ports in functional mode, idle there, on the event port's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Functional ports in shift mode, on the scan ports' budget, since the tester drives them all
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "bnd_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Clocks, resets and test_mode, driven like every other port
+[[timing.port]]
+name = "*clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
+# Fine time is not used by the trigger and is not queued
+[[allow]]
+what = "unread_input"
+names = ["evt_data[0]", "evt_data[1]", "evt_data[2]", "evt_data[3]", "evt_data[4]", "evt_data[5]", "evt_data[6]", "evt_data[7]", "evt_data[8]"]
+reason = "bits 8 to 0 of the event word carry the fine time, which the trigger does not use (interface description, event word)"
+
+# Requests and acknowledges of the four-phase transfers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.config_core_ack", "u_regs.mask_ring_request", "u_regs.mask_core_ack", "u_regs.status_request", "u_regs.status_ring_ack"]
+reason = "level request and acknowledge of the configuration, mask and status transfers, each through a two-stage synchronizer"
+
+# The core's memory test level, from its start until the transfer that ends it is acknowledged
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.test_active"]
+reason = "the core's test level, through a two-stage synchronizer in the ring domain, where it refuses test and mask commands while a test runs or its end is not yet reported"
+
+# Reset state of each domain, seen by the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_up", "u_regs.ring_up"]
+reason = "each domain's out-of-reset level, through a two-stage synchronizer in the other domain, so that a domain drops its requests while the other is in reset"
+
+# Raw resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "rst_n is asynchronous and is synchronized on assertion and release in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous and is synchronized on assertion and release in the ring domain"
+
+# Held data of the transfers, taken only after a synchronized request or acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_hold"]
+to = ["u_regs.config_set"]
+reason = "the configuration set is held unchanged from the request's rise to the acknowledge's fall, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.mask_hold"]
+to = ["u_regs.mask_row", "u_regs.mask_write", "u_regs.mask_write_data", "u_regs.mask_row_test"]
+reason = "the mask access or test request is held unchanged from the request's rise to the acknowledge's fall, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.mask_read_hold"]
+to = ["u_regs.mask_data_high", "u_regs.mask_data_low"]
+reason = "the mask read data is held with the status transfer, and the ring loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_snapshot"]
+reason = "the status snapshot is held unchanged from the request's rise to the acknowledge's fall, and the ring loads it on the synchronized request"
+
+# Main DRC rules only, as a release run of a block over 10,000 cells takes them
+[decks]
+extra_rules = false
+
+# Ports as released: the same ports on the same edges, in the same order along each edge
+[frozen]
+start = "$released/final.def"
+keep = ["ports", "pin_order"]
+reason = "the single-port derivative is a new layout of revision B's function in an outline of its own that keeps the released levels' ports, the edge of each port and their order along each edge"
