@@ -7,7 +7,7 @@ SINGLE_PORT_NAME = $(TOP)_single_port
 SINGLE_PORT_DESIGN = eco/$(SINGLE_PORT_NAME).json
 SINGLE_PORT_RESULTS = $(abspath $(SINGLE_PORT_DIR)/orfs)/results/ihp-sg13g2/$(SINGLE_PORT_NAME)/base
 SINGLE_PORT_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch eco/flight_b_rtl.patch eco/flight_b_id.patch \
-	$(sort $(filter-out %_tests.patch,$(wildcard eco/single_port_*.patch)))
+	$(wildcard eco/single_port_rtl.patch) $(sort $(filter-out %_rtl.patch %_tests.patch,$(wildcard eco/single_port_*.patch)))
 SINGLE_PORT_TEST_PATCHES = eco/eco1_tests.patch eco/eco2_tests.patch $(wildcard eco/single_port_tests.patch)
 SINGLE_PORT_THREADS ?= 8
 $(call refuse_released,$(SINGLE_PORT_DIR),the single-port derivative)
@@ -33,3 +33,60 @@ $(SINGLE_PORT_DIR)/tb/.patched: $(SINGLE_PORT_TEST_PATCHES) $(BENCH_SOURCES)
 
 .PHONY: single-port-rtl
 single-port-rtl: $(SINGLE_PORT_DIR)/rtl/.patched $(SINGLE_PORT_DIR)/tb/.patched
+
+SINGLE_PORT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SINGLE_PORT_DIR) FLOW_CONFIG=$(SINGLE_PORT_CONFIG) \
+	RTL_FILES="$(SINGLE_PORT_RTL)" SIGNOFF_CONFIG=signoff/$(SINGLE_PORT_NAME).toml THREADS=$(SINGLE_PORT_THREADS)
+SINGLE_PORT_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(SINGLE_PORT_CONFIG))
+SINGLE_PORT_BANK := $(shell sed -n 's/^BANK_MACRO = //p' $(SINGLE_PORT_CONFIG))
+
+ifneq ($(BUILD_DIR),$(SINGLE_PORT_DIR))
+
+# Synthesis and layout by the rules of flow.mk, in the derivative's folder. The settings choose the
+# macros and constraints that synthesis reads, and the second make does not see them, so its netlist goes first.
+$(SINGLE_PORT_DIR)/synth/$(TOP).v: $(SINGLE_PORT_DIR)/rtl/.patched $(SDC_FILES) tools/synth.tcl $(SINGLE_PORT_CONFIG)
+	rm -f $@
+	$(SINGLE_PORT_MAKE) $@
+
+$(SINGLE_PORT_RESULTS)/5_route.odb: $(SINGLE_PORT_DIR)/synth/$(TOP).v $(FLOW_SCRIPTS) $(SINGLE_PORT_CONFIG) $(SDC_FILES)
+	$(SINGLE_PORT_MAKE) route
+
+# Spare clusters of 13 cells with three tie cells on the routed database, every other cell locked.
+# The routed stages keep the global route's constraints.
+SINGLE_PORT_SPARE_CLUSTERS ?= 40
+$(SINGLE_PORT_RESULTS)/6_1_fill.odb: $(SINGLE_PORT_RESULTS)/5_route.odb eco/spares.tcl eco/edit.tcl
+	ECO_NAME=spares SPARE_START=$< ECO_OUT=$(SINGLE_PORT_RESULTS) SPARE_CLUSTERS=$(SINGLE_PORT_SPARE_CLUSTERS) SPARE_TIES=3 \
+	  SPARE_POINTS=wires BANK_MASTER=$(SINGLE_PORT_BANK) MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
+	  $(ECO_ENV) $(LAYPNR) -threads $(SINGLE_PORT_THREADS) -exit eco/spares.tcl > $(SINGLE_PORT_DIR)/spares.log 2>&1 \
+	  || (tail -30 $(SINGLE_PORT_DIR)/spares.log; exit 1)
+	cp $(SINGLE_PORT_RESULTS)/5_1_grt.sdc $(SINGLE_PORT_RESULTS)/6_1_fill.sdc
+	cp $(SINGLE_PORT_RESULTS)/5_1_grt.sdc $(SINGLE_PORT_RESULTS)/6_final.sdc
+	grep -E "^ECO:.*(spare cells|moved|grid)|VIOLATED" $(SINGLE_PORT_DIR)/spares.log
+
+# Final report and GDS merge on the database with the spares
+$(SINGLE_PORT_DIR)/final.def: $(SINGLE_PORT_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SINGLE_PORT_CONFIG)) \
+	  WORK_HOME=$(abspath $(SINGLE_PORT_DIR)/orfs) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(SINGLE_PORT_THREADS) \
+	  do-6_report do-gds > $(SINGLE_PORT_DIR)/finish.log 2>&1 || (tail -30 $(SINGLE_PORT_DIR)/finish.log; exit 1)
+	cp $(SINGLE_PORT_RESULTS)/6_final.def $@
+	cp $(SINGLE_PORT_RESULTS)/6_final.v $(SINGLE_PORT_DIR)/final.v
+	cp $(SINGLE_PORT_RESULTS)/6_final.gds $(SINGLE_PORT_DIR)/final.gds
+
+.PHONY: single-port single-port-synth single-port-place single-port-global-route single-port-ci equivalence-single_port
+single-port-synth: $(SINGLE_PORT_DIR)/synth/$(TOP).v
+single-port: $(SINGLE_PORT_DIR)/final.def $(SINGLE_PORT_DIR)/synth/$(TOP).v $(SINGLE_PORT_DIR)/tb/.patched
+
+# Placement, its checks and early sign-off, as CI runs them
+single-port-place: $(SINGLE_PORT_DIR)/synth/$(TOP).v
+	$(SINGLE_PORT_MAKE) place
+
+single-port-ci: single-port-place
+	$(SINGLE_PORT_MAKE) ci-place early
+	python3 scripts/floorplan_utilization.py --results $(SINGLE_PORT_RESULTS) --target $(SINGLE_PORT_UTILIZATION)
+
+single-port-global-route: $(SINGLE_PORT_DIR)/synth/$(TOP).v
+	$(SINGLE_PORT_MAKE) global-route
+
+equivalence-single_port: $(SINGLE_PORT_DIR)/final.def $(SINGLE_PORT_DIR)/synth/$(TOP).v
+	$(SINGLE_PORT_MAKE) equivalence EQ_LAYOUT=$(SINGLE_PORT_RESULTS)/6_final.odb
+
+endif

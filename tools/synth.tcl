@@ -5,14 +5,27 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(SYNTH_THREADS)
 
-# Read the slow corner, cells first so that they set the units
+# Read the slow corner, cells first so that they set the units. SYNTH_MACRO_LIBS and SYNTH_MACRO_LEFS
+# replace the released macros' views for a level with other macros.
+set macro_libs [list $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib]
+set macro_lefs [list $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
+if {[info exists ::env(SYNTH_MACRO_LIBS)] && $::env(SYNTH_MACRO_LIBS) ne ""} {
+  set macro_libs $::env(SYNTH_MACRO_LIBS)
+}
+if {[info exists ::env(SYNTH_MACRO_LEFS)] && $::env(SYNTH_MACRO_LEFS) ne ""} {
+  set macro_lefs $::env(SYNTH_MACRO_LEFS)
+}
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach lib $macro_libs {
+  read_liberty $lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-read_lef -library $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_lef -library $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+foreach lef $macro_lefs {
+  read_lef -library $lef
+}
 
 # Bar latches, scan flops and the cells that the platform bars
 set_dont_use {
