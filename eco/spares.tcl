@@ -15,7 +15,9 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Find the banks, the mask macro and the core
+# Find the banks, the mask macro and the core. BANK_MASTER names another bank macro, and the macros
+# of one row of a column then count as one bank.
+set bank_master [expr {[info exists ::env(BANK_MASTER)] ? $::env(BANK_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 set core [$block getCoreArea]
 set halo_x [um $::env(MACRO_HALO_X)]
 set halo_y [um $::env(MACRO_HALO_Y)]
@@ -28,10 +30,22 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend blocked [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+  if {[[$inst getMaster] getName] eq $bank_master} {
     set side [expr {[$box xMax] < $centre_x ? "west" : "east"}]
     lappend banks($side) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+foreach side {west east} {
+  set rows [dict create]
+  foreach bank $banks($side) {
+    lassign $bank x0 y0 x1 y1
+    if {[dict exists $rows $y0]} {
+      lassign [dict get $rows $y0] rx0 ry0 rx1 ry1
+      set bank [list [expr {min($x0, $rx0)}] $y0 [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}]]
+    }
+    dict set rows $y0 $bank
+  }
+  set banks($side) [dict values $rows]
 }
 foreach side {west east} {
   if {[llength $banks($side)] != 4} {

@@ -5,10 +5,11 @@ set die [$block getDieArea]
 set center_x [expr {([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2}]
 
 # Find the height of the bank block
+set bank_master [expr {[env_var_exists_and_non_empty BANK_MASTER] ? $::env(BANK_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 set bank_bottom 1e9
 set bank_top 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
+  if {[[$inst getMaster] getName] ne $bank_master} continue
   set bank_bottom [expr {min($bank_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
   set bank_top [expr {max($bank_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
 }
@@ -18,9 +19,50 @@ set bank_span [format "%.2f-%.2f" $bank_bottom $bank_top]
 # east) or the die's centre line (north and south), so that each edge keeps its pins and their order
 if {[env_var_exists_and_non_empty PIN_REFERENCE]} {
   set reference [open $::env(PIN_REFERENCE)]
-  set placed 0
+  set lines {}
   foreach line [split [read $reference] "\n"] {
     if {$line eq "" || [string match "#*" $line]} continue
+    lappend lines $line
+  }
+  close $reference
+
+  # With PIN_REFERENCE_FIT=1, fit the released order into an outline of another shape. West and east
+  # pins keep their order and their spacing up to 5 um, and stand in the south band below the bank
+  # block, centred between the core's bottom and the block. North and south offsets shrink where the
+  # edge is too short, on the Metal4 grid with at least 0.96 um between neighbours.
+  if {[env_var_equals PIN_REFERENCE_FIT 1]} {
+    set core [$block getCoreArea]
+    set band_centre [expr {([ord::dbu_to_microns [$core yMin]] + $bank_bottom) / 2}]
+    set half_edge [expr {$center_x - [ord::dbu_to_microns [$die xMin]] - 20}]
+    set fitted {}
+    foreach edge {west east south north} {
+      set pins [lsort -real -index 3 [lmap line $lines {expr {[lindex $line 0] eq $edge ? $line : [continue]}}]]
+      if {[llength $pins] == 0} continue
+      if {$edge in {west east}} {
+        set offsets {0.0}
+        foreach previous [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+          lappend offsets [expr {[lindex $offsets end] + min(5.0, [lindex $next 3] - [lindex $previous 3])}]
+        }
+        set shift [expr {$band_centre - $bank_bottom - [lindex $offsets end] / 2}]
+        foreach line $pins offset $offsets {
+          lappend fitted [lreplace $line 3 3 [format %.3f [expr {$shift + $offset}]]]
+        }
+      } else {
+        set reach [tcl::mathfunc::max {*}[lmap line $pins {expr {abs([lindex $line 3])}}]]
+        set scale [expr {min(1.0, $half_edge / $reach)}]
+        set last -1e9
+        foreach line $pins {
+          set offset [expr {max(round([lindex $line 3] * $scale / 0.48) * 0.48, $last + 0.96)}]
+          set last $offset
+          lappend fitted [lreplace $line 3 3 [format %.3f $offset]]
+        }
+      }
+    }
+    set lines $fitted
+  }
+
+  set placed 0
+  foreach line $lines {
     lassign $line edge name layer offset
     switch -- $edge {
       west { set location [list 0.36 [expr {$bank_bottom + $offset}]] }
@@ -32,7 +74,6 @@ if {[env_var_exists_and_non_empty PIN_REFERENCE]} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr placed
   }
-  close $reference
   if {$placed != [llength [$block getBTerms]] - 2} {
     utl::error FLW 5 "the pin reference places $placed pins, not every signal pin of the block"
   }
