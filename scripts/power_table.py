@@ -2,7 +2,8 @@
 """Power by group from sign-off's power reports, for the run records.
 
 Each --level gives a label, the sign-off report.json and the power/instances.tsv of one run. The table
-splits the macros by bank kind (short banks, long banks, mask macro) from the instance list and takes the
+splits the macros by bank kind (short banks, long banks, mask macro) from the instance list, a lane's two
+single-port macros counted together as its bank, and takes the
 clock network, sequential and combinational figures from the report. A missing figure, a missing bank or
 an instance list whose macro total differs from the report's macro figure stops the script.
 """
@@ -13,7 +14,7 @@ import json
 import re
 import sys
 
-BANK = re.compile(r"^u_lane_([sl])([0-3])\.u_bank\.u_sram$")
+BANK = re.compile(r"^u_lane_([sl])([0-3])\.u_bank\.u_sram(?:_even|_odd)?$")
 MASK = re.compile(r"^u_mask\.u_ram\.u_sram$")
 FIGURES = ("power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
            "leakage_power_mw")
@@ -37,7 +38,8 @@ def read_level(label, report_path, instances_path):
                 macros += total_mw
             match = BANK.match(row["instance"])
             if match:
-                banks[match.group(1).upper() + match.group(2)] = total_mw
+                lane = match.group(1).upper() + match.group(2)
+                banks[lane] = banks.get(lane, 0.0) + total_mw
             elif MASK.match(row["instance"]):
                 mask = total_mw
     expected = ["%s%d" % (kind, k) for kind in "SL" for k in range(4)]
