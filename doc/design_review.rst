@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone, by work
 through it. A second review of the plan added five cases (R2-1 to R2-5), the plan's section on spare
 cells and metal-only changes brought five more (DR-11 to DR-15), and its section on the compact derivative
 seven more (DR-16 to DR-22). A plan for a faster speed grade brought three (DR-23 to DR-25) and was
-withdrawn, the section on the low-power derivative three more (DR-26 to DR-28), and the section on flight
-revision B six (DR-29 to DR-34). These three reviews have parts of their own below. Each row gives the
+withdrawn, the section on the low-power derivative three more (DR-26 to DR-28), the section on flight
+revision B six (DR-29 to DR-34), and the section on the single-port derivative five (DR-35 to DR-39). These
+four reviews have parts of their own below. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``).
 
@@ -408,3 +409,73 @@ fault were worked through without a fault. The review found the six cases below.
        blank scan with the usual timing and zeros in place of the bank words, while the test goes on.
      - ``test=latency``: long and short ticks during a test, and one whose scan outlasts the test, with the
        blank reports against the model and the worst latency, 520 cycles, against 540
+
+Review of the single-port derivative
+------------------------------------
+
+The plan's section on the single-port derivative and its limits were reviewed against the requirements and
+the whole plan in the same way. The junctions between runs, the test's elements, the outline and the power
+were worked through, and the macro area (842,305 um2), the read budget (about 2.2 ns after derate,
+uncertainty and setup), the bank power (about 48 mW), the sweep rate and the 17 macro clock pins were
+recomputed without a fault. The review found the five cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Revision B inverts the checkerboard on alternate lane words, and lane word w lies in macro w mod 2,
+       so every word of one macro gets the same background. A bit that reads wrongly only while the same
+       bit of a neighbouring word holds the opposite value escapes, for example between words 5 and 6 of
+       S0's even macro.
+     - serious
+     - The background is inverted on bit 1 of the lane word address, each macro's own word parity, and the
+       expected word is formed the same way (specification, Single-port derivative, Memory test).
+     - The neighbour-word fault in one even and one odd macro, each found with its exact ``MEMTEST_FAIL`` bit
+       in the fault runs of ``test=energy`` and ``test=ticks``; a scratch RTL with the checkerboard on bit 0
+       fails both runs (run record of the single-port derivative); the model's checks show the fault
+       escaping a checkerboard on bit 0
+   * - DR-36
+     - Revision B's test patch forces its faults inside the two-port models, which the derivative does not
+       contain, and checks 18,441 cycles. The derivative waits one more cycle after M0 to start M1 on an
+       even cycle, in both passes.
+     - serious
+     - The derivative's test patch carries revision B's memory-test runs with the faults placed in single
+       macros through its own models of the single-port macro, and checks the derivative's 18,443 cycles.
+     - ``test=energy`` (mask macro, S0, S2, L0, L2 even and S1, S3, L1, L3 odd, ``MEMTEST_FAIL`` 0x19999) and
+       ``test=ticks`` (the other sixteen, 0x06666); the passing test with ``CYCLES`` 18,443 and every macro
+       zero in ``test=vectors``; sign-off's ``mutants`` by the main bench alone
+   * - DR-37
+     - A 2,000 by 1,430 um core with the released margins needs 2,934,646 um2 of die, above the
+       2,900,000 um2 ceiling, and inside the ceiling the columns leave about 32 um beside the bank block,
+       too little for the queue and the report unit.
+     - minor
+     - The core is derived from the ceiling, and the input register, queue and band split stand at the west
+       end of the south band, the report unit at its east end, beside their ports on their released edges
+       and in their released order (specification, Single-port derivative, Floorplan).
+     - Sign-off's ``goals`` (``die_area_um2``) and ``frozen`` (ports and their order), the floorplan
+       utilization check against the derivative's own target
+   * - DR-38
+     - No power figure was locked, so a build at revision B's 81.6 mW would have signed off. Sign-off
+       prices each macro's enables as independent and reads the banks about 14 mW low.
+     - minor
+     - A locked goal of at most 70 mW on sign-off's power at the typical corner, and the same 70 mW judged
+       on the repriced figure by ``scripts/bank_power.py`` in ``make signoff-single-port``.
+     - Sign-off's ``goals`` (``power_mw``) and the repricing in the derivative's sign-off target
+   * - DR-39
+     - A free-running parity bit with no reset stays unknown in four-state simulation, so the first start
+       after reset, the clear and ``evt_ready`` are unknown, and the outputs-after-reset check fails.
+     - minor
+     - The parity bit is reset by the core reset, and cycle 0 is the cycle between the second and third
+       ``clk`` edge after ``rst_n`` rises. The junction condition is stated as no read of a new run
+       selecting the macro of a pending write-back.
+     - The outputs-after-reset check in the four-state simulator (``make check-reset-x`` on the
+       derivative's netlist); ``test=latency`` and ``test=resets``: scans from idle after four core
+       resets, whose latency shows the parity of the tick's cycle, which fails on a parity bit without
+       reset or reset to 1 (run record of the single-port derivative)
+
