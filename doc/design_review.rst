@@ -475,7 +475,8 @@ recomputed without a fault. The review found the five cases below.
        ``clk`` edge after ``rst_n`` rises. The junction condition is stated as no read of a new run
        selecting the macro of a pending write-back.
      - The outputs-after-reset check in the four-state simulator (``make check-reset-x`` on the
-       derivative's netlist); ``test=latency`` and ``test=resets``: scans from idle after four core
-       resets, whose latency shows the parity of the tick's cycle, which fails on a parity bit without
-       reset or reset to 1 (run record of the single-port derivative)
+       derivative's netlist); ``test=latency``: scans from idle after ticks in even and odd cycles, whose
+       latency shows the tick's parity; ``test=ticks``: the same after each of four core resets of 40 to
+       43 cycles, with the waiting event's edge and every bank macro zero after the clear. A parity bit
+       without reset or reset to 1 fails (run record of the single-port derivative)
 
