@@ -39,8 +39,10 @@ PYTHON_EXE ?= python3
 CHECK_DIR ?= $(BUILD_DIR)/checks
 SIGNOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 OWN_CHECKS = scan-shift reset-x clock-tree utilization top-metal eco-room
-TYPICAL_LIB_FILES ?= $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                    $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+# The bank macro is the released two-port one unless the layout settings name another
+TYPICAL_BANK_MACRO = $(or $(BANK_MACRO),RM_IHPSG13_2P_512x32_c2_bm_bist)
+TYPICAL_LIB_FILES = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(SRAM_DIR)/lib/$(TYPICAL_BANK_MACRO)_typ_1p20V_25C.lib \
                     $(PLATFORM_LIBS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 .PHONY: own-checks signoff check-spares $(addprefix check-,$(OWN_CHECKS))
 
@@ -342,6 +344,23 @@ single-port-test-power: $(SINGLE_PORT_DIR)/final.def $(SINGLE_PORT_DIR)/tb/.patc
 	signoff run signoff/$(SINGLE_PORT_NAME)_memtest.toml --only power -j $(SINGLE_PORT_THREADS) --out $(SINGLE_PORT_TEST_POWER)
 	python3 scripts/power_table.py --level "Memory test" $(SINGLE_PORT_TEST_POWER)/report.json \
 	  $(SINGLE_PORT_TEST_POWER)/power/instances.tsv
+
+# Worst paths of the single-port derivative into its read multiplexer, its read select, the bank macros'
+# data, address and enable pins, the lanes' compares and the test sequencer, setup at the slow corner and
+# hold at the fast one, on sign-off's parasitics
+SINGLE_PORT_PATHS = $(SINGLE_PORT_DIR)/checks/bank_paths
+SINGLE_PORT_SLOW_LIBS = $(subst RM_IHPSG13_2P_512x32,RM_IHPSG13_1P_256x32,$(SLOW_LIB_FILES))
+SINGLE_PORT_FAST_LIBS = $(subst RM_IHPSG13_2P_512x32,RM_IHPSG13_1P_256x32,$(FAST_LIB_FILES))
+.PHONY: single-port-paths
+single-port-paths:
+	mkdir -p $(SINGLE_PORT_PATHS)
+	for corner in slow fast; do \
+	  spef=$$(ls $(SINGLE_PORT_SIGNOFF)/parasitics/$${corner}_*.spef); \
+	  LAYOUT_DB=$(SINGLE_PORT_RESULTS)/6_final.odb SPEF=$$spef FLOW_SDC=$(FLOW_SDC) CORNER=$$corner \
+	  SLOW_LIB_FILES="$(SINGLE_PORT_SLOW_LIBS)" FAST_LIB_FILES="$(SINGLE_PORT_FAST_LIBS)" \
+	  tools/layout.sh scripts/single_port_paths.tcl > $(SINGLE_PORT_PATHS)/$$corner.log 2>&1 || exit 1; \
+	  grep -E "^Group|slack \(" $(SINGLE_PORT_PATHS)/$$corner.log; \
+	done
 
 # Power by group of revision B and the single-port derivative on the same workload, for the derivative's
 # run record, from the whole sign-off runs of each, with the bank macros' clock edges priced again
