@@ -10,7 +10,8 @@ from collections import defaultdict
 SUPPLY_USES = {"POWER", "GROUND"}
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_PREFIX = "sg13g2_sdf"
-BANK_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+RELEASED_BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+BANK_MASTER = RELEASED_BANK
 MASK_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 PIN_SIDES = [
     (r"evt_", "west"),
@@ -35,9 +36,10 @@ def read_settings(path):
         included = re.match(r"\s*include\s+.*?(\w+\.mk)\s*$", line)
         if included:
             settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = re.sub(r"\$\((\w+)\)", lambda name: settings.get(name.group(1), name.group(0)),
+                                              match.group(2))
     return settings
 
 
@@ -139,6 +141,10 @@ def check_floorplan(design, sizes, settings, netlist):
 
 
 def check_macros(design, sizes, settings, core):
+    global BANK_MASTER
+    BANK_MASTER = settings.get("BANK_MASTER", BANK_MASTER)
+    if BANK_MASTER != RELEASED_BANK:
+        return check_single_port_macros(design, sizes, settings, core)
     print("Checking macro places, orientations and keep-outs")
     orientations = {"N": "R0", "FS": "MX"}
     halo_x = float(settings["MACRO_HALO_X"])
@@ -193,6 +199,85 @@ def bank_slot(lane, bank, settings):
     if settings.get("BANK_PAIRING") == "1":
         return ("west" if bank < 2 else "east"), 2 * (bank % 2) + (lane == "l")
     return ("west" if lane == "s" else "east"), bank
+
+
+# Single-port banks: each lane's even macro above its channel facing down (R0), its odd macro below it
+# facing up (MX) at the same x, short lanes west and long lanes east, lanes 0 and 1 in the upper channel
+def check_single_port_macros(design, sizes, settings, core):
+    print("Checking single-port macro places, orientations and keep-outs")
+    orientations = {"N": "R0", "FS": "MX"}
+    halo_x = float(settings["MACRO_HALO_X"])
+    halo_y = float(settings["MACRO_HALO_Y"])
+    center_x = (core[0] + core[2]) / 2
+    boxes = []
+    lanes = defaultdict(dict)
+    for name, (master, location) in design["components"].items():
+        if master not in (BANK_MASTER, MASK_MASTER):
+            continue
+        name = unescape(name)
+        x, y, orient = location
+        width, height = sizes[master]
+        boxes.append((x - halo_x, y - halo_y, x + width + halo_x, y + height + halo_y))
+        orient = orientations.get(orient, orient)
+        if master == MASK_MASTER:
+            check(orient == "R0", f"mask macro {name} is {orient}, not R0 with its pins down")
+            check(x < center_x < x + width, f"mask macro {name} is not over the spine")
+            continue
+        match = re.search(r"u_lane_([sl])([0-3])\.u_bank\.u_sram_(even|odd)$", name)
+        if not check(match is not None, f"bank macro {name} has no lane and word parity in its path"):
+            continue
+        interval, lane, word = match.group(1), int(match.group(2)), match.group(3)
+        lanes[(interval, lane)][word] = (x, y, width, height)
+        expected = "R0" if word == "even" else "MX"
+        check(orient == expected, f"bank macro {name} is {orient}, not {expected}")
+        west = x + width < center_x
+        check(west == (interval == "s"), f"bank macro {name} is in the wrong column")
+    check(sum(len(words) for words in lanes.values()) == 16,
+          f"{sum(len(words) for words in lanes.values())} bank macros found, not 16")
+    channel_bottom = {}
+    for (interval, lane), words in sorted(lanes.items()):
+        if len(words) != 2:
+            check(False, f"lane {interval}{lane} has {len(words)} macros, not 2")
+            continue
+        even, odd = words["even"], words["odd"]
+        check(abs(even[0] - odd[0]) < 0.01, f"lane {interval}{lane}: the even and odd macros do not stand at one x")
+        check(odd[1] + odd[3] < even[1], f"lane {interval}{lane}: the odd macro is not below the even one")
+        channel_bottom[(interval, lane)] = odd[1] + odd[3]
+    for interval in "sl":
+        if all((interval, lane) in channel_bottom for lane in range(4)):
+            upper = [channel_bottom[(interval, lane)] for lane in (0, 1)]
+            lower = [channel_bottom[(interval, lane)] for lane in (2, 3)]
+            check(min(upper) > max(lower), f"{'short' if interval == 's' else 'long'} lanes 0 and 1 are not in the upper channel")
+    check_lane_channels(design, sizes, lanes)
+    intruders = 0
+    for name, (master, location) in design["components"].items():
+        if master in (BANK_MASTER, MASK_MASTER) or location is None:
+            continue
+        width, height = sizes[master]
+        x, y, _ = location
+        for box in boxes:
+            if x < box[2] and box[0] < x + width and y < box[3] and box[1] < y + height:
+                intruders += 1
+                break
+    check(intruders == 0, f"{intruders} cells lie inside a macro keep-out")
+
+
+def check_lane_channels(design, sizes, lanes):
+    limit = 60.0
+    for (interval, lane), words in sorted(lanes.items()):
+        if len(words) != 2:
+            continue
+        even, odd = words["even"], words["odd"]
+        box = (odd[0], odd[1] + odd[3], odd[0] + odd[2], even[1])
+        area = 0.0
+        for master, location in design["components"].values():
+            if location is None or master in (BANK_MASTER, MASK_MASTER):
+                continue
+            if box[0] <= location[0] < box[2] and box[1] <= location[1] < box[3]:
+                area += sizes[master][0] * sizes[master][1]
+        density = 100.0 * area / ((box[2] - box[0]) * (box[3] - box[1]))
+        print(f"  channel of lane {interval}{lane}: {box[3] - box[1]:.1f} um wide, cells at {density:.1f}%")
+        check(density <= limit, f"channel of lane {interval}{lane} is {density:.1f}% full, over {limit:.0f}%")
 
 
 def check_channels(design, sizes, banks):
