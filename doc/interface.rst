@@ -873,7 +873,9 @@ Software written for revision B runs unchanged. It sees the new ``ID``, finds a 
 with 18,441 must take the derivative's figure. A read of 0x16, which revision B answers with error and zero,
 returns ``MEMTEST_FAIL``. Events, reports, ticks, ring frames, refusals, resets and the outcomes during a
 test are those of revision B. A boundary's reports may come one cycle later than in revision B, and at most
-523 cycles after a tick with no sweep in flight.
+523 cycles after a tick with no sweep in flight. While the event queue is full, ``evt_ready`` rises only in
+odd cycles of the core's count, so it may rise one cycle later than in revision B. The specification
+gives the exact cycles.
 
 Resets
 ------

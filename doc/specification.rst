@@ -1052,6 +1052,52 @@ its scan, and a sweep from idle at most one. The sustained rate becomes (7,680,0
 interval, still about 468,719 events/s, and the last short-interval report of a tick with no sweep in flight
 is offered at most 523 cycles after the tick, within the requirement's 540.
 
+The even-cycle start of a sweep shows at the ports, and you can check it with the timing below. An
+event is transferred in cycle t when ``evt_valid`` and ``evt_ready`` are both high in cycle t, so it is
+taken at the ``clk`` edge that ends cycle t. It enters the queue in cycle t + 1, and the sequencer takes it
+from the queue head in cycle t + 2 and requests its first mask row in the first even cycle from t + 3 on.
+If the event is swept, found the queue empty and no boundary pending, and no sweep, scan or clear runs after
+cycle t + 2, its sweep's first command is therefore in cycle t + 7 for odd t and t + 8 for even t.
+
+The block holds 35 events: the running sweep's, the next sweep's, 32 in the queue and one in the input
+register. ``evt_ready`` is registered, so it falls in the cycle after the transfer that fills the input
+register. While sweeps follow each other, the queue gives its head to the sequencer in the first cycle of
+each sweep, and ``evt_ready`` is high again in the cycle after it. That cycle is always odd.
+
+The table gives the timing for a source that holds ``evt_valid`` high from cycle t on, where the first event
+is transferred in cycle t to an idle block with an empty queue. Imaging is enabled, every event lies inside
+the energy window, and no tick, mask access, configuration transfer or memory test comes during the
+measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - At the event port
+     - Cycle
+   * - Events transferred
+     - 35, in cycles t to t + 34
+   * - ``evt_ready`` low
+     - From cycle t + 35
+   * - ``evt_ready`` high again, for exactly one cycle
+     - t + 264 for odd t, t + 265 for even t, and every 256 cycles after that while ``evt_valid`` stays high
+
+A design that started a sweep in an odd cycle would raise ``evt_ready`` in even cycles, one cycle earlier
+after an even t or one cycle later after an odd t.
+
+The parity also shows in the timing of a boundary. Take a single event transferred in cycle t as above, and
+a tick registered in a cycle from t + 11 to t + 262, while that sweep runs, with no other event waiting. The
+scan then starts after the sweep's write-back, with its first command in cycle t + 267 for odd t and t + 268
+for even t, 260 cycles after the sweep's first command. The boundary's reports follow the scan's first
+command by the same number of cycles as after a tick from idle. Counted from the event's transfer, the
+reports of such a boundary therefore come exactly one cycle later for even t than for odd t, for any tick in
+that range.
+
+After a core reset the clear writes lane word w in cycle w, so its first command is in cycle 0, between the
+second and the third ``clk`` edge after ``rst_n`` rises, and its last in cycle 511. ``evt_ready`` is low up
+to cycle 512 and high from cycle 513. An event that waited through the reset with ``evt_valid`` high is
+therefore transferred at the 516th ``clk`` edge after ``rst_n`` rises, the edge that ends cycle 513.
+
 Memory test
 ^^^^^^^^^^^
 
