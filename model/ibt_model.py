@@ -343,15 +343,17 @@ class MacroModel:
         return data
 
 
-def run_memory_test(faults=None, checkerboard_bit=None, all_up=False):
+def run_memory_test(faults=None, checkerboard_bit=None, all_up=False, solid_where=None):
     """Run March C- on the single-port derivative's 17 macros and return (fail bits, macros).
 
     faults maps a macro (0 to 15, two a lane in MEMTEST_FAIL's order, 16 the mask macro) to its faults. Lane
     word w is word w / 2 of macro w mod 2 of its lane, and the checkerboard is inverted on bit 1 of w, each
-    macro's own word parity (checkerboard_bit replaces that bit, and all_up runs every element up, to show
-    what a fault needs). The mask macro keeps revision B's checkerboard on its own word parity, and takes
-    its word m with the first of its eight bank words in element order. A macro fails when one of its
-    compared reads returns a word other than the expected one.
+    macro's own word parity. To show what a fault needs, checkerboard_bit replaces that bit, all_up runs
+    every element up, and solid_where gives the lane words whose bit 1 has this value the solid background
+    in both passes, as a lane whose checkerboard misses one value of bit 1 would. The mask macro keeps
+    revision B's checkerboard on its own word parity, and takes its word m with the first of its eight bank
+    words in element order. A macro fails when one of its compared reads returns a word other than the
+    expected one.
     """
     faults = faults or {}
     inversion = 1 if checkerboard_bit is None else checkerboard_bit
@@ -362,8 +364,9 @@ def run_memory_test(faults=None, checkerboard_bit=None, all_up=False):
         for order, read, write in MARCH_ELEMENTS:
             words = range(LANE_WORDS) if order == "up" or all_up else range(LANE_WORDS - 1, -1, -1)
             for step, lane_word in enumerate(words):
+                lane_solid = solid or solid_where == lane_word >> 1 & 1
                 targets = [(2 * lane + lane_word % 2, lane_word // 2,
-                            background(lane_word, solid, BANK_WORD_BITS, inversion), BANK_WORD_BITS)
+                            background(lane_word, lane_solid, BANK_WORD_BITS, inversion), BANK_WORD_BITS)
                            for lane in range(BANK_MACROS // 2)]
                 if step % 8 == 0:
                     mask_word = lane_word // 8

@@ -865,6 +865,17 @@ SINGLE_PORT_FAULTS = (
      13: [("stuck_at_0", 255, 31, 0)], 14: [("set_below", 1, 0, 0)]})
 SINGLE_PORT_FAIL = (0x1_9999, 0x0_6666)
 
+# Memory tests of other runs with one fault of a kind in every macro, as (kind, words, bits) by macro: bits
+# that read as the bit above them in the ticks-during-test run, stuck-at-1 bits in the commands-during-test
+# run and stuck-at-0 bits in the ring-resets-during-test run
+SINGLE_PORT_EVERY_MACRO = (
+    ("bit_neighbour", (12, 77, 140, 203, 26, 91, 154, 217, 33, 98, 161, 224, 47, 110, 175, 238, 22),
+     (2, 9, 16, 23, 30, 5, 12, 19, 27, 6, 13, 20, 25, 0, 17, 28, 40)),
+    ("stuck_at_1", (5, 66, 131, 200, 17, 82, 149, 250, 40, 101, 170, 233, 60, 121, 188, 245, 57),
+     (2, 3, 6, 9, 10, 13, 14, 17, 21, 18, 25, 22, 31, 26, 29, 28, 13)),
+    ("stuck_at_0", (250, 190, 120, 61, 3, 140, 77, 210, 25, 160, 95, 230, 45, 175, 110, 255, 6),
+     (0, 1, 4, 7, 8, 11, 12, 15, 19, 16, 23, 20, 27, 24, 29, 30, 62)))
+
 
 def test_memory_test_single_port():
     # Registers: ID, MEMTEST_FAIL at 0x16 read-only and zero after reset
@@ -931,6 +942,32 @@ def test_memory_test_single_port():
             if kind in ("set_below", "clear_below"):
                 escaped, _ = ibt.run_memory_test({macro: macro_faults}, all_up=True)
                 check("%s fault in macro %d escapes when every element runs up" % (kind, macro), escaped == 0)
+
+    # One fault in every macro sets all 17 bits, each fault its own bit alone
+    for kind, words, bits in SINGLE_PORT_EVERY_MACRO:
+        faults = {macro: [(kind, words[macro], bits[macro], 0)] for macro in range(ibt.MEMTEST_MACROS)}
+        fail, _ = ibt.run_memory_test(faults)
+        check("%s in every macro sets MEMTEST_FAIL 0x1FFFF" % kind, fail == 0x1_FFFF, "0x%05X" % fail)
+        for macro in range(ibt.MEMTEST_MACROS):
+            alone, _ = ibt.run_memory_test({macro: faults[macro]})
+            check("%s in macro %d sets its own bit alone" % (kind, macro), alone == 1 << macro, "0x%05X" % alone)
+
+    # Each lane holds a bit reading as its upper neighbour at a word of each value of lane address bit 1,
+    # and each escapes when the words of its value keep a solid background in the checkerboard pass
+    kind, words, bits = SINGLE_PORT_EVERY_MACRO[0]
+    check("every lane has a bit-neighbour fault at words of both values of lane address bit 1",
+          all({words[2 * lane] & 1, words[2 * lane + 1] & 1} == {0, 1} for lane in range(8)))
+    for macro in range(ibt.BANK_MACROS):
+        fault = {macro: [(kind, words[macro], bits[macro], 0)]}
+        found = [ibt.run_memory_test(fault, solid_where=value)[0] for value in (0, 1)]
+        check("bit-neighbour fault in macro %d escapes only where its words lose the checkerboard" % macro,
+              found[words[macro] & 1] == 0 and found[1 - (words[macro] & 1)] == 1 << macro)
+
+    # The stuck bits of a polarity sit at 16 different positions, an even and an odd one in every lane
+    for kind, words, bits in SINGLE_PORT_EVERY_MACRO[1:]:
+        check("%s bits at 16 positions, an even and an odd one in every lane" % kind,
+              len(set(bits[:16])) == 16 and all({bits[2 * lane] % 2, bits[2 * lane + 1] % 2} == {0, 1}
+                                                for lane in range(8)))
 
     # Revision B's cases replay on the derivative's model as on revision B's
     names = ("basic", "window", "significance", "rate")
