@@ -1,6 +1,12 @@
 # Tool rules for synthesis, layout and equivalence
 
-# Layout settings: flow/config.mk for the released levels, flow/compact.mk for the derivative
+# Layout settings: flow/config.mk for the released levels, flow/compact.mk for the derivative. The
+# single-port derivative's views read its own macro views, so LEVEL=single_port takes its settings, with
+# a folder of its own for the flow's rules, which the views never run.
+ifeq ($(LEVEL),single_port)
+FLOW_CONFIG ?= flow/single_port.mk
+BUILD_DIR ?= build/single_port_views
+endif
 FLOW_CONFIG ?= flow/config.mk
 include $(FLOW_CONFIG)
 TECH_LEF = $(PLATFORM_LIBS)/lef/sg13g2_tech.lef
@@ -235,6 +241,8 @@ low_power_VIEW_BUILD = build/low_power
 low_power_VIEW_NAME = $(TOP)_low_power
 flight_b_VIEW_BUILD = build/flight_b
 flight_b_VIEW_NAME = $(TOP)_flight_b
+single_port_VIEW_BUILD = build/single_port
+single_port_VIEW_NAME = $(TOP)_single_port
 VIEW_RESULTS ?= $(abspath $(VIEW_BUILD)/orfs)/results/ihp-sg13g2/$(or $($(LEVEL)_VIEW_NAME),$(TOP))/base
 VIEWS_DIR ?= $(VIEW_BUILD)/views
 VIEW_SIGNOFF ?= build/signoff/$(TOP)$(patsubst %,_%,$(filter-out base,$(LEVEL)))
