@@ -35,7 +35,7 @@ export CORE_AREA = 10.08 11.34 2003.52 1428.84
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/single_port_macros.tcl
 export CHANNEL_ROWS = 19
 export MASK_UNIT_GAP = 130
-export MASK_END_CLEAR = 30
+export MASK_END_CLEAR = 60
 export SPINE_WIDTH = 240
 export BANK_PAIR_GAP = 33.6
 export SOUTH_BAND_ROWS = 56
@@ -44,10 +44,16 @@ export QUEUE_REGION_WIDTH = 760
 export REPORT_REGION_WIDTH = 560
 export SOUTH_REGION_ROWS = 3
 export SOUTH_FREE_ROWS = 2
+export SPINE_REGION_ROWS = 3
+export SPINE_FREE_ROWS = 3
 export NORTH_REGION_ROWS = 3
 export NORTH_FREE_ROWS = 2
 export PIN_REFERENCE = $(FLOW_DIR)/hortensia_ibt.pins
 export PIN_REFERENCE_FIT = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/single_port_global_route.tcl
+export GAP_METAL2_SHARE = 0.85
 
 # Clock tree and scan
 export ECO_SINK_ROOM = 0
