@@ -38,6 +38,8 @@ SINGLE_PORT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SINGLE_PORT_DIR) FLO
 	RTL_FILES="$(SINGLE_PORT_RTL)" SIGNOFF_CONFIG=signoff/$(SINGLE_PORT_NAME).toml THREADS=$(SINGLE_PORT_THREADS)
 SINGLE_PORT_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(SINGLE_PORT_CONFIG))
 SINGLE_PORT_BANK := $(shell sed -n 's/^BANK_MACRO = //p' $(SINGLE_PORT_CONFIG))
+SINGLE_PORT_SLOW_LIBS = $(subst RM_IHPSG13_2P_512x32_c2_bm_bist,$(SINGLE_PORT_BANK),$(SLOW_LIB_FILES))
+SINGLE_PORT_FAST_LIBS = $(subst RM_IHPSG13_2P_512x32_c2_bm_bist,$(SINGLE_PORT_BANK),$(FAST_LIB_FILES))
 
 ifneq ($(BUILD_DIR),$(SINGLE_PORT_DIR))
 
@@ -50,13 +52,16 @@ $(SINGLE_PORT_DIR)/synth/$(TOP).v: $(SINGLE_PORT_DIR)/rtl/.patched $(SDC_FILES) 
 $(SINGLE_PORT_RESULTS)/5_route.odb: $(SINGLE_PORT_DIR)/synth/$(TOP).v $(FLOW_SCRIPTS) $(SINGLE_PORT_CONFIG) $(SDC_FILES)
 	$(SINGLE_PORT_MAKE) route
 
-# Spare clusters of 13 cells with three tie cells on the routed database, every other cell locked.
-# The routed stages keep the global route's constraints.
-SINGLE_PORT_SPARE_CLUSTERS ?= 40
+# Spare clusters of 13 cells with three tie cells on the routed database, every other cell locked. The
+# south band, the spine and the mask unit's gap carry the densest wiring of the floorplan, where the
+# router could not clear the wires over new cells, and the strips beside the bank block hold no rows, so
+# the clusters all stand in the north band. A grid of 34 there gives 30 clusters, since 40 would give 48
+# and leave the router a marker. The routed stages keep the global route's constraints.
+SINGLE_PORT_SPARE_CLUSTERS ?= 34
 $(SINGLE_PORT_RESULTS)/6_1_fill.odb: $(SINGLE_PORT_RESULTS)/5_route.odb eco/spares.tcl eco/edit.tcl
 	ECO_NAME=spares SPARE_START=$< ECO_OUT=$(SINGLE_PORT_RESULTS) SPARE_CLUSTERS=$(SINGLE_PORT_SPARE_CLUSTERS) SPARE_TIES=3 \
-	  SPARE_POINTS=wires BANK_MASTER=$(SINGLE_PORT_BANK) MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
-	  $(ECO_ENV) $(LAYPNR) -threads $(SINGLE_PORT_THREADS) -exit eco/spares.tcl > $(SINGLE_PORT_DIR)/spares.log 2>&1 \
+	  SPARE_POINTS=wires SPARE_MIN_REGION=40 SPARE_SKIP_REGIONS="spine mask_unit south" BANK_MASTER=$(SINGLE_PORT_BANK) MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
+	  $(ECO_ENV) SLOW_LIB_FILES="$(SINGLE_PORT_SLOW_LIBS)" FAST_LIB_FILES="$(SINGLE_PORT_FAST_LIBS)" $(LAYPNR) -threads $(SINGLE_PORT_THREADS) -exit eco/spares.tcl > $(SINGLE_PORT_DIR)/spares.log 2>&1 \
 	  || (tail -30 $(SINGLE_PORT_DIR)/spares.log; exit 1)
 	cp $(SINGLE_PORT_RESULTS)/5_1_grt.sdc $(SINGLE_PORT_RESULTS)/6_1_fill.sdc
 	cp $(SINGLE_PORT_RESULTS)/5_1_grt.sdc $(SINGLE_PORT_RESULTS)/6_final.sdc
