@@ -79,6 +79,25 @@ set regions [dict create \
   east [list [expr {[lindex $column(east) 1] + $halo_x}] $stack_bottom [$core xMax] $stack_top] \
   spine [list $spine_left $stack_bottom $spine_right $stack_top]]
 
+# Drop the regions named in SPARE_SKIP_REGIONS, and any region narrower than SPARE_MIN_REGION um in
+# either direction, such as the strip that a bank block as wide as the core leaves beside it; unset,
+# every region stays
+if {[info exists ::env(SPARE_SKIP_REGIONS)]} {
+  foreach name $::env(SPARE_SKIP_REGIONS) {
+    puts "ECO: the $name region gets no cluster"
+    set regions [dict remove $regions $name]
+  }
+}
+if {[info exists ::env(SPARE_MIN_REGION)]} {
+  dict for {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    if {min($x1 - $x0, $y1 - $y0) < [um $::env(SPARE_MIN_REGION)]} {
+      puts "ECO: the $name region is under $::env(SPARE_MIN_REGION) um across and gets no cluster"
+      set regions [dict remove $regions $name]
+    }
+  }
+}
+
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
