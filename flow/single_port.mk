@@ -29,7 +29,7 @@ export SYNTH_MACRO_LEFS = $(SRAM_DIR)/lef/$(BANK_MACRO).lef \
 export SCAN_ENABLE_TIMING = modes
 
 # Floorplan
-export CORE_UTILIZATION_TARGET = 50
+export CORE_UTILIZATION_TARGET = 50.6
 export DIE_AREA = 0 0 2013.60 1440.18
 export CORE_AREA = 10.08 11.34 2003.52 1428.84
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/single_port_macros.tcl
