@@ -34,6 +34,10 @@ reason = "the layout flow swaps every flip-flop for a scan flip-flop and stitche
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["$b/tb/ibt_fault_sram_bank.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
+# The engineering model's two-port banks, only so that the frozen check can read its layout
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["$b/tb/ibt_fault_sram_1p.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
