@@ -262,6 +262,8 @@ def main():
     parser.add_argument("--free-only", action="store_true", help="fail on spares already connected to design nets")
     parser.add_argument("--config", default=str(REPO / "flow" / "config.mk"), help="flow settings with the macro halo")
     parser.add_argument("--ties", type=int, choices=[2, 3], default=2, help="tie cells a cluster (default 2)")
+    parser.add_argument("--regions", default=",".join(REGIONS),
+                        help="regions that must hold a cluster, in a floorplan that has no room for the others (default all)")
     parser.add_argument("--bank-master", default=BANK_MASTER, help=f"bank macro (default {BANK_MASTER})")
     parser.add_argument("--fanout-limit", type=int, default=FANOUT_LIMIT,
                         help=f"most input pins on one tie net (default {FANOUT_LIMIT}, the Liberty fanout limit)")
@@ -455,8 +457,15 @@ def main():
     # Check the minimums of the plan
     if len(clusters) < MIN_CLUSTERS:
         faults.append(f"{len(clusters)} clusters, fewer than {MIN_CLUSTERS}")
+    wanted = args.regions.split(",")
+    unknown = sorted(set(wanted) - set(REGIONS))
+    if unknown:
+        faults.append(f"--regions names unknown regions {', '.join(unknown)}")
+    skipped = [name for name in REGIONS if name not in wanted]
+    if skipped:
+        print(f"Regions that need no cluster in this floorplan: {', '.join(skipped)}")
     for name in REGIONS:
-        least = MIN_IN_REGION.get(name, 1)
+        least = MIN_IN_REGION.get(name, 1) if name in wanted else 0
         if by_region.get(name, 0) < least:
             faults.append(f"{by_region.get(name, 0)} clusters in the {name} region, fewer than {least}")
 
