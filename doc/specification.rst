@@ -1184,8 +1184,174 @@ project's own repricing of the bank edges, with the enables taken together, is j
 Floorplan
 ^^^^^^^^^
 
-The outline, the places of the seventeen macros and the channel width are derived here from the die-area
-ceiling of 2,900,000 um2 and the regions' cell area and density.
+The derivative keeps the released structure of two bank columns with a vertical spine between them,
+but each of its 16 bank macros is a ``RM_IHPSG13_1P_256x32_c2_bm_bist`` of 416.64 by 118.78 um, two a
+lane. The macro has every signal pin on one long edge, the bottom edge in R0. In each lane the even
+macro stands above its channel in R0, so that its pins face down, and the odd macro stands below it in
+MX, so that its pins face up. Both have the same x, so bit j of the two ``A_DOUT`` buses, and of the two
+``A_DIN`` buses, lie across the channel from each other. Short lanes take the west column and long lanes
+the east column. Lanes 0 and 1 share channel A and lanes 2 and 3 channel B, and in each half-channel the
+even lane stands beside the spine and the odd lane beyond it. The odd macros of channel A stand back to
+back with the even macros of channel B. The mask macro stands 130 um above the top of the bank block at
+the north end of the spine, R0 with its pins facing down, and the mask unit sits in that gap.
+
+Outline
+^^^^^^^
+
+The outline is the largest landscape rectangle of about 1.4 to 1 within the specification's die area of
+2,900,000 um2, on the cell grid (0.48 um sites, 3.78 um rows) and with the released die margins of 10.08
+and 11.34 um. 375 rows and 4,153 sites give the core below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision B
+     - Single-port derivative
+   * - Die (um)
+     - 2,369.28 x 1,701.00
+     - 2,013.60 x 1,440.18
+   * - Die area (um2)
+     - 4,030,145
+     - 2,899,946
+   * - Core (um)
+     - 2,349.12 x 1,678.32
+     - 1,993.44 x 1,417.50
+   * - Cells at the floorplan (um2)
+     - 576,718 (27,253 cells)
+     - 587,528 (28,253 cells)
+   * - Macros (um2)
+     - 1,255,690
+     - 842,305
+   * - Utilization at the floorplan
+     - 46.5%
+     - 50.6%
+
+Across the core, the bank block takes 1,973.76 um: four macros of 416.64 um, two gaps of 33.6 um between
+the paired macros of a column and a spine of 240 um. That leaves 10.08 um at the west edge and 9.60 um at
+the east edge, too narrow for the released west and east regions. The input register, queue and
+band split therefore stand at the west end of the south band, and the report unit at its east end.
+
+Up the core, the heights add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part, bottom up
+     - Height (um)
+   * - South band, 56 rows
+     - 211.68
+   * - Strip without rows below the bank block
+     - 8.52
+   * - Bank block: four macro rows, two channels of 19 rows and their 5 um keep-outs
+     - 644.46
+   * - Mask unit gap
+     - 130.00
+   * - Mask macro
+     - 64.36
+   * - North band above the mask macro
+     - 358.48
+   * - Core
+     - 1,417.50
+
+The south band is sized from the cells that it holds. The queue and band split, the report unit and the
+part of the spine logic that does not fit in the spine (about half of the image scan and of the threshold
+unit) come to about 225,000 um2 in the routed layout, which is 53% of a band of 56 rows. The north band
+holds the ring node and registers, the four rate triggers and the mask unit, about 411,000 um2 at 40%.
+Moving the bank block further up would empty the north band further, and moving it down would crowd the
+south band, whose wires to the spine are the closest the router comes to its limit (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15
+
+   * - Region (routed layout)
+     - Cell area (um2)
+     - Density
+   * - Queue end of the south band (760 um)
+     - 76,600
+     - 48%
+   * - Middle of the south band
+     - 83,900
+     - 59%
+   * - Report end of the south band (560 um)
+     - 64,700
+     - 55%
+   * - Spine
+     - 83,300
+     - 59%
+   * - North band
+     - 410,700
+     - 40%
+   * - One half-channel
+     - 31,300 to 32,600
+     - 52 to 54%
+
+Channel width
+^^^^^^^^^^^^^
+
+A half-channel now holds two lanes side by side and the pin edges of four macros, 833.28 um of rows. Its
+wires to the spine are the lanes' ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Wires of one half-channel
+     - Count
+   * - Read words to the image scan, two lanes of 32 bits
+     - 64
+   * - Wrapped flags and memory-test fail wires, 4 a lane
+     - 8
+   * - Mask bits, 2 a lane
+     - 4
+   * - Read address, read enable, clear and the four test controls, shared by both lanes
+     - 15
+   * - Reset and scan chain links
+     - about 4
+   * - Total
+     - about 95
+
+Half of them run on Metal5 and half on Metal3, where the lanes' own wiring uses about half of the
+tracks, so they need about 95 Metal3 tracks, or 40 um. The outer lane's wires pass the inner lane along
+the whole 833 um of the channel. The write-data bus crosses the channel rather than running along it:
+each of a lane's 32 write-data registers drives ``A_DIN[j]`` of both macros, one above and one below the
+channel, so its wire is vertical and takes no Metal3 track.
+
+The cells need more room than the wires. The lanes' registers and logic, the incrementers, the read
+multiplexer and the address multiplexers of the two macros come to about 24,500 um2 a half-channel. The
+tie cells of the macros' unused inputs (``A_BM``, ``A_DLY`` and the BIST inputs, 110 a macro) add 442
+cells and 3,200 um2. The hold cells of the macros' inputs add 2,700 to 3,300 um2: at the slow corner
+``A_DIN`` and ``A_ADDR`` need 0.85 to 0.92 ns of hold and ``A_MEN``, ``A_WEN`` and ``A_REN`` about 0.40 ns,
+so each data and address input takes one ``sg13g2_dlygate4sd3_1`` with a buffer. Because both macros of a
+lane take the same write-data net, its delay cell stands before the fork and serves both, while each
+macro has its own eight address bits and three enables. The clock and ``scan_en`` buffers add about
+1,300 um2. At the 60% density that leaves room for late changes, 32,600 um2 need 65 um, or 18 rows.
+
+The channel has 19 rows (71.82 um, 81.82 um between pin edges). Each lane's registers stand in the
+middle nine rows of its own span, between its two macros, and its logic, tie cells and hold cells in the
+five rows along each pin edge. The routed half-channels hold 31,300 to 32,600 um2, 52 to 54% of their
+rows.
+
+Vertical passages
+^^^^^^^^^^^^^^^^^
+
+The bank rows block Metal1 to Metal4 and Metal5 runs horizontally, so every wire between the south band,
+the channels and the north band climbs the bank block in one of five passages: the spine, the two gaps
+between the paired macros of a column and the two strips beside the block. The gaps and strips hold no
+cells over the whole height of the block, channels included, and neither do the keep-outs along the
+spine or 60 um at each end of the mask macro, where the registers' wires to the mask unit turn down. The
+router counts the Metal2 tracks of these cell-free boxes at 85%, as it counts Metal4, and keeps the
+released 35% elsewhere, where Metal2 serves cell pins.
+
+The placement regions hold the registers of their units, found by instance path, in stripes of three rows
+with two free rows between them for the units' logic, the clock tree and the repair buffers (three free
+rows in the spine). The spine and the middle of the south band below it share one region for the image
+scan, the threshold unit, the sweep sequencer and the memory test. The threshold unit and the image scan
+must stay mixed: in trials that placed them apart, their wires overfilled the foot of the spine by over a
+thousand tracks.
 
 Clock tree
 ----------
