@@ -55,6 +55,9 @@ step low_power make THREADS="$threads" low-power-ci
 # Place flight revision B, hold it to its own floorplan targets and judge its constraints
 step flight_b make THREADS="$threads" flight-b-ci
 
+# Place the single-port derivative, hold it to its own floorplan targets and judge its constraints
+step single_port make THREADS="$threads" single-port-ci
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps:$failures"
