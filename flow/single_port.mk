@@ -54,6 +54,7 @@ export PIN_REFERENCE_FIT = 1
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/single_port_global_route.tcl
 export GAP_METAL2_SHARE = 0.85
+export SPINE_METAL2_SHARE = 0.5
 
 # Clock tree and scan
 export ECO_SINK_ROOM = 0

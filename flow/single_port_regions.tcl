@@ -112,9 +112,28 @@ add_region report [stripes [list $report_left [$core yMin] [$core xMax] $band_to
 set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
 set stack_rows [expr {($stack_bottom - [$core yMin]) / $row_height + 1}]
 set spine_bottom [expr {[$core yMin] + $stack_rows * $row_height}]
-add_region spine [concat \
-  [stripes [list [expr {$spine_left + $halo_x}] $spine_bottom [expr {$spine_right - $halo_x}] $stack_top] \
-    $::env(SPINE_REGION_ROWS) $::env(SPINE_FREE_ROWS)] \
+set spine_x0 [expr {$spine_left + $halo_x}]
+set spine_x1 [expr {$spine_right - $halo_x}]
+
+# Put the image scan's first stage (the pair registers that take the lanes' read data) in the spine
+# beside the two channels, between the macros' pin edges. Left to the shared region, the placer put
+# 94 of the 164 in the south band, and their read bits then climbed down past the lower macros.
+set channels [lsort -integer -index 0 -unique [lmap lane [array names lane_box *,y0] {
+  set lane [lindex [split $lane ,] 0]
+  list $lane_box($lane,y0) $lane_box($lane,y1)
+}]]
+set capture_boxes {}
+set spine_boxes {}
+set bottom $spine_bottom
+foreach channel $channels {
+  lassign $channel channel_y0 channel_y1
+  lappend spine_boxes {*}[stripes [list $spine_x0 $bottom $spine_x1 $channel_y0] $::env(SPINE_REGION_ROWS) $::env(SPINE_FREE_ROWS)]
+  lappend capture_boxes {*}[stripes [list $spine_x0 $channel_y0 $spine_x1 $channel_y1] $::env(SPINE_REGION_ROWS) $::env(SPINE_FREE_ROWS)]
+  set bottom $channel_y1
+}
+lappend spine_boxes {*}[stripes [list $spine_x0 $bottom $spine_x1 $stack_top] $::env(SPINE_REGION_ROWS) $::env(SPINE_FREE_ROWS)]
+add_region scan_capture $capture_boxes [find_cells {u_scan.pair_*}]
+add_region spine [concat $spine_boxes \
   [stripes [list $queue_right [$core yMin] $report_left $band_top] $::env(SOUTH_REGION_ROWS) $::env(SOUTH_FREE_ROWS)]] \
   [find_cells {u_scan.* u_threshold.* u_sweep.* u_memory_test.*}]
 
