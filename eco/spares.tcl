@@ -244,8 +244,13 @@ foreach point $points {
 }
 set points $moved_points
 
-# Add the clusters, every input on a tie cell of its cluster and every output open
-global_route -start_incremental
+# Add the clusters, every input on a tie cell of its cluster and every output open. With
+# SPARE_BEFORE_ROUTE=1 the start is a placed database with its clock tree, and the flow's own global
+# and detailed routing route the ties later, around the spares; unset, the start is routed.
+set before_route [expr {[info exists ::env(SPARE_BEFORE_ROUTE)] && $::env(SPARE_BEFORE_ROUTE)}]
+if {!$before_route} {
+  global_route -start_incremental
+}
 set cluster_cells {
   inv_a sg13g2_inv_2 inv_b sg13g2_inv_2 nand_a sg13g2_nand2_1 nand_b sg13g2_nand2_1
   nor_a sg13g2_nor2_1 nor_b sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
@@ -320,12 +325,19 @@ foreach point $points {
   incr count
 }
 
-# Legalize the spares with every other cell locked, route their ties and keep them from repair
+# Legalize the spares with every other cell locked and keep them from repair
 place_new_cells
 count_moved
 foreach cell $::eco_cells {
   $cell setDoNotTouch 1
 }
+if {$before_route} {
+  puts "ECO: [llength $::eco_cells] spare cells in $count clusters, [dict size $::eco_nets] nets left to the router"
+  write_db $::env(SPARE_DB_OUT)
+  exit
+}
+
+# Route their ties
 reroute $out/spares_route_drc.rpt
 
 # Stop where the router left markers, since the spares' tie nets then short or crowd their neighbours
