@@ -49,23 +49,27 @@ $(SINGLE_PORT_DIR)/synth/$(TOP).v: $(SINGLE_PORT_DIR)/rtl/.patched $(SDC_FILES) 
 	rm -f $@
 	$(SINGLE_PORT_MAKE) $@
 
-$(SINGLE_PORT_RESULTS)/5_route.odb: $(SINGLE_PORT_DIR)/synth/$(TOP).v $(FLOW_SCRIPTS) $(SINGLE_PORT_CONFIG) $(SDC_FILES)
+# Spare clusters of 13 cells with three tie cells, about 40 over every region, added after the clock tree
+# with every other cell locked and routed with the rest. Added to the routed database, the clusters in the
+# south band, the spine and the mask unit's gap stood in rows whose Metal2 the routing already filled,
+# and the router, moving those wires aside for the new pins, left over a thousand markers.
+SINGLE_PORT_SPARE_CLUSTERS ?= 40
+$(SINGLE_PORT_RESULTS)/5_route.odb: $(SINGLE_PORT_DIR)/synth/$(TOP).v $(FLOW_SCRIPTS) $(SINGLE_PORT_CONFIG) $(SDC_FILES) eco/spares.tcl eco/edit.tcl
+	$(SINGLE_PORT_MAKE) cts
+	ECO_NAME=spares SPARE_START=$(SINGLE_PORT_RESULTS)/4_1_cts.odb SPARE_BEFORE_ROUTE=1 SPARE_DB_OUT=$(SINGLE_PORT_RESULTS)/4_cts.odb \
+	  ECO_OUT=$(SINGLE_PORT_RESULTS) SPARE_CLUSTERS=$(SINGLE_PORT_SPARE_CLUSTERS) SPARE_TIES=3 SPARE_MIN_REGION=40 \
+	  BANK_MASTER=$(SINGLE_PORT_BANK) MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) $(ECO_ENV) \
+	  SLOW_LIB_FILES="$(SINGLE_PORT_SLOW_LIBS)" FAST_LIB_FILES="$(SINGLE_PORT_FAST_LIBS)" \
+	  $(LAYPNR) -threads $(SINGLE_PORT_THREADS) -exit eco/spares.tcl > $(SINGLE_PORT_DIR)/spares.log 2>&1 \
+	  || (tail -30 $(SINGLE_PORT_DIR)/spares.log; exit 1)
+	grep -E "^ECO:.*(spare cells|moved|grid)" $(SINGLE_PORT_DIR)/spares.log
 	$(SINGLE_PORT_MAKE) route
 
-# Spare clusters of 13 cells with three tie cells on the routed database, every other cell locked. The
-# south band, the spine and the mask unit's gap carry the densest wiring of the floorplan, where the
-# router could not clear the wires over new cells, and the strips beside the bank block hold no rows, so
-# the clusters all stand in the north band. A grid of 34 there gives 30 clusters, since 40 would give 48
-# and leave the router a marker. The routed stages keep the global route's constraints.
-SINGLE_PORT_SPARE_CLUSTERS ?= 34
-$(SINGLE_PORT_RESULTS)/6_1_fill.odb: $(SINGLE_PORT_RESULTS)/5_route.odb eco/spares.tcl eco/edit.tcl
-	ECO_NAME=spares SPARE_START=$< ECO_OUT=$(SINGLE_PORT_RESULTS) SPARE_CLUSTERS=$(SINGLE_PORT_SPARE_CLUSTERS) SPARE_TIES=3 \
-	  SPARE_POINTS=wires SPARE_MIN_REGION=40 SPARE_SKIP_REGIONS="spine mask_unit south" BANK_MASTER=$(SINGLE_PORT_BANK) MACRO_HALO_X=$(MACRO_HALO_X) MACRO_HALO_Y=$(MACRO_HALO_Y) \
-	  $(ECO_ENV) SLOW_LIB_FILES="$(SINGLE_PORT_SLOW_LIBS)" FAST_LIB_FILES="$(SINGLE_PORT_FAST_LIBS)" $(LAYPNR) -threads $(SINGLE_PORT_THREADS) -exit eco/spares.tcl > $(SINGLE_PORT_DIR)/spares.log 2>&1 \
-	  || (tail -30 $(SINGLE_PORT_DIR)/spares.log; exit 1)
+# The routed stages keep the global route's constraints
+$(SINGLE_PORT_RESULTS)/6_1_fill.odb: $(SINGLE_PORT_RESULTS)/5_route.odb
+	cp $< $@
 	cp $(SINGLE_PORT_RESULTS)/5_1_grt.sdc $(SINGLE_PORT_RESULTS)/6_1_fill.sdc
 	cp $(SINGLE_PORT_RESULTS)/5_1_grt.sdc $(SINGLE_PORT_RESULTS)/6_final.sdc
-	grep -E "^ECO:.*(spare cells|moved|grid)|VIOLATED" $(SINGLE_PORT_DIR)/spares.log
 
 # Final report and GDS merge on the database with the spares
 $(SINGLE_PORT_DIR)/final.def: $(SINGLE_PORT_RESULTS)/6_1_fill.odb
