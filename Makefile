@@ -257,7 +257,7 @@ signoff-single-port: single-port build/flow/final.def
 	status=PASS; \
 	signoff run signoff/$(SINGLE_PORT_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=FAIL; \
 	BUILD_DIR=$(SINGLE_PORT_DIR) FLOW_CONFIG=$(SINGLE_PORT_CONFIG) SIGNOFF_SPEF_DIR=$(SINGLE_PORT_SIGNOFF)/parasitics \
-	  SPARE_CHECK_ARGS="--ties 3 --bank-master RM_IHPSG13_1P_256x32_c2_bm_bist" \
+	  SPARE_CHECK_ARGS="--ties 3 --bank-master RM_IHPSG13_1P_256x32_c2_bm_bist --regions south,ring,mask-unit,rate-trigger,spine" \
 	  CHECK_DIR=$(SINGLE_PORT_DIR)/checks scripts/own_checks.sh $(LEVEL_CHECKS) utilization spares || status=FAIL; \
 	$(call single_port_power,$(SINGLE_PORT_SIGNOFF),$(SINGLE_PORT_DIR),--limits signoff/$(SINGLE_PORT_NAME).limits.toml) \
 	  > $(SINGLE_PORT_DIR)/checks/bank_power.log 2>&1 || status=FAIL; \
