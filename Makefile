@@ -411,3 +411,6 @@ doc/layout_low_power.png: build/low_power/final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@
 doc/layout_flight_b.png: build/flight_b/final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@
+
+doc/layout_single_port.png: build/single_port/final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $< $(PLATFORM_DIR)/sg13g2.lyp $@

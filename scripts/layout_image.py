@@ -26,7 +26,7 @@ for inst in top.each_inst():
         (inst.bbox().right, inst.bbox().top), (inst.bbox().left, inst.bbox().top),
         (inst.bbox().left, inst.bbox().bottom))], 2000))
     text = db.Text(inst.property(1), db.Trans(inst.bbox().center()))
-    text.size = 30000
+    text.size = min(30000, int(inst.bbox().width() / (0.9 * len(inst.property(1)))))
     text.halign = db.Text.HAlignCenter
     text.valign = db.Text.VAlignCenter
     top.shapes(names).insert(text)
