@@ -1343,15 +1343,28 @@ the channels and the north band climbs the bank block in one of five passages: t
 between the paired macros of a column and the two strips beside the block. The gaps and strips hold no
 cells over the whole height of the block, channels included, and neither do the keep-outs along the
 spine or 60 um at each end of the mask macro, where the registers' wires to the mask unit turn down. The
-router counts the Metal2 tracks of these cell-free boxes at 85%, as it counts Metal4, and keeps the
-released 35% elsewhere, where Metal2 serves cell pins.
+router counts the Metal2 tracks of these cell-free boxes at 85%, as it counts Metal4, those of the spine's
+rows at 50%, and keeps the released 35% elsewhere, where Metal2 serves cell pins. The detailed router used
+29% of the spine's Metal2 on average and at most 64% over 36 um, pin access included.
 
 The placement regions hold the registers of their units, found by instance path, in stripes of three rows
 with two free rows between them for the units' logic, the clock tree and the repair buffers (three free
 rows in the spine). The spine and the middle of the south band below it share one region for the image
-scan, the threshold unit, the sweep sequencer and the memory test. The threshold unit and the image scan
+scan, the threshold unit, the sweep sequencer and the memory test. The image scan's pair registers, which
+capture the lanes' read words, have a region of their own in the spine at the height of the channels, so
+that the read words do not run down past the lower macros to the south band. The threshold unit and the image scan
 must stay mixed: in trials that placed them apart, their wires overfilled the foot of the spine by over a
 thousand tracks.
+
+Spare gates
+^^^^^^^^^^^
+
+The derivative has 40 spare clusters of 13 cells with three tie cells: 10 in the south band, 3 in the
+spine, 3 in the mask-unit gap, 12 in the ring region and 12 in the rate-trigger region. The strips beside
+the bank block have no room for one. The clusters are added after the clock tree, with every other cell
+locked, and are routed with the rest of the block. Added to the routed database, as on the released levels,
+clusters in the south band and the spine left the router 1,749 markers that it could not clear, because it
+had to move finished Metal2 wires aside for the new pins in regions whose Metal2 was already 13 to 23% used.
 
 Clock tree
 ----------
