@@ -106,3 +106,20 @@ hortensia_ibt_low_power,setup_slack_ns,0.793675
 hortensia_ibt_low_power,synth_cells,27106
 hortensia_ibt_low_power,timed_endpoints,50467
 hortensia_ibt_low_power,wire_length_um,2.53035e+06
+hortensia_ibt_single_port,bench_events_per_s,468769
+hortensia_ibt_single_port,bench_memtest_from_ns,9804
+hortensia_ibt_single_port,bench_memtest_to_ns,149804
+hortensia_ibt_single_port,bench_report_latency_cycles,520
+hortensia_ibt_single_port,cell_area_um2,853848
+hortensia_ibt_single_port,core_area_um2,2.8257e+06
+hortensia_ibt_single_port,die_area_um2,2.89995e+06
+hortensia_ibt_single_port,excepted_endpoints,17356
+hortensia_ibt_single_port,exceptions,12
+hortensia_ibt_single_port,hold_slack_ns,0.086979
+hortensia_ibt_single_port,max_delays_ns,8
+hortensia_ibt_single_port,period_ns,8.333
+hortensia_ibt_single_port,power_mw,53.1556
+hortensia_ibt_single_port,setup_slack_ns,0.309569
+hortensia_ibt_single_port,synth_cells,28253
+hortensia_ibt_single_port,timed_endpoints,49755
+hortensia_ibt_single_port,wire_length_um,2.88472e+06
