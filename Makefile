@@ -251,7 +251,7 @@ signoff-flight-b: flight-b build/flow/final.def
 SINGLE_PORT_BANK_LIB = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 SINGLE_PORT_SIGNOFF ?= build/signoff/$(SINGLE_PORT_NAME)
 single_port_power = python3 scripts/bank_power.py --run $(1) --netlist $(2)/final.v --liberty $(SINGLE_PORT_BANK_LIB) \
-	--cell RM_IHPSG13_1P_256x32_c2_bm_bist --banks 16 --ports A $(3)
+	--cell RM_IHPSG13_1P_256x32_c2_bm_bist --banks 16 --ports A --exclusive-selects $(3)
 signoff-single-port: single-port build/flow/final.def
 	mkdir -p $(SIGNOFF_STATUS) $(SINGLE_PORT_DIR)/checks
 	status=PASS; \

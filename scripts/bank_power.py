@@ -9,7 +9,9 @@ one net taken together, and gives the power total with that share of each bank c
 
 It reads the run folder of sign-off's power (report.json, activity/activity.tcl, power/instances.tsv),
 the routed netlist for the enable nets of each bank, and the Liberty of the bank at the corner that the
-power run used. It stops on a missing file, bank, pin or condition. Exit 1: corrected total above
+power run used. With --exclusive-selects, a port whose MEN is the OR of a write select and a read select
+that are never high together (the single-port banks) is priced as idle, writing or reading, after the
+activity shows P(MEN) = P(WEN) + P(REN). It stops on a missing file, bank, pin or condition. Exit 1: corrected total above
 --limit-mw.
 """
 
@@ -90,13 +92,19 @@ def bank_nets(path, cell):
     return banks
 
 
-def clock_power(port, pins, nets, activity, table, joint):
+def clock_power(port, pins, nets, activity, table, joint, exclusive=False):
     """Power (mW) of one clock pin over the eight conditions."""
     rate = activity[pins["CLK"]][0] / 2.0
     probability = {name: activity[pins[name]][1] for name in ENABLES}
     total = 0.0
     for values in itertools.product((False, True), repeat=3):
-        if joint:
+        if joint and exclusive:
+            # MEN is the OR of a write select (WEN) and a read select (REN) that are never high together,
+            # so a cycle is idle, a write or a read
+            chance = {(False, False, False): 1.0 - probability["WEN"] - probability["REN"],
+                      (True, True, False): probability["WEN"],
+                      (True, False, True): probability["REN"]}.get(values, 0.0)
+        elif joint:
             chance = 1.0
             groups = {}
             for name, value in zip(ENABLES, values):
@@ -124,6 +132,10 @@ def main():
     parser.add_argument("--cell", default=BANK_CELL, help="bank macro (default %(default)s)")
     parser.add_argument("--banks", type=int, default=8, help="bank macros in the design (default %(default)s)")
     parser.add_argument("--ports", default="AB", help="ports of the bank macro (default %(default)s)")
+    parser.add_argument("--exclusive-selects", action="store_true",
+                        help="each port's MEN is the OR of its WEN and REN, which are never high together; "
+                             "checked on the activity as P(MEN) = P(WEN) + P(REN) within --tolerance")
+    parser.add_argument("--tolerance", type=float, default=0.002)
     limit = parser.add_mutually_exclusive_group(required=True)
     limit.add_argument("--limit-mw", type=float)
     limit.add_argument("--limits", help="limits file whose power_mw goal gives the limit")
@@ -163,8 +175,14 @@ def main():
             nets = {name: netlist[bank].get("%s_%s" % (port, name)) for name in ENABLES}
             if None in nets.values():
                 fail("%s: the netlist leaves an enable of port %s unconnected" % (bank, port))
+            if options.exclusive_selects:
+                men, wen, ren = (activity[pins[name]][1] for name in ENABLES)
+                if abs(men - wen - ren) > options.tolerance:
+                    fail("%s port %s: P(MEN) %.4f is not P(WEN) + P(REN) = %.4f, so the selects are not exclusive"
+                         % (bank, port, men, wen + ren))
             priced += clock_power(port, pins, nets, activity, edges[port], joint=False)
-            joint += clock_power(port, pins, nets, activity, edges[port], joint=True)
+            joint += clock_power(port, pins, nets, activity, edges[port], joint=True,
+                                 exclusive=options.exclusive_selects)
         if priced > internal[bank] * 1.01 + 1e-6:
             fail("%s: the clock pins priced alone (%.4f mW) exceed the bank's internal power (%.4f mW)"
                  % (bank, priced, internal[bank]))
