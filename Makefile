@@ -344,6 +344,7 @@ single-port-test-power: $(SINGLE_PORT_DIR)/final.def $(SINGLE_PORT_DIR)/tb/.patc
 	signoff run signoff/$(SINGLE_PORT_NAME)_memtest.toml --only power -j $(SINGLE_PORT_THREADS) --out $(SINGLE_PORT_TEST_POWER)
 	python3 scripts/power_table.py --level "Memory test" $(SINGLE_PORT_TEST_POWER)/report.json \
 	  $(SINGLE_PORT_TEST_POWER)/power/instances.tsv
+	$(call single_port_power,$(SINGLE_PORT_TEST_POWER),$(SINGLE_PORT_DIR),--no-limit)
 
 # Worst paths of the single-port derivative into its read multiplexer, its read select, the bank macros'
 # data, address and enable pins, the lanes' compares and the test sequencer, setup at the slow corner and
