@@ -312,3 +312,17 @@ the status order check was added. The survivors left are the released levels' eq
 never reset, and the guard that keeps a test command from flagging full scale, which a test command's zero
 mask bits make redundant. The run record of flight revision B gives the argument for each. None of them is
 proved by a tool.
+
+Single-port derivative
+----------------------
+
+The derivative's RTL changes the bank wrapper, the sweep and scan starts, the lanes' compare and the test's
+fail flags, and its test patch carries revision B's memory-test runs with the faults placed in single
+macros. Sign-off's ``mutants`` with the release bars, by the main bench alone, caught 29 of 30 over all
+modules and 16 of 20 in control logic (one more proved equivalent). The first test patch caught 25 of 30:
+two lanes' checkerboards without lane address bit 1 (one for each bit parity), bit 29 of L3's
+one-for-zero compare and the band-1 full-scale flag without its sweep guard survived, until full tests with
+one fault in every macro and a check that only a sweep step flags full scale were added. The survivors left
+are ``word_index`` never reset, ``interval_long`` stuck at 1 twice, ``step[1]`` inverted and ``next_band``
+never reset, which are equivalent for the reasons that the released levels' and revision B's records give.
+The run record of the single-port derivative gives each argument. None of them is proved by a tool.

@@ -338,3 +338,19 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - not read
+   * - `Single-port derivative <single_port.rst>`_, first trial (regions not striped, macro pairs 4.8 um apart)
+     - Global route
+     - not read
+     - not read
+     - not read
+     - 36,000 tracks on 14,000 edges
+     - not routed
+     - 50.60% at the floorplan
+   * - `Single-port derivative <single_port.rst>`_, passages, striped regions, pair registers in the spine, spares after the clock tree
+     - GDS, whole sign-off with the release bars (40 minutes at 5 cores): SIGNOFF PASS; own checks and the repriced power (66.99 mW) passed
+     - sign-off +0.310
+     - 0.00
+     - sign-off +0.087
+     - none at the first global route, 1 track on 1 edge after its repairs, with free tracks
+     - 0 (router's check)
+     - 853,848 cells, 842,305 macros
