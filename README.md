@@ -13,7 +13,8 @@ SRAM image banks and one 64x64 mask SRAM.
 The picture shows metal revision A1 of the flight database, drawn from its GDS with Metal5 and the
 TopMetal1 supply straps, with the eight image banks in two columns beside channels A and B, the spine
 between them and the mask macro at the spine's north end. The other levels are drawn the same way in
-`doc/layout_compact.png`, `doc/layout_low_power.png` and `doc/layout_flight_b.png`.
+`doc/layout_compact.png`, `doc/layout_low_power.png`, `doc/layout_flight_b.png` and
+`doc/layout_single_port.png`, the single-port derivative with its sixteen bank macros named.
 
 ## Levels
 
@@ -30,6 +31,7 @@ level before (`doc/eco.rst`), and the derivatives and revision B are new layouts
 | Compact derivative | `hortensia_ibt_compact` | 0x49425410 | `signoff/hortensia_ibt_compact.toml` | `make compact` | The flight function in 85% of the flight part's die area | `runs/compact.rst` |
 | Low-power derivative | `hortensia_ibt_low_power` | 0x49425420 | `signoff/hortensia_ibt_low_power.toml` | `make low-power` | The flight function within 45 mW in the flight outline | `runs/low_power.rst` |
 | Flight revision B | `hortensia_ibt_flight_b` | 0x49425403 | `signoff/hortensia_ibt_flight_b.toml` | `make flight-b` | The flight part with a production memory test of the nine SRAM arrays, handed over for a new mask set | `runs/flight_b.rst` |
+| Single-port derivative | `hortensia_ibt_single_port` | 0x49425430 | `signoff/hortensia_ibt_single_port.toml` | `make single-port` | Revision B's function with each two-port bank replaced by two single-port macros, in 72% of the die area and within 70 mW | `runs/single_port.rst` |
 
 ## Targets and results
 
@@ -41,37 +43,39 @@ derivative is the layout of commit a806e79 (`runs/compact.rst`, repeated by `run
 the low-power derivative the layout that commit 59ac8a5's settings build (`runs/low_power.rst`, repeated by
 `runs/release_1.3.rst`). Flight revision B is the layout that commit 0e66438's files build, judged with the
 release bars and the test patch of commit 14f6c25 (`runs/flight_b.rst`), and release 1.4 repeated it from
-commit ed9111f (`runs/release_1.4.rst`).
+commit ed9111f (`runs/release_1.4.rst`). The single-port derivative is the layout that commit 2a0c876's files
+build, judged with the release bars and the test patch of commit 694b1e2 (`runs/single_port.rst`); no
+release has repeated it yet.
 
 Slack is the worst over the slow (1.08 V, 125 C), typical and fast corners and both modes, with extracted
 parasitics, 5% derates and 0.25 ns setup and 0.05 ns hold uncertainty. Clock tree figures come from the
 project's own check (`make check-clock-tree`) with the 5% derate on sign-off's parasitics. The SRAM
 figures rest on the kit's Liberty views of the macros, which are models, not measurements.
 
-| Target | Limit | Measured by | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Low power | Flight B |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | sign-off `slack` | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | +0.794 ns | +0.583 ns |
-| Hold | >= 0 in every mode and corner, +0.030 ns kept for the ECOs | sign-off `slack` | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | +0.074 ns | +0.043 ns |
-| Ring clock and scan shift | 80 ns, 40 ns | sign-off `slack` | met | met | met | met | met | met | met |
-| Clock insertion delay, late-derated | <= 2.7 ns at every corner | `scripts/clock_tree.py` | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | 2.418 ns (slow), sized trunk | 2.321 ns (slow), sized trunk |
-| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | `scripts/clock_tree.py` | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | 0.520 ns (slow) | 0.528 ns (slow) |
-| Utilization at the floorplan | 46% | `scripts/floorplan_utilization.py` | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% (own target 54.3%) | 46.64% (own target 46.6%) | 46.48% (own target 46.5%) |
-| Outline | about 1.4:1, frozen at RTL freeze | sign-off `goals` (`die_area_um2`), `frozen` | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | flight outline, pins as released | flight outline, pins as released |
-| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`, `scripts/check_gds.py` | met | met | met | met | met | met | met |
-| Static IR drop | <= 3% per rail | sign-off `ir` | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | 0.081% |
-| Sustained sweep rate (events/s) | >= 468,000 | testbench `workload` | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 |
-| Report latency, tick to last short report (cycles) | <= 540 | testbench `latency` | 520 | 520 | 520 | 520 | 520 | 522 | 520, within 540 during a memory test |
-| Coverage of lines and branches | >= 90% | sign-off `coverage` | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and in control logic | >= 85% of 30, >= 70% of 20 | sign-off `mutants` | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench (release 1.3, commit 7525c37), 90.0%, 75.0% with its extra bench | 93.3%, 80.0% by the main bench |
-| Macro area | >= 1,255,000 um2 | sign-off `placement` | 1,255,690 um2 | same | same | same | same | same | same |
-| Cells after synthesis, logic cells | at most 62,000 (the plan's 31,000, corrected to the measured count) | synthesis, sign-off `size` | 26,061, 24,727 | 26,123, 24,756 | 26,144, 24,816 | 26,136, 24,773 | 26,135, 24,721 | 27,106, 25,712 | 27,253, 25,849 |
-| Cells changed by the level | ECOs at most 500 moved, A1 none added, removed, moved or resized | sign-off `frozen`, `goals` | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout, ports, edges and order as released | new layout, ports, edges and order as released | new layout, ports, edges and order as released |
-| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | `scripts/count_spares.py` | none | none | 39 clusters, 8 ring, 8 rate trigger | same, 11 spares used | 43 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger |
-| Layers changed by the level | A1 metal only, every other layer held | sign-off `frozen` (`base_layers`, `layers`) | n/a | n/a | n/a | Metal1, Via1, Metal2, Via2, Metal3 | n/a | n/a | n/a |
-| Equivalence | routed netlist equal to its RTL | sign-off `equiv`, `rtl`, each level's `make equivalence` rule | proved | proved | proved, with the spares | proved | proved | proved | proved |
-| DRC and LVS | no marker | sign-off `drc`, `lvs`, `scripts/drc_extra.py` | main rules clean (a release's set above 10,000 cells), LVS clean | same | same | same, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean (release 1.3) | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean |
-| Hand-off views | agree with the layout and sign-off | `make check-views LEVEL=...` | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at release 1.0 before the spares, A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | within 10.0 ps and 8.0 ps |
-| Power, typical corner, `workload` run | none, low-power derivative at most 45 mW | sign-off `power`, `scripts/bank_power.py` | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW repriced | 81.63 mW |
+| Target | Limit | Measured by | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Low power | Flight B | Single port |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | sign-off `slack` | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | +0.794 ns | +0.583 ns | +0.310 ns |
+| Hold | >= 0 in every mode and corner, +0.030 ns kept for the ECOs | sign-off `slack` | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | +0.074 ns | +0.043 ns | +0.087 ns |
+| Ring clock and scan shift | 80 ns, 40 ns | sign-off `slack` | met | met | met | met | met | met | met | met |
+| Clock insertion delay, late-derated | <= 2.7 ns at every corner | `scripts/clock_tree.py` | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | 2.418 ns (slow), sized trunk | 2.321 ns (slow), sized trunk | 2.198 ns (slow), sized trunk |
+| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | `scripts/clock_tree.py` | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | 0.520 ns (slow) | 0.528 ns (slow) | 0.440 ns (slow) |
+| Utilization at the floorplan | 46% | `scripts/floorplan_utilization.py` | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% (own target 54.3%) | 46.64% (own target 46.6%) | 46.48% (own target 46.5%) | 50.60% (own target 50.6%) |
+| Outline | about 1.4:1, frozen at RTL freeze | sign-off `goals` (`die_area_um2`), `frozen` | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | flight outline, pins as released | flight outline, pins as released | die 2,013.60 x 1,440.18 um (2,899,946 um2, ceiling 2,900,000), core 1,993.44 x 1,417.50 um (1.406), pins in the released order |
+| Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`, `scripts/check_gds.py` | met | met | met | met | met | met | met | met |
+| Static IR drop | <= 3% per rail | sign-off `ir` | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | 0.081% | 0.068% |
+| Sustained sweep rate (events/s) | >= 468,000 | testbench `workload` | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 |
+| Report latency, tick to last short report (cycles) | <= 540 | testbench `latency` | 520 | 520 | 520 | 520 | 520 | 522 | 520, within 540 during a memory test | 520, within 540 during a memory test |
+| Coverage of lines and branches | >= 90% | sign-off `coverage` | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and in control logic | >= 85% of 30, >= 70% of 20 | sign-off `mutants` | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench (release 1.3, commit 7525c37), 90.0%, 75.0% with its extra bench | 93.3%, 80.0% by the main bench | 96.7%, 80.0% by the main bench |
+| Macro area | >= 1,255,000 um2 | sign-off `placement` | 1,255,690 um2 | same | same | same | same | same | same | 842,305 um2 (its own limit >= 842,000) |
+| Cells after synthesis, logic cells | at most 62,000 (the plan's 31,000, corrected to the measured count) | synthesis, sign-off `size` | 26,061, 24,727 | 26,123, 24,756 | 26,144, 24,816 | 26,136, 24,773 | 26,135, 24,721 | 27,106, 25,712 | 27,253, 25,849 | 28,253, 26,721 |
+| Cells changed by the level | ECOs at most 500 moved, A1 none added, removed, moved or resized | sign-off `frozen`, `goals` | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout, ports, edges and order as released | new layout, ports, edges and order as released | new layout, ports, edges and order as released | new layout, ports, edges and order as released |
+| Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | `scripts/count_spares.py` | none | none | 39 clusters, 8 ring, 8 rate trigger | same, 11 spares used | 43 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 40 clusters of 13, three ties of at most 8 loads, 12 ring, 12 rate trigger, 10 south, 3 spine, 3 mask unit |
+| Layers changed by the level | A1 metal only, every other layer held | sign-off `frozen` (`base_layers`, `layers`) | n/a | n/a | n/a | Metal1, Via1, Metal2, Via2, Metal3 | n/a | n/a | n/a | n/a |
+| Equivalence | routed netlist equal to its RTL | sign-off `equiv`, `rtl`, each level's `make equivalence` rule | proved | proved | proved, with the spares | proved | proved | proved | proved | proved by sign-off |
+| DRC and LVS | no marker | sign-off `drc`, `lvs`, `scripts/drc_extra.py` | main rules clean (a release's set above 10,000 cells), LVS clean | same | same | same, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean (release 1.3) | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean |
+| Hand-off views | agree with the layout and sign-off | `make check-views LEVEL=...` | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at release 1.0 before the spares, A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | within 10.0 ps and 8.0 ps | VIEWS |
+| Power, typical corner, `workload` run | none, low-power derivative at most 45 mW, single-port derivative at most 70 mW | sign-off `power`, `scripts/bank_power.py` | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW repriced | 81.63 mW | 53.16 mW by sign-off, 66.99 mW repriced, goal at most 70 mW |
 
 ## Status
 
@@ -79,22 +83,32 @@ Release 1.4 is commit ed9111f (`runs/release_1.4.rst`). From a clean clone of th
 `make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with the release bars on all seven levels in 136
 minutes, at a memory peak of 39.9 of 48.3 GB. The project's own checks passed on each level, the six
 released layouts matched their digests, and revision B's DEF equals the one that its recorded runs judged.
-Release 1.5, which adds the single-port derivative, is in progress and not yet released.
+Release 1.5, which adds the single-port derivative, is not yet released: the derivative signs off with the
+release bars on its own (`runs/single_port.rst`), and the clean-clone run of all eight levels has not been
+made.
 
 Closed:
-- The specification, interface description, integration notes and design review table, DR-11 to DR-28 included (`doc/`).
+- The specification, interface description, integration notes and design review table, DR-11 to DR-39 included (`doc/`).
 - The RTL, reference model, twelve-run testbench, unit benches, ECO and derivative test patches, coverage and mutants (`runs/mutation_survivors.rst`, `runs/eco_tests.rst`).
 - The flow to GDS with scan, the `scan_en` tree, the clock tree, hold repair and the power grid (`runs/hold_margin.rst`, `runs/clock_tree_ocv.rst`, `runs/scan_enable_tree.rst`, `runs/power_grid_edge.rst`, `runs/flow_exceptions.rst`).
 - Both ECOs, the flight database's spares and digest, and metal revision A1, each proved and signed off (`runs/spares.rst`, `runs/flight_digest.rst`, `runs/flight_a1.rst`).
 - The hand-off views of each level and their check (`runs/views_check.rst`).
 - The compact derivative, released from release 1.3 on (`runs/compact.rst`, `runs/hold_groups.rst`, `runs/scan_enable_plan.rst`).
 - The low-power derivative, signed off with the release bars in release 1.3 (`runs/low_power.rst`, `runs/drc_extra_rules.rst`, `runs/release_1.3.rst`).
-- Layout digests of the six released levels and the guards on their folders (`runs/layout_digest.rst`).
+- Layout digests of the seven released levels and the guards on their folders (`runs/layout_digest.rst`).
 - The cause of the spare step's routing failures at release 1.1 and the placement rule that removes it (`runs/spares_convergence.rst`).
 - Flight revision B with its memory test, review findings DR-29 to DR-34 and its sign-off with the release bars (`runs/flight_b.rst`).
 - The low-power derivative as a released level, so that `make signoff` compares six digests (`runs/layout_digest.rst`).
+- Revision B as a released level, so that `make signoff` compares seven digests (`runs/layout_digest.rst`).
+- The single-port derivative with review findings DR-35 to DR-39, signed off with the release bars on its own, its repriced power 66.99 mW against 70 mW (`runs/single_port.rst`).
 
 Open or left as they are:
+- Release 1.5: the clean-clone run of all eight levels with seven digest comparisons has not been made (`runs/single_port.rst`).
+- The single-port derivative's global route shows 1 track over on 1 edge after its in-stage repairs, with free tracks, and was routed to 0 violations (`runs/single_port.rst`).
+- The single-port derivative's twelve runs take 40 to 45 s under load against sign-off's 40 s, 31 to 34 s on a quiet machine (`runs/single_port.rst`).
+- The single-port derivative's spares are added after the clock tree, not on the routed database as on the released levels (`runs/single_port.rst`).
+- Revision B's full-scale memory-test case does not run on the single-port derivative, whose stuck bits reach 21 bit positions alone (`runs/single_port.rst`).
+- The single-port derivative's repriced power rests on P(MEN) = P(WEN) + P(REN) in the activity, and leaves 3 mW to its 70 mW goal (`runs/single_port.rst`).
 - Revision B's main bench catches 28 of 30 mutants and 16 of 20 in control logic, with survivors argued, not proved (`runs/flight_b.rst`).
 - Revision B's twelve runs once took 42 s against sign-off's 40 s, and the check passed with a note (`runs/flight_b.rst`).
 - The low-power derivative's control-logic mutants pass the release bar with no margin (`runs/mutation_survivors.rst`, `runs/low_power.rst`).
@@ -124,13 +138,14 @@ placed netlist, and the early sign-off, and then the same placement checks and e
 derivative and for revision B. `THREADS` sets the thread count (8 by default), and `runs/release_1.4.rst`
 gives the time of the last run.
 
-`make signoff` rebuilds all seven levels from the RTL to GDS, runs the whole sign-off on each, three runs
+`make signoff` rebuilds all eight levels from the RTL to GDS, runs the whole sign-off on each, three runs
 at a time on five cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks, and
-compares the six released layouts with their digests. Add `SIGNOFF_ARGS=--release` for the release bars.
-`make signoff-compact`, `make signoff-low-power` and `make signoff-flight-b` run one level alone. Keep the
+compares the seven released layouts with their digests. Add `SIGNOFF_ARGS=--release` for the release bars.
+`make signoff-compact`, `make signoff-low-power`, `make signoff-flight-b` and `make signoff-single-port`
+run one level alone. Keep the
 default layout thread counts (`THREADS=8`, `ECO_THREADS=4`), because they built the released databases and
 their digest checks depend on them. `make views LEVEL=base` (or `eco1`, `flight`, `flight_a1`, `compact`,
-`low_power`, `flight_b`) writes a level's hand-off views, and `make check-views` checks them.
+`low_power`, `flight_b`, `single_port`) writes a level's hand-off views, and `make check-views` checks them.
 
 You need the installed sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
 that `tools/README.rst` names with their versions, OpenROAD-flow-scripts with its ihp-sg13g2 platform,
