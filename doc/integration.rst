@@ -42,6 +42,10 @@ the database:
      - Flight revision B ``hortensia_ibt_flight_b``, the flight function with a memory test of the SRAM
        macros in the flight part's outline, which reads ``ID`` as 0x49425403
      - ``build/flight_b/views``
+   * - ``single_port``
+     - Single-port derivative ``hortensia_ibt_single_port``, revision B's function with two single-port
+       macros a lane in an outline of its own, which reads ``ID`` as 0x49425430
+     - ``build/single_port/views``
 
 Two databases are handed over: the engineering model (``LEVEL=base``) and, for the flight part, metal
 revision A1 (``LEVEL=flight_a1``). From release 1.1 on, A1 replaces the flight database before it, whose
@@ -82,6 +86,26 @@ behaves as A1 apart from ``ID``. Its power on the testbench's workload at the ty
 ``ring_clk`` 1.176, 0.748 and 0.507 ns. Its views were checked like the others (``make check-views
 LEVEL=flight_b``): every clock-to-output arc lies within 10.0 ps (slow) and 8.0 ps (fast) of the flat
 figure, and every port slack equals sign-off's, on the layout whose sign-off ``runs/flight_b.rst`` gives.
+
+The single-port derivative is handed over for the third chip with the same set of views. Its cell keeps
+the name ``hortensia_ibt`` and the same ports, on the same edges and in the same order along each edge, but
+its outline is 2,013.60 by 1,440.18 um (2,899,946 um2), so the top level's floorplan must give it that
+place. Its west and east pins stand in the south band, below the bank block, beside the queue and the
+report unit, and its north and south pins keep their places relative to the centre line where the shorter
+edges allow; the LEF gives every pin. Its function is revision B's, memory test included, with three
+differences that software sees: ``ID``, the register ``MEMTEST_FAIL`` (0x16), whose bits name the failing
+macro among the sixteen bank macros and the mask macro, and a test of 18,443 cycles (153.7 us at 120 MHz)
+instead of 18,441. Software written for revision B runs unchanged and reads a lane's ``MEMTEST_STATUS``
+fail bit set when either of its two macros fails. The production test is revision B's sequence, with
+``MEMTEST_FAIL`` read after ``MEMTEST_STATUS`` to name the macro. With a full queue, ``evt_ready`` returns
+in odd core cycles only, so it may come one cycle later than on revision B. Its power on the testbench's
+workload at the typical corner is 53.16 mW by sign-off's power and 66.99 mW with the bank macros' clock
+edges priced as idle, write or read, which is the figure to plan the supply for (``runs/single_port.rst``).
+Its clock arrives a little earlier than revision B's: sign-off's mean ``clk`` arrival at its registers is
+1.981 ns (slow), 1.280 ns (typical) and 0.878 ns (fast), and ``ring_clk`` 1.177, 0.740 and 0.488 ns. Its
+views come from ``make views LEVEL=single_port``, which takes the derivative's own macro views, and were
+checked like the others (``make check-views LEVEL=single_port``): every clock-to-output arc lies within
+8.5 ps (slow) and 7.1 ps (fast) of the flat figure, and every port slack equals sign-off's.
 
 ``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 
