@@ -324,3 +324,8 @@ TopMetal2, 50.60% at the floorplan against 50.6%, and the spares as above. The r
 66.99 mW against 70 mW (``build/single_port/checks/bank_power.log``). The first run of the target priced the
 banks without ``--exclusive-selects`` (53.16 mW); the check was then run again on the same sign-off run with
 it, as ``make signoff-single-port`` now does.
+
+``make views LEVEL=single_port`` and ``make check-views LEVEL=single_port`` passed in 4 minutes: the LEF's
+162 pins and 218 shapes equal the DEF's, the three Liberty views' pins equal the ports, every SPEF net is
+found in the netlist, every clock-to-output arc lies within 8.5 ps (slow) and 7.1 ps (fast) of the flat
+figure, and every port slack equals sign-off's.
