@@ -246,7 +246,7 @@ make, while the plans of ``flight-b-ci``, ``equivalence-flight_b``, ``flight-b-t
 The single-port derivative's flow changed scripts that released levels run (``tools/synth.tcl``,
 ``flow/pins.tcl``, ``eco/spares.tcl``, ``tools/flow.mk``), each behind a setting whose default is the
 released behaviour. To see that, revision B was rebuilt from synthesis to GDS by ``make flight-b
-FLIGHT_B_DIR=build/fb_check`` at commit d5b5173, in a scratch folder outside the guarded list, in 4
+FLIGHT_B_DIR=build/fb_check`` with the scripts of commit 2a0c876 (unchanged since), in a scratch folder outside the guarded list, in 4
 minutes. Its DEF has the released MD5, ``05f8b97471b4dae2ba291c0e6d850526``, and matches the digest::
 
     layout digest: flight revision B (rebuilt in a scratch folder) matches eco/hortensia_ibt_flight_b.digest (522860 components, 37676 nets, 2 special nets)
