@@ -329,3 +329,6 @@ it, as ``make signoff-single-port`` now does.
 162 pins and 218 shapes equal the DEF's, the three Liberty views' pins equal the ports, every SPEF net is
 found in the netlist, every clock-to-output arc lies within 8.5 ps (slow) and 7.1 ps (fast) of the flat
 figure, and every port slack equals sign-off's.
+
+``make equivalence-single_port`` proved the routed netlist equal to the derivative's RTL (``EQUIVALENT``,
+with ``scan_en`` held at 0, the 17 macros compared at their pins), as sign-off's ``equiv`` and ``rtl`` did.
