@@ -150,8 +150,8 @@ check-digests:
 	  --digest $($(level)_DIGEST) --name "$($(level)_LEVEL)" || status=1;) \
 	exit $$status
 
-# Whole sign-off of the seven levels (engineering model, ECO 1, flight, its metal revision A1, the compact
-# derivative, the low-power derivative and flight revision B): each database to GDS, the sign-off command
+# Whole sign-off of the eight levels (engineering model, ECO 1, flight, its metal revision A1, the compact
+# derivative, the low-power derivative, flight revision B and the single-port derivative): each database to GDS, the sign-off command
 # on it, then the project's own checks on it. Each level writes its own verdict, and make goes on past a level that fails
 # to build, so that a miss in one leaves the others' verdicts as they are. The levels run side by side,
 # SIGNOFF_PARALLEL at a time, with SIGNOFF_JOBS cores each. Three runs of five cores fit the machine's 15
