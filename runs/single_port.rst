@@ -226,8 +226,9 @@ with the rest. The layout holds 40 clusters of 13 cells with three tie cells of 
 rate-trigger region (``scripts/count_spares.py --regions south,ring,mask-unit,rate-trigger,spine``, since
 the strips beside the bank block have no room).
 
-The ``scan_en`` tree has 1,221 cells for 8,329 loads in 11 levels, and no repair added a cell to it
-(``scripts/scan_enable_net.tcl``). ``scripts/hold_cells.py`` counts 1,459 hold cells, 1,160 of them on SRAM
+The ``scan_en`` tree has 1,221 cells for 8,329 loads in 11 levels, 2.3% above the 1,194 that a fanout of
+8 needs at least, and no repair added a cell to it (``scripts/scan_enable_net.tcl``); its worst slew is
+27% and its worst capacitance 32% of the limits. ``scripts/hold_cells.py`` counts 1,459 hold cells, 1,160 of them on SRAM
 inputs (revision B: 1,418 and 893), because each macro has its own eight address bits and three enables,
 while a lane's write-data delay cell stands before the fork to its two macros.
 
