@@ -251,4 +251,14 @@ minutes. Its DEF has the released MD5, ``05f8b97471b4dae2ba291c0e6d850526``, and
 
     layout digest: flight revision B (rebuilt in a scratch folder) matches eco/hortensia_ibt_flight_b.digest (522860 components, 37676 nets, 2 special nets)
 
-The other released levels were not rebuilt before the release run.
+The engineering model (``make final BUILD_DIR=build/base_check``), the compact derivative (``make compact
+COMPACT_DIR=build/compact_check``) and the low-power derivative (``make low-power
+LOW_POWER_DIR=build/lp_check``) were rebuilt the same way, in 157, 184 and 204 s, and each matched its
+digest; the low-power DEF has its released MD5 ``30df3f87...``::
+
+    layout digest: base rebuilt in a scratch folder matches eco/hortensia_ibt.digest (528934 components, 36750 nets, 2 special nets)
+    layout digest: compact rebuilt in a scratch folder matches eco/hortensia_ibt_compact.digest (362932 components, 36482 nets, 2 special nets)
+    layout digest: low_power rebuilt in a scratch folder matches eco/hortensia_ibt_low_power.digest (520245 components, 37313 nets, 2 special nets)
+
+ECO 1, the flight database and A1, which are stages on the engineering model's routed database, were not
+rebuilt before the release run.
