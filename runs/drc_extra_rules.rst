@@ -404,3 +404,50 @@ The off-grid table gave 1,024 ``metal1_pin_Offgrid`` markers, all in the cell of
 markers, all from the missing fill: ``M1Fil.h`` 4, ``M2Fil.h`` 17, ``M3Fil.h`` 13, ``M4Fil.h`` 13 and
 ``M5Fil.h`` 20 by window, and one each of ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c`` and ``TM2.c``.
 Neither kind is fixed or waived, for the reasons above.
+
+Release 1.5: the single-port derivative
+---------------------------------------
+
+The script ran unchanged on the GDS of the single-port derivative's layout (MD5 49e74b88..., the layout
+that its sign-off with the release bars judged, ``runs/single_port.rst``), on five pinned cores beside other
+work::
+
+    make drc-extra BUILD_DIR=build/single_port DRC_EXTRA_DIR=build/drc_extra_single_port DRC_EXTRA_CORES=5
+
+Every group finished with no marker, in 65 minutes::
+
+    group        mode  threads rules layers state                   minutes  peak GB  markers
+    latchup_c1   tiled       4     1     23 finished                   20.5     2.53        0
+    latchup_a    deep        1     1     55 finished                   50.4     1.94        0
+    latchup_d    deep        1     1     18 finished                   37.0     2.49        0
+    latchup_d1   deep        1     1     66 finished                   36.5     2.60        0
+    implant      deep        1    28     85 finished                   30.5     1.77        0
+    metal        flat        1    15     27 finished                   24.1     4.93        0
+    latchup_c    deep        1     1     22 finished                   16.0     1.81        0
+    active       deep        1    14    106 finished                   11.1     1.58        0
+    contact      deep        1    18     60 finished                   10.9     2.09        0
+    well         deep        1    24     80 finished                    7.9     1.31        0
+    device       deep        1    39     84 finished                    5.1     1.54        0
+    slit         deep        1    44     63 finished                    3.4     1.06        0
+    pad_seal     deep        1    47    167 finished                    3.8     0.74        0
+    via          deep        1     8     26 finished                    2.8     0.87        0
+    filler       deep        1    30     11 finished                    0.3     0.59        0
+
+    drc_extra: PASS, every group finished without markers
+
+The deck's off-grid and density tables ran with the kit's runner on the same GDS, on two pinned cores
+(``run_drc.py --table=offgrid`` and ``run_drc.py --density_only --density_thr=2``).
+
+The off-grid table gave 9,216 ``metal1_pin_Offgrid`` markers: 1,024 in the cell of the kit's mask SRAM, as on
+every earlier layout, and 8,192 that the runner reports in the top cell, 512 at each of the sixteen
+single-port bank macros, in rows at their pin edges (y 316 to 317, 466, 641 to 642 and 791 um). The top
+cell holds no shape on the Metal1 pin layer at those places; the shapes are the macros' own, with coordinates
+off the 5 nm grid inside the macro (a marker at x 1,931.241 um lies 353.961 um from the origin of the
+macro at x 1,577.28 um, which is on the grid). The runner reports them in the top cell because the same
+macro stands both unmirrored and mirrored. Like the mask SRAM's, they are pin annotations of the kit's
+macro, neither fixed nor waived.
+
+The density rules gave 66 markers, all from the missing fill: ``M2Fil.h`` 15, ``M3Fil.h`` 15, ``M4Fil.h``
+13 and ``M5Fil.h`` 15 by window, and one each of ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c`` and
+``TM2.c``. No ``M1Fil.h`` window failed, against 4 on revision B. Neither kind is fixed or waived, for the
+reasons above.

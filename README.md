@@ -73,7 +73,7 @@ figures rest on the kit's Liberty views of the macros, which are models, not mea
 | Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | `scripts/count_spares.py` | none | none | 39 clusters, 8 ring, 8 rate trigger | same, 11 spares used | 43 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 40 clusters of 13, three ties of at most 8 loads, 12 ring, 12 rate trigger, 10 south, 3 spine, 3 mask unit |
 | Layers changed by the level | A1 metal only, every other layer held | sign-off `frozen` (`base_layers`, `layers`) | n/a | n/a | n/a | Metal1, Via1, Metal2, Via2, Metal3 | n/a | n/a | n/a | n/a |
 | Equivalence | routed netlist equal to its RTL | sign-off `equiv`, `rtl`, each level's `make equivalence` rule | proved | proved | proved, with the spares | proved | proved | proved | proved | proved |
-| DRC and LVS | no marker | sign-off `drc`, `lvs`, `scripts/drc_extra.py` | main rules clean (a release's set above 10,000 cells), LVS clean | same | same | same, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean (release 1.3) | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean |
+| DRC and LVS | no marker | sign-off `drc`, `lvs`, `scripts/drc_extra.py` | main rules clean (a release's set above 10,000 cells), LVS clean | same | same | same, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean (release 1.3) | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean |
 | Hand-off views | agree with the layout and sign-off | `make check-views LEVEL=...` | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at release 1.0 before the spares, A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | within 10.0 ps and 8.0 ps | within 8.5 ps and 7.1 ps |
 | Power, typical corner, `workload` run | none, low-power derivative at most 45 mW, single-port derivative at most 70 mW | sign-off `power`, `scripts/bank_power.py` | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW repriced | 81.63 mW | 53.16 mW by sign-off, 66.99 mW repriced, goal at most 70 mW |
 
