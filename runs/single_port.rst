@@ -333,3 +333,6 @@ figure, and every port slack equals sign-off's.
 
 ``make equivalence-single_port`` proved the routed netlist equal to the derivative's RTL (``EQUIVALENT``,
 with ``scan_en`` held at 0, the 17 macros compared at their pins), as sign-off's ``equiv`` and ``rtl`` did.
+
+The kit's extra DRC rules ran clean on the derivative's GDS in 65 minutes, and its off-grid and density
+tables are in ``runs/drc_extra_rules.rst``.
