@@ -354,3 +354,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - none at the first global route, 1 track on 1 edge after its repairs, with free tracks
      - 0 (router's check)
      - 853,848 cells, 842,305 macros
+   * - `Release 1.5 <release_1.5.rst>`_: all eight levels from a clean clone (commit e58fc43)
+     - GDS of each level, whole sign-off with the release bars: SIGNOFF PASS on all eight; own checks passed on all eight; seven digests matched; 127 minutes, memory peak 39,837 MB
+     - sign-off +0.741, +0.741, +0.740, +0.740, +0.757, +0.794, +0.583, +0.310
+     - 0.00
+     - sign-off +0.105, +0.106, +0.105, +0.105, +0.068, +0.074, +0.043, +0.087
+     - not read
+     - 0 (router's check)
+     - not read

@@ -309,6 +309,10 @@ minutes beside other runs) passed::
     figures: ... synth_cells=28253 die_area_um2=2.8999e+06 ... power_mw=53.156 period_ns=8.333 setup_slack_ns=0.30957 hold_slack_ns=0.086979 ...
     SIGNOFF PASS hortensia_ibt_single_port: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 1.5 repeated the whole run from a clean clone of commit e58fc43 with the other seven levels
+(``runs/release_1.5.rst``): the same DEF byte for byte, ``SIGNOFF PASS hortensia_ibt_single_port: 30
+passed`` (``lock`` not applicable in the clone) and the same figures.
+
 Its mutant count with the release bars::
 
     96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)

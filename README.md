@@ -44,8 +44,8 @@ the low-power derivative the layout that commit 59ac8a5's settings build (`runs/
 `runs/release_1.3.rst`). Flight revision B is the layout that commit 0e66438's files build, judged with the
 release bars and the test patch of commit 14f6c25 (`runs/flight_b.rst`), and release 1.4 repeated it from
 commit ed9111f (`runs/release_1.4.rst`). The single-port derivative is the layout that commit 2a0c876's files
-build, judged with the release bars and the test patch of commit 694b1e2 (`runs/single_port.rst`); no
-release has repeated it yet.
+build, judged with the release bars and the test patch of commit 694b1e2 (`runs/single_port.rst`), and
+release 1.5 repeated it from commit e58fc43 (`runs/release_1.5.rst`).
 
 Slack is the worst over the slow (1.08 V, 125 C), typical and fast corners and both modes, with extracted
 parasitics, 5% derates and 0.25 ns setup and 0.05 ns hold uncertainty. Clock tree figures come from the
@@ -79,13 +79,11 @@ figures rest on the kit's Liberty views of the macros, which are models, not mea
 
 ## Status
 
-Release 1.4 is commit ed9111f (`runs/release_1.4.rst`). From a clean clone of that commit,
-`make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with the release bars on all seven levels in 136
-minutes, at a memory peak of 39.9 of 48.3 GB. The project's own checks passed on each level, the six
-released layouts matched their digests, and revision B's DEF equals the one that its recorded runs judged.
-Release 1.5, which adds the single-port derivative, is not yet released: the derivative signs off with the
-release bars on its own (`runs/single_port.rst`), and the clean-clone run of all eight levels has not been
-made.
+Release 1.5 is commit e58fc43 (`runs/release_1.5.rst`). From a clean clone of that commit,
+`make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with the release bars on all eight levels in 127
+minutes, at a memory peak of 39.8 of 48.3 GB. The project's own checks passed on each level, the seven
+released layouts matched their digests, and the single-port derivative's DEF equals the one that its
+recorded runs judged.
 
 Closed:
 - The specification, interface description, integration notes and design review table, DR-11 to DR-39 included (`doc/`).
@@ -100,12 +98,13 @@ Closed:
 - Flight revision B with its memory test, review findings DR-29 to DR-34 and its sign-off with the release bars (`runs/flight_b.rst`).
 - The low-power derivative as a released level, so that `make signoff` compares six digests (`runs/layout_digest.rst`).
 - Revision B as a released level, so that `make signoff` compares seven digests (`runs/layout_digest.rst`).
-- The single-port derivative with review findings DR-35 to DR-39, signed off with the release bars on its own, its repriced power 66.99 mW against 70 mW (`runs/single_port.rst`).
+- The single-port derivative with review findings DR-35 to DR-39, signed off with the release bars, its repriced power 66.99 mW against 70 mW (`runs/single_port.rst`).
+- Release 1.5: all eight levels from a clean clone with the release bars, seven digests matched (`runs/release_1.5.rst`).
 
 Open or left as they are:
-- Release 1.5: the clean-clone run of all eight levels with seven digest comparisons has not been made (`runs/single_port.rst`).
+- The single-port derivative has no layout digest and no guarded folders yet; release 1.5 compared its DEF with its recorded run's by hand (`runs/release_1.5.rst`).
 - The single-port derivative's global route shows 1 track over on 1 edge after its in-stage repairs, with free tracks, and was routed to 0 violations (`runs/single_port.rst`).
-- The single-port derivative's twelve runs take 40 to 45 s under load against sign-off's 40 s, 31 to 34 s on a quiet machine (`runs/single_port.rst`).
+- The single-port derivative's twelve runs take 40 to 45 s under load against sign-off's 40 s (41 s in release 1.5), 31 to 34 s on a quiet machine (`runs/single_port.rst`, `runs/release_1.5.rst`).
 - The single-port derivative's spares are added after the clock tree, not on the routed database as on the released levels (`runs/single_port.rst`).
 - Revision B's full-scale memory-test case does not run on the single-port derivative, whose stuck bits reach 21 bit positions alone (`runs/single_port.rst`).
 - The single-port derivative's repriced power rests on P(MEN) = P(WEN) + P(REN) in the activity, and leaves 3 mW to its 70 mW goal (`runs/single_port.rst`).
@@ -117,7 +116,7 @@ Open or left as they are:
 - The low-power derivative's tests of DR-27 and DR-28 run only as an extra bench (`runs/low_power.rst`, `runs/mutation_survivors.rst`).
 - The low-power derivative's `scan_en` exception rests on the tester's rule, and its long images equal the flight part's only for short intervals under about 140 ms (`runs/low_power.rst`).
 - The kit's extra DRC rules run outside sign-off, and the density and off-grid markers are neither fixed nor waived (`runs/drc_extra_rules.rst`).
-- `make signoff` runs three sign-off runs at a time to stay within the machine's memory (`runs/release_1.2.rst`, `runs/release_1.3.rst`, `runs/release_1.4.rst`).
+- `make signoff` runs three sign-off runs at a time to stay within the machine's memory (`runs/release_1.2.rst` to `runs/release_1.5.rst`).
 - The flight database's and A1's tie cells carry 11 and 10 loads, above the Liberty limit of 8 (`runs/spares.rst`).
 - The compact derivative's hold cells are 56% of A1's, and two `scan_en` cells come from setup repair (`runs/compact.rst`).
 - Nine mutants survive on the released levels and eight on the low-power derivative, argued, not proved (`runs/mutation_survivors.rst`).
@@ -135,7 +134,7 @@ It runs what CI runs on every landing and ends with a line `ci: N passed, N fail
 checks, the unit benches, the testbench with coverage and mutants through the sign-off command, synthesis
 and layout through detailed placement with the checks of the placed design, the equivalence proof of the
 placed netlist, and the early sign-off, and then the same placement checks and early sign-off for each
-derivative and for revision B. `THREADS` sets the thread count (8 by default), and `runs/release_1.4.rst`
+derivative and for revision B. `THREADS` sets the thread count (8 by default), and `runs/release_1.5.rst`
 gives the time of the last run.
 
 `make signoff` rebuilds all eight levels from the RTL to GDS, runs the whole sign-off on each, three runs
