@@ -166,4 +166,7 @@ nothing shared the machine with it this time, while the extra DRC rules and a CI
 CI
 --
 
-``.ci/run`` from a clean clone with an empty ``HOME``: see the last section of this record.
+``.ci/run`` from a clean clone of commit 147b8f5 (this record's first commit) with an empty ``HOME``
+passed all ten steps (model, unit, function, place, equivalence, early, compact, low_power, flight_b,
+single_port) in 17 minutes 48 seconds on a quiet machine, the single-port step in 124 s. The commits after
+it change only this record.
