@@ -75,6 +75,19 @@ package ibt_tb_tests_pkg;
         end
         boundary(k == 2 || k == 5);
       end
+
+      // Tick at each offset after a ring write, so that its configuration transfer lands just before the tick
+      progress("short ticks 0 to 63 cycles after a SNAPSHOT or BAND0_SIGNIFICANCE write");
+      for (int offset = 0; offset < 64; offset++) begin
+        settle();
+        if (offset % 2 == 0)
+          write_register(REG_SNAPSHOT, 32'h1);
+        else
+          write_register(REG_BAND0_SIGNIFICANCE, (offset % 4 == 1) ? 32'h0060_8000 : 32'h0050_8000);
+        wait_cycles(offset);
+        tick(0);
+        wait_reports();
+      end
       measure_latency = 0;
       $display("FIGURE report_latency_cycles %0d", worst_latency);
       tb_check(worst_latency >= 0 && worst_latency <= 540,
