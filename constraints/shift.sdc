@@ -2,8 +2,6 @@
 
 source constraints/clocks_shift.sdc
 
-# Hold scan_en high, because shift mode moves data along the chains only
-set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high, because the tester bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -25,4 +23,12 @@ source constraints/interfaces.sdc
 set scan_budget 10.0
 
 source constraints/scan.sdc
+
+# Time scan_en on the ring clock too, because the tester changes it against both clock pins
+set_input_delay -clock ring_clk -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay -clock ring_clk -min 0.0 -add_delay [get_ports scan_en]
+
+# Time the raw resets from the clock pins, because test_mode passes them to the registers
+set reset_budget $scan_budget
+
 source constraints/crossings.sdc

@@ -1,14 +1,14 @@
 # ECO stage: hold repair in shift mode
 
-# Read the stage's database at the fast corner with the shift-mode constraints, which time the scan
-# inputs from the clock pins at 25 MHz and hold scan_en high
+# Read the stage's database at the fast corner with the stages' own shift-mode constraints, which time
+# the scan inputs from the clock pins at 25 MHz and hold scan_en high
 set out $::env(ECO_OUT)
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty $lib
 }
 read_db $out/6_1_fill.odb
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc eco/hold_shift.sdc
 read_spef $out/eco_fast.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/fastroute.tcl
