@@ -79,8 +79,9 @@ runs are named by their plusargs (``test=NAME``).
        for thresholds of a transfer that landed less than 64 cycles before it.
      - ``test=science``, model case ``significance``, model test of the DR-8 figures
    * - DR-9
-     - The plan gave 468,750 events/s as sustained. With 513 cycles held at every boundary the capacity
-       is about 468,719 events/s, so an input at 468,750 gains two events a boundary.
+     - The plan gave 468,750 events/s as sustained. With 519 cycles held at every boundary (520 on the
+       low-power and single-port derivatives) the capacity is about 468,703 events/s, so an input at
+       468,750 gains three events a boundary.
      - minor
      - Both figures are given and derived in the specification. The bench measures between boundaries.
      - ``test=workload`` (``events_per_s``)

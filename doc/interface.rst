@@ -9,7 +9,8 @@ the engineering model (``hortensia_ibt``) and the flight database (``hortensia_i
 functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
 same in both. The flight database's metal revision A1 (``hortensia_ibt_flight_a1``) differs from the
 flight database only in the value of ``ID``, and so does the compact derivative (``hortensia_ibt_compact``),
-which is the flight function in a smaller layout. Flight revision B (``hortensia_ibt_flight_b``) is the
+which is the flight function in a smaller layout. The low-power derivative (``hortensia_ibt_low_power``)
+reads ``ID`` as 0x49425420. Flight revision B (``hortensia_ibt_flight_b``) is the
 flight function with a memory test and its two registers (see Memory test), and the single-port derivative
 (``hortensia_ibt_single_port``) is revision B on single-port bank macros with one more test register (see
 Single-port derivative). The intermediate database with the first ECO alone
@@ -319,7 +320,8 @@ words, the first marked by ``start``. Gaps may occur between the words of a fram
 
 A node acts on a frame whose node number equals its ``RING_NODE`` and whose command is read or write. Other
 frames, and words after a frame's fourth, pass unchanged. A ``start`` word arriving inside a frame begins a
-new frame, and the interrupted frame is passed on without action.
+new frame, and the interrupted frame is passed on without action. A read cut after word 1 or 2 carries the
+register's data in the words that passed, and no ack.
 
 For a read, the node latches the whole 32-bit register when it decodes word 0, replaces words 1 and 2 with
 it, and sets ack in word 3. A status update that lands during the frame therefore never tears a read.
@@ -327,7 +329,7 @@ it, and sets ack in word 3. A status update that lands during the frame therefor
 For a write, the node takes the data from words 1 and 2, executes the write when word 2 passes, and sets
 ack in word 3. A frame cut short by a new ``start`` after word 2 keeps its write but carries no ack. A write is refused (error set, ack clear, nothing changed) when it names a read-only or
 undefined address, when it writes ``MASK_COMMAND`` and the mask access is refused, or when the core is in
-reset as the ring domain sees it. A read of an undefined address returns zero with error set. A reserved
+reset as the ring domain sees it. A read of an undefined address returns zero with error set and ack clear. A reserved
 command passes unchanged.
 
 Register map
@@ -335,7 +337,7 @@ Register map
 
 Every register is 32 bits and is held in the ring domain. Bits not listed read as zero and ignore writes.
 Reset values are those after a ring reset. A core reset leaves every register unchanged except the live
-bits of ``STATUS``. Addresses 0x14 to 0xFF are undefined: a read returns zero with error set, and a write
+bits of ``STATUS``. Addresses 0x14 to 0xFF are undefined: a read returns zero with error set and ack clear, and a write
 is refused. Flight revision B defines 0x14 and 0x15 for its memory test (see Memory test). The map and the access are the same in both databases, and so is every reset value except
 that of ``ID``. The flight column marks the only values and effects that differ.
 
@@ -357,8 +359,8 @@ that of ``ID``. The flight column marks the only values and effects that differ.
      - 0x49425401
      - Block identifier and version
      - 0x49425402 from metal revision A1 on. The flight database before A1 reads 0x49425401, the
-       compact derivative reads 0x49425410, flight revision B reads 0x49425403, and the single-port derivative
-       reads 0x49425430
+       compact derivative reads 0x49425410, the low-power derivative reads 0x49425420, flight revision B
+       reads 0x49425403, and the single-port derivative reads 0x49425430
    * - 0x01
      - ``CONTROL``
      - [0] ``IMAGING``
@@ -597,7 +599,8 @@ clear. Once ``STATUS`` counts the boundary that such an access waited for and sh
 
 If the core is reset while an access is accepted and not done, the access is cancelled, ``BUSY`` clears and
 ``ABORTED`` is set. If the ring is reset, the core cancels an access that it has received and not yet
-carried out, and no done is reported for it.
+carried out, and no done is reported for it. An access that the core carried out before it saw the ring
+reset, but whose done had not reached the ring, reports no done either, although it took effect.
 
 Outcomes where requests meet
 ----------------------------

@@ -71,7 +71,9 @@ word is read again at the earliest 256 cycles later, so no read can miss a pendi
 
 The sequencer takes the next event from the queue before the last step of a sweep and prefetches its first
 mask row, so the next sweep starts in the cycle after the last step. A sweep that starts from idle waits
-three cycles for its first row, and a boundary that arrives in those cycles is scanned first. Between boundaries the block takes one
+three cycles for its first row, and a boundary that arrives in those cycles is scanned first. On the two-port
+levels an event transferred in cycle t to an idle block with an empty queue is swept from cycle t + 7, and a
+tick registered in cycle t + 6 or earlier is scanned before it. Between boundaries the block takes one
 event every 256 cycles. The event counts of band b, one for each interval, increase by one when the sweep
 starts.
 
@@ -94,7 +96,8 @@ Boundary scan
 
 A tick is registered at the port. The boundary is then pending until the sweep in flight and its
 write-back have ended, the clear after reset is done, and the four thresholds are current. The scan then
-starts. In the first scan cycle the scan takes the four thresholds, the event counts of the ending
+starts. On the two-port levels a pending boundary's first scan command comes four cycles after the last
+command of the sweep, scan or clear before it (five on the low-power derivative). In the first scan cycle the scan takes the four thresholds, the event counts of the ending
 intervals are latched for the reports and cleared, and the rate triggers of the ending intervals close their
 bins.
 
@@ -191,10 +194,12 @@ overflow bit marks thresholds above the 16-bit range.
 Throughput and latency
 ----------------------
 
-Between boundaries the block sweeps one event every 256 cycles, 120,000,000 / 256 = 468,750 events/s. Each
-64 ms boundary holds the sweeps for 513 cycles (one to start the scan and 512 reads), so an interval of
-7,680,000 cycles has room for (7,680,000 - 513) / 256 = 29,997.996 events, about 468,719 events/s
-sustained.
+Between boundaries the block sweeps one event every 256 cycles, 120,000,000 / 256 = 468,750 events/s. With
+the event queue full, each 64 ms boundary holds the sweeps for 519 cycles on the engineering model, the
+flight levels, the compact derivative and revision B, and for 520 on the low-power and single-port
+derivatives. The scan's first command waits for the last sweep step's write-back, and the next sweep needs
+its first mask row after the scan. An interval of 7,680,000 cycles therefore has room for
+(7,680,000 - 519) / 256 = 29,997 events, about 468,703 events/s sustained.
 
 From the cycle in which the tick is registered, with no sweep in flight: one cycle to start the scan, 512
 cycles of reads, two of read latency, at most four of compare and peak, and at most three to format, queue
@@ -240,7 +245,7 @@ macro's clock-to-output delay, and the banks are read in every cycle, so no pipe
 it. More lead on the 17 SRAM clock pins is bounded by the 0.6 ns skew limit, which the released trees
 already come close to, not by the insertion delay. The 18-bit event and bin counts hold a 512 ms interval
 only up to about 131 MHz, where the interval has room for 262,143 sweeps of 256 cycles and eight boundary
-holds of 513. Every path of A1 has at least +0.740 ns of setup slack at 8.333 ns (run record of metal
+holds of 519. Every path of A1 has at least +0.740 ns of setup slack at 8.333 ns (run record of metal
 revision A1), so A1 as routed meets any period down to about 7.6 ns at the slow corner. A faster part
 needs wider counts, a wider report field and a different bank read, which makes it a new design, not a
 speed grade.
@@ -530,8 +535,8 @@ pair and writes zero in its place.
 
 A long pixel is held at 65,535 once per boundary instead of at every increment. That gives the same pixel,
 the smaller of the true count and 65,535, as long as no short pixel passes 65,535 within one short
-interval. An event adds at most one to each pixel, and even at the 468,769 events/s that the testbench's
-workload test measures between boundaries a pixel gains at most about 30,000 in 64 ms. A short pixel could
+interval. An event adds at most one to each pixel, and even at the sustained 468,703 events/s a pixel gains
+at most 29,997 in 64 ms. A short pixel could
 pass 65,535 only in a short interval longer than about 140 ms. The derivative's images equal the flight
 database's for short intervals up to that length, which is the derivative's condition on the boundary
 spacing. If you drive ``bnd_tick`` further apart, a long pixel and its ``full_scale`` bit can differ from
@@ -1048,8 +1053,8 @@ step follows four cycles after it. A core reset clears the lanes' write-back reg
 write-back is pending when the clear starts.
 
 Back-to-back sweeps take 256 cycles and lose nothing. A boundary loses at most one cycle, at the start of
-its scan, and a sweep from idle at most one. The sustained rate becomes (7,680,000 - 514) / 256 events an
-interval, still about 468,719 events/s, and the last short-interval report of a tick with no sweep in flight
+its scan, and a sweep from idle at most one. A boundary holds the sweeps for 520 cycles, so the sustained
+rate is (7,680,000 - 520) / 256 = 29,997 events an interval, about 468,703 events/s, and the last short-interval report of a tick with no sweep in flight
 is offered at most 523 cycles after the tick, within the requirement's 540.
 
 The even-cycle start of a sweep shows at the ports, and you can check it with the timing below. An

@@ -63,7 +63,8 @@ figures rest on the kit's Liberty views of the macros, which are models, not mea
 | Outline | about 1.4:1, frozen at RTL freeze | sign-off `goals` (`die_area_um2`), `frozen` | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | flight outline, pins as released | flight outline, pins as released | die 2,013.60 x 1,440.18 um (2,899,946 um2, ceiling 2,900,000), core 1,993.44 x 1,417.50 um (1.406), pins in the released order |
 | Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`, `scripts/check_gds.py` | met | met | met | met | met | met | met | met |
 | Static IR drop | <= 3% per rail | sign-off `ir` | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | 0.081% | 0.068% |
-| Sustained sweep rate (events/s) | >= 468,000 | testbench `workload` | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 |
+| Sustained sweep rate at 120 MHz with 64 ms boundaries (events/s) | >= 468,000 | the boundary hold of 519 cycles (520) in the specification's Throughput and latency | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 |
+| Sweep rate between boundaries at the testbench's 8.333 ns period (events/s) | >= 468,000 | testbench `workload` | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 |
 | Report latency, tick to last short report (cycles) | <= 540 | testbench `latency` | 520 | 520 | 520 | 520 | 520 | 522 | 520, within 540 during a memory test | 520, within 540 during a memory test |
 | Coverage of lines and branches | >= 90% | sign-off `coverage` | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and in control logic | >= 85% of 30, >= 70% of 20 | sign-off `mutants` | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench (release 1.3, commit 7525c37), 90.0%, 75.0% with its extra bench | 93.3%, 80.0% by the main bench | 96.7%, 80.0% by the main bench |
