@@ -6,7 +6,7 @@ COMPACT_CONFIG = flow/compact.mk
 COMPACT_NAME = $(TOP)_compact
 COMPACT_RESULTS = $(abspath $(COMPACT_DIR)/orfs)/results/ihp-sg13g2/$(COMPACT_NAME)/base
 COMPACT_RTL = $(addprefix $(COMPACT_DIR)/,$(DESIGN_RTL))
-COMPACT_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch eco/compact_rtl.patch
+COMPACT_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch eco/compact_rtl.patch eco/latency_rtl.patch
 COMPACT_TEST_PATCHES = eco/eco1_tests.patch eco/eco2_tests.patch eco/compact_tests.patch
 COMPACT_THREADS ?= $(THREADS)
 COMPACT_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(COMPACT_CONFIG))

@@ -123,7 +123,7 @@ define eco_finish
 	cp $(2)/6_final.gds $(1)/final.gds
 endef
 
-ECO_SCRIPTS = eco/stage.tcl eco/edit.tcl eco/finish.tcl eco/hold.tcl
+ECO_SCRIPTS = eco/stage.tcl eco/edit.tcl eco/finish.tcl eco/hold.tcl eco/hold_shift.sdc
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.sdc: $(ECO1_DIR)/final.def
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(BUILD_DIR)/final.def

@@ -6,7 +6,7 @@ FLIGHT_B_CONFIG = flow/flight_b.mk
 FLIGHT_B_NAME = $(TOP)_flight_b
 FLIGHT_B_DESIGN = eco/$(FLIGHT_B_NAME).json
 FLIGHT_B_RESULTS = $(abspath $(FLIGHT_B_DIR)/orfs)/results/ihp-sg13g2/$(FLIGHT_B_NAME)/base
-FLIGHT_B_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch eco/flight_b_rtl.patch eco/flight_b_id.patch
+FLIGHT_B_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch eco/flight_b_rtl.patch eco/flight_b_id.patch eco/flight_b_latency.patch
 FLIGHT_B_TEST_PATCHES = eco/eco1_tests.patch eco/eco2_tests.patch eco/flight_b_tests.patch
 FLIGHT_B_THREADS ?= 8
 FLIGHT_B_UTILIZATION := $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(FLIGHT_B_CONFIG))
