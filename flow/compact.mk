@@ -4,6 +4,9 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 export DESIGN_NICKNAME = hortensia_ibt_compact
 
+# Constraints
+export SCAN_ENABLE_TIMING = pins
+
 # Floorplan
 export CORE_UTILIZATION_TARGET = 54.3
 export DIE_AREA = 0 0 2183.04 1568.70

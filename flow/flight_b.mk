@@ -5,7 +5,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 export DESIGN_NICKNAME = hortensia_ibt_flight_b
 
 # Constraints
-export SCAN_ENABLE_TIMING = modes
+export SCAN_ENABLE_TIMING = pins
 
 # Floorplan. The outline, the pins and the bank arrangement are the flight part's.
 export CORE_UTILIZATION_TARGET = 46.5

@@ -5,7 +5,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 export DESIGN_NICKNAME = hortensia_ibt_low_power
 
 # Constraints
-export SCAN_ENABLE_TIMING = modes
+export SCAN_ENABLE_TIMING = pins
 
 # Floorplan. The outline is the flight part's, so the target is the utilization that the derivative's
 # netlist gives in it.

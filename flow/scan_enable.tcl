@@ -330,6 +330,30 @@ proc output_net {inst} {
   }
 }
 
+# Put a chain of delay cells between a port and its loads, next to the port
+proc delay_port {port count} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  lassign [free_location $x $y] x y
+  set net $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [budget_cell sg13g2_dlygate4sd3_1 ${port}_tester_delay_$index $x $y]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${port}_tester_delay_$index]
+    [$cell findITerm X] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Choose the plan. Unset, the released tree is built. SCAN_ENABLE_PLAN=budget builds one held to
 # shares of the slow Liberty's limits and to a wire length from every driver to its loads.
 set plan [expr {[info exists ::env(SCAN_ENABLE_PLAN)] ? $::env(SCAN_ENABLE_PLAN) : ""}]
@@ -392,8 +416,8 @@ if {$plan eq "budget"} {
 
   # Give the loads other than scan flip-flops (clock gates, and the gates ahead of the SRAM enables)
   # a short tree of their own, because their paths go on beyond scan_en. Timed as the sign-off modes
-  # time it (SCAN_ENABLE_TIMING=modes), scan_en has 40 ns, and all its loads share one tree.
-  set shared [expr {[budget_setting SCAN_ENABLE_TIMING ""] eq "modes"}]
+  # time it (SCAN_ENABLE_TIMING=modes or pins), scan_en has 40 ns, and all its loads share one tree.
+  set shared [expr {[budget_setting SCAN_ENABLE_TIMING ""] in {modes pins}}]
   set flop_items {}
   foreach item $loads(0) {
     if {$shared || [string match sg13g2_sdf* [[[[lindex $item 2] getInst] getMaster] getName]]} {
@@ -424,6 +448,17 @@ if {$plan eq "budget"} {
   incr enable_buffers
   foreach item $top_items {
     incr enable_buffers [budget_connect $top_net $port_x $port_y $item scan_enable_top]
+  }
+
+  # Delay scan_en and the raw resets at their ports where they are timed from the tester's clock edge
+  # (SCAN_ENABLE_TIMING=pins). A change at the clock pin then reaches every scan enable, clock gate and
+  # reset pin after the clock edge, which arrives there through about 1.3 ns of tree at the slow corner.
+  if {[budget_setting SCAN_ENABLE_TIMING ""] eq "pins"} {
+    set delay_cells [budget_setting TESTER_DELAY_CELLS 3]
+    foreach port {scan_en rst_n ring_rst_n} {
+      delay_port $port $delay_cells
+    }
+    puts "Scan: $delay_cells delay cells behind each of scan_en, rst_n and ring_rst_n"
   }
 
   # Keep the tree from later repairs. Global routing's repair_design splits nets of 7 and 8 loads that

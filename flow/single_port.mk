@@ -26,7 +26,7 @@ export SYNTH_MACRO_LEFS = $(SRAM_DIR)/lef/$(BANK_MACRO).lef \
                           $(PLATFORM_LIBS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # Constraints
-export SCAN_ENABLE_TIMING = modes
+export SCAN_ENABLE_TIMING = pins
 
 # Floorplan
 export CORE_UTILIZATION_TARGET = 50.6
