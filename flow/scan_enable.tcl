@@ -345,7 +345,7 @@ proc delay_port {port count} {
   for {set index 0} {$index < $count} {incr index} {
     set cell [budget_cell sg13g2_dlygate4sd3_1 ${port}_tester_delay_$index $x $y]
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block ${port}_tester_delay_$index]
+    set net [odb::dbNet_create $block ${port}_delayed_$index]
     [$cell findITerm X] connect $net
   }
   foreach iterm $loads {
