@@ -451,8 +451,8 @@ if {$plan eq "budget"} {
   }
 
   # Delay scan_en and the raw resets at their ports where they are timed from the tester's clock edge
-  # (SCAN_ENABLE_TIMING=pins). A change at the clock pin then reaches every scan enable, clock gate and
-  # reset pin after the clock edge, which arrives there through about 1.3 ns of tree at the slow corner.
+  # (SCAN_ENABLE_TIMING=pins). Without the cells, the engineering model missed that hold by up to 0.89 ns
+  # (slow) and 0.47 ns (fast), and removal by 0.61 and 0.28 ns; three cells add about 1.7 and 0.8 ns.
   if {[budget_setting SCAN_ENABLE_TIMING ""] eq "pins"} {
     set delay_cells [budget_setting TESTER_DELAY_CELLS 3]
     foreach port {scan_en rst_n ring_rst_n} {
