@@ -18,8 +18,14 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [concat $stat
 # Skip hold on them, because they stay still from the request until the acknowledge falls
 set_false_path -hold -from [get_clocks clk] -to [concat $status_capture $mask_read_capture]
 
-# Bound the synchronizer first stages, whose inputs come from the other clock or from a reset port
-set_max_delay 8.0 -ignore_clock_latency -to $sync_first_stages
+if {[info exists reset_budget]} {
+  # Bound the synchronizer first stages from the other clock's registers, since this mode times the raw
+  # resets from the clock pins
+  set_max_delay 8.0 -ignore_clock_latency -from [all_registers] -to $sync_first_stages
+} else {
+  # Bound the synchronizer first stages, whose inputs come from the other clock or from a reset port
+  set_max_delay 8.0 -ignore_clock_latency -to $sync_first_stages
+}
 # Skip hold into the first stages, which resolve a changing input by design
 set_false_path -hold -to $sync_first_stages
 
@@ -30,10 +36,6 @@ if {[info exists reset_budget]} {
   set_input_delay -clock clk -min 0.0 [get_ports rst_n]
   set_input_delay -clock ring_clk -max $reset_budget [get_ports ring_rst_n]
   set_input_delay -clock ring_clk -min 0.0 [get_ports ring_rst_n]
-
-  # Give the synchronizer first stages the shift period from the raw resets, since those stages are
-  # bypassed and sample the resets like any other input that the tester drives
-  set_max_delay 40.0 -from [get_ports {rst_n ring_rst_n}] -to $sync_first_stages
 } else {
   # Launch the raw resets at their own clock's edge, so that the bound below applies to them
   set_input_delay -clock clk 0.0 [get_ports rst_n]
@@ -41,9 +43,8 @@ if {[info exists reset_budget]} {
 
   # Bound the raw resets, which reset synchronizers sample and which reach the registers directly in test mode
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-  # Skip hold from the raw resets, which change at any time in functional mode, unless the flow asks for
-  # the hold that shift mode times from the clock pins
   if {![info exists reset_hold_from_pins]} {
+    # Skip hold from the raw resets, which change at any time in functional mode
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
   }
 }

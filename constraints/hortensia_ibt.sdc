@@ -35,24 +35,21 @@ if {$scan_enable_timing eq "pins"} {
 
 source constraints/crossings.sdc
 
-# Cut scan_en from the core clock to ring_clk flip-flops, because shift mode times that path at 40 ns on both clocks
 if {$scan_enable_timing ne "pins"} {
+  # Cut scan_en from the core clock to ring_clk flip-flops, because shift mode times that path at 40 ns on both clocks
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
-# Under SCAN_ENABLE_TIMING=modes, time scan_en as shift mode would with the port free (10 ns after the
-# clock pin's edge, 40 ns period). Functional operation holds it low and the tester changes it only
-# between shift cycles, so the core period never applies to it. Hold stays as above.
-# Under SCAN_ENABLE_TIMING=pins, hold is taken from the clock pins on both clocks as well.
-if {$scan_enable_timing eq "modes"} {
-  set_input_delay -clock clk -max 10.0 [get_ports scan_en]
-  set_max_delay 40.0 -from [get_ports scan_en]
-} elseif {$scan_enable_timing eq "pins"} {
+# Under SCAN_ENABLE_TIMING=pins, time scan_en as shift mode does with the port free: 10 ns after either
+# clock pin's edge, hold from a 0 ns change there. Functional operation holds it low and the tester changes
+# it only between shift cycles, so the core period never applies to it.
+if {$scan_enable_timing eq "pins"} {
   set_input_delay -clock clk -max 10.0 [get_ports scan_en]
   set_input_delay -clock clk -min 0.0 [get_ports scan_en]
   set_input_delay -clock ring_clk -max 10.0 -add_delay [get_ports scan_en]
   set_input_delay -clock ring_clk -min 0.0 -add_delay [get_ports scan_en]
+  # Give scan_en the shift period, since the tester changes it only between shift cycles
   set_max_delay 40.0 -from [get_ports scan_en]
 } elseif {$scan_enable_timing ne ""} {
-  error "SCAN_ENABLE_TIMING is $scan_enable_timing, not modes, pins or empty"
+  error "SCAN_ENABLE_TIMING is $scan_enable_timing, not pins or empty"
 }

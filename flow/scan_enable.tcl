@@ -415,9 +415,9 @@ if {$plan eq "budget"} {
   }
 
   # Give the loads other than scan flip-flops (clock gates, and the gates ahead of the SRAM enables)
-  # a short tree of their own, because their paths go on beyond scan_en. Timed as the sign-off modes
-  # time it (SCAN_ENABLE_TIMING=modes or pins), scan_en has 40 ns, and all its loads share one tree.
-  set shared [expr {[budget_setting SCAN_ENABLE_TIMING ""] in {modes pins}}]
+  # a short tree of their own, because their paths go on beyond scan_en. Timed as shift mode times it
+  # (SCAN_ENABLE_TIMING=pins), scan_en has 40 ns, and all its loads share one tree.
+  set shared [expr {[budget_setting SCAN_ENABLE_TIMING ""] eq "pins"}]
   set flop_items {}
   foreach item $loads(0) {
     if {$shared || [string match sg13g2_sdf* [[[[lindex $item 2] getInst] getMaster] getName]]} {

@@ -98,6 +98,14 @@ driver = "sg13g2_buf_2"
 name = "*rst_n"
 driver = "sg13g2_buf_2"
 
+# Raw resets in shift mode, which test_mode passes to the registers, changed by the tester against the clock pins
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+against = "pin"
+driver = "sg13g2_buf_2"
+
 [[timing.port]]
 name = "test_mode"
 driver = "sg13g2_buf_2"
