@@ -6,8 +6,8 @@ through it. A second review of the plan added five cases (R2-1 to R2-5), the pla
 cells and metal-only changes brought five more (DR-11 to DR-15), and its section on the compact derivative
 seven more (DR-16 to DR-22). A plan for a faster speed grade brought three (DR-23 to DR-25) and was
 withdrawn, the section on the low-power derivative three more (DR-26 to DR-28), the section on flight
-revision B six (DR-29 to DR-34), and the section on the single-port derivative five (DR-35 to DR-39). These
-four reviews have parts of their own below. Each row gives the
+revision B six (DR-29 to DR-34), and the section on the single-port derivative five (DR-35 to DR-39).
+Verification after release 1.5 found four more (DR-40 to DR-43). These have parts of their own below. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``).
 
@@ -75,8 +75,9 @@ runs are named by their plusargs (``test=NAME``).
      - Band 1 holds N = 800 with no further events, and k changes from 3 to 5. T stays 442.4 instead of
        470.7, and pixels 443 to 470 are flagged against the setting.
      - minor
-     - T is recomputed after every count change, configuration transfer and interval start. A scan waits
-       for thresholds of a transfer that landed less than 64 cycles before it.
+     - T is recomputed after every count change, configuration transfer and scan start, and a scan takes
+       the last complete set, so a new k applies to every scan that starts 45 cycles or more after its
+       transfer lands (DR-40). On the four frozen levels the scan waits for it instead.
      - ``test=science``, model case ``significance``, model test of the DR-8 figures
    * - DR-9
      - The plan gave 468,750 events/s as sustained. With 519 cycles held at every boundary (520 on the
@@ -481,3 +482,54 @@ recomputed without a fault. The review found the five cases below.
        43 cycles, with the waiting event's edge and every bank macro zero after the clear. A parity bit
        without reset or reset to 1 fails (run record of the single-port derivative)
 
+
+Cases found after release 1.5
+-----------------------------
+
+Verification of the released levels after release 1.5 found the four cases below. They change the plan's
+threshold rule and its test-mode timing, and the change was reviewed against the requirements and the
+whole plan in the same way as the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - DR-40
+     - ``CONTROL.IMAGING`` set, the core idle. A ``SNAPSHOT`` or ``BAND0_SIGNIFICANCE`` write lands in the
+       cycle in which a short tick is registered. The threshold unit restarts all four thresholds and the
+       scan waits for them, so the last short report is offered 565 cycles after the tick, against 540.
+     - major
+     - The threshold unit holds the last complete set, and the scan takes it in its first cycle without
+       waiting. A transfer applies to every scan that starts 45 cycles or more after it lands
+       (specification, Threshold). The engineering model, ECO 1, the flight database and A1 keep the wait,
+       since their layers are frozen (specification, Design levels).
+     - ``test=latency``: short ticks 0 to 63 cycles after a ``SNAPSHOT`` or ``BAND0_SIGNIFICANCE`` write
+       against 540, and the reports against the model; the four frozen levels stay open at 556 cycles
+   * - DR-41
+     - Revision B, the core idle. A write of 01 to ``MEMTEST_COMMAND`` is accepted with its word 2 in cycle
+       W, and ``bnd_tick`` is sampled at the edge that ends cycle W + 13. The test's start restarts the
+       thresholds, and the blank scan waits for them, so its last report comes 564 cycles after the tick.
+     - major
+     - The same held thresholds: a blank scan never waits (specification, Flight revision B).
+     - ``test=latency`` of revision B and the single-port derivative: a tick at each of the first 64
+       cycles after a test starts, against 540
+   * - DR-42
+     - No sign-off mode timed ``scan_en``: functional mode held it at 0 and shift mode at 1, and the flow
+       cut it from ``clk`` to ``ring_clk`` registers and took its hold from the mean register clock. A
+       change 0.1 ns after the clock pin's edge reaches the scan enables about 0.7 ns before that check
+       assumes. Timed from the pins, the engineering model misses hold at the bank enables by 0.89 ns at
+       the slow corner.
+     - major
+     - Shift mode leaves ``scan_en`` free and times it from both clock pins, 10 ns for setup and a 0 ns
+       change for hold. The new layouts put three delay cells behind the port (specification, Clocks and
+       modes). The frozen levels keep the miss.
+     - Sign-off's ``slack`` (``hold/shift`` at three corners) on every level
+   * - DR-43
+     - In shift mode ``test_mode`` passes ``rst_n`` and ``ring_rst_n`` to the register resets and the
+       tester drives them against the clocks, yet their hold was cut as for inputs that change at any time.
+       Timed from the clock pins, ``ring_rst_n`` misses removal at the ring registers by 0.61 ns at the
+       slow corner on the engineering model.
+     - major
+     - Shift mode times both resets from the clock pins with recovery and removal, and the new layouts put
+       three delay cells behind each port. Functional mode keeps the 8 ns bound and the cut.
+     - Sign-off's ``slack`` (``removal/shift`` at three corners) on every level

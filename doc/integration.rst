@@ -70,8 +70,8 @@ with the banks' clock edges priced with their enables taken together, which is t
 supply for (``runs/low_power.rst``). Its clock arrives later than the flight part's: sign-off's mean
 ``clk`` arrival at its registers is 2.163 ns (slow), 1.377 ns (typical) and 0.925 ns (fast), and
 ``ring_clk`` 1.390, 0.872 and 0.573 ns, so balance the readout and data-handling trees to those figures
-when the derivative replaces the flight part. Test must keep the ``scan_en`` rule of the interface
-description, on which the derivative's layout timed ``scan_en``. Its views were checked like the others
+when the derivative replaces the flight part. Test must keep the interface description's test-mode timing,
+on which the derivative's layout timed ``scan_en`` and the raw resets. Its views were checked like the others
 (``make check-views LEVEL=low_power``): every clock-to-output
 arc lies within 9.2 ps (slow) and 6.7 ps (fast) of the flat figure, and every port slack equals sign-off's,
 on the layout whose sign-off ``runs/low_power.rst`` gives.
@@ -277,8 +277,9 @@ keep each output's load near 10 fF, as the budgets assume.
 Resets
 ------
 
-Both resets are synchronized inside the block, so you can drive them from any clock. They need their clocks
-running, and their minimum low times are 40 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for
+Both resets are synchronized inside the block in functional operation, so you can drive them from any clock
+there. In shift mode they reach the registers directly and must follow the interface's test-mode timing.
+They need their clocks running, and their minimum low times are 40 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for
 ``ring_rst_n``. After ``rst_n`` rises, ``evt_ready`` stays low for about 515 cycles while the image banks
 are cleared.
 
@@ -289,8 +290,10 @@ The block has eight scan chains (``scan_in[i]`` to ``scan_out[i]``), stitched by
 placement. Chains 0 to 6 hold 1,059 ``clk`` flip-flops each and chain 7 holds 599 ``ring_clk``
 flip-flops. Connect the eight chains to the chip's scan ports or its test controller as they are, because
 each chain stays inside one clock domain. In shift mode hold ``test_mode`` and ``scan_en`` high and run
-both clocks at 25 MHz. ``test_mode`` also bypasses both reset synchronizers, so that the tester drives the
-registers' resets directly from ``rst_n`` and ``ring_rst_n``. In functional operation both must be low.
+both clocks at 25 MHz with their rising edges aligned. ``test_mode`` also bypasses both reset synchronizers,
+so that the tester drives the registers' resets directly from ``rst_n`` and ``ring_rst_n``. Change
+``scan_en`` and both resets 0 to 10 ns after the clock edge, as the interface description's test-mode timing
+table gives. In functional operation both must be low.
 ``scan_en`` is buffered inside the block, so a single driver at the pin serves. The SRAMs are disabled
 while ``scan_en`` is high, and their built-in self-test inputs are tied inactive.
 

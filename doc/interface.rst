@@ -144,10 +144,30 @@ rising edge and outputs change only after a rising edge, with a register next to
      - south
      - Scan chain outputs (low until the chains are stitched in layout)
 
-``scan_en`` and ``test_mode`` must be low in functional operation. In test, the tester runs ``clk`` at the shift
-rate of 25 MHz (40 ns) whenever ``scan_en`` changes, and changes it at most 10 ns after a rising edge of ``clk``,
-so that it settles for at least 30 ns before the next edge. That is the scan ports' budget in shift mode
-(10 ns of the 40 ns period), and the low-power derivative's layout flow times ``scan_en`` on it. ``WINDOW`` (16 to 32, default 32, chosen after trial synthesis) and
+``scan_en`` and ``test_mode`` must be low in functional operation. In test, the tester runs ``clk`` and
+``ring_clk`` at the shift rate of 25 MHz (40 ns) with their rising edges aligned at the pins, and it drives
+``scan_en``, and in shift mode (``test_mode`` high) ``rst_n`` and ``ring_rst_n`` too, as below. Sign-off's
+shift mode times all three from both clock pins on these figures.
+
+.. list-table:: Test-mode timing at the pins
+   :header-rows: 1
+
+   * - Port
+     - Changes
+     - Timed as
+   * - ``scan_en``
+     - 0 to 10 ns after a common rising edge of ``clk`` and ``ring_clk``
+     - Setup with 30 ns to the next edge, hold from a 0 ns change, on both clocks
+   * - ``rst_n`` with ``test_mode`` high
+     - 0 to 10 ns after a rising edge of ``clk``
+     - Recovery and removal at the registers, from the ``clk`` pin
+   * - ``ring_rst_n`` with ``test_mode`` high
+     - 0 to 10 ns after a rising edge of ``ring_clk``
+     - Recovery and removal at the registers, from the ``ring_clk`` pin
+
+The engineering model, ECO 1, the flight database and A1 miss the hold and removal checks of this table
+(see the specification, Design levels), so test them with the three ports changed at least 1 ns after the
+edge. ``WINDOW`` (16 to 32, default 32, chosen after trial synthesis) and
 ``RING_NODE`` (0 to 63, default 1) are parameters of ``hortensia_ibt``.
 
 Event port
@@ -567,7 +587,11 @@ them, after a write to ``SNAPSHOT``, when the ring leaves reset, and when the ri
 leave reset. While a transfer is in flight, later writes are held in the ring registers and one more
 transfer follows, so the last write always reaches the core. The core never sees a partly updated set.
 ``CONFIG_BUSY`` is high from the write until the transfer is acknowledged. A transfer takes up to about
-six ring cycles.
+six ring cycles, and transfers land at least six ring cycles apart. With no transfer in flight, one lands
+in the core, which uses the whole new set from then on, in the ``clk`` cycle that begins with the third
+``clk`` edge after the next ``ring_clk`` edge, 96.7 to 105.0 ns after the ``ring_clk`` edge that takes the
+write's word 2 at 120 MHz and 12.5 MHz. ``OPEN_FRACTION`` and ``SIGMA`` reach the scans 45 cycles after
+the landing (see Outcomes where requests meet).
 
 The core answers every configuration transfer with a status transfer, and it also sends one at the end of
 every boundary scan and when a mask access completes, and in revision B when a memory test ends. The end-of-scan transfer leaves with the scan's last
@@ -612,6 +636,8 @@ Outcomes where requests meet
      - Outcome
    * - Ring write to a configuration register while the core uses it
      - The core keeps the old set until the transfer lands, then takes the whole new set at one edge.
+       ``OPEN_FRACTION`` and ``SIGMA`` reach the scans 45 cycles later, as the row on a configuration
+       transfer before a tick gives.
    * - Two ring writes in quick succession
      - Both are stored in the ring registers. The core receives the last value, possibly without seeing
        the first.
@@ -627,8 +653,15 @@ Outcomes where requests meet
      - ``evt_ready`` is low. No event is lost.
    * - Full report queue
      - The new report is dropped whole and counted. Scans and sweeps go on.
-   * - Configuration transfer within 64 cycles before a tick
-     - The scan waits until the thresholds for the new configuration are computed, at most 64 cycles.
+   * - Configuration transfer shortly before a tick
+     - The scan never waits. With no sweep, scan or write-back in flight, a tick sampled at the edge that
+       ends cycle n starts a scan whose first cycle is n + 2 (n + 2 or n + 3 on the single-port
+       derivative, which starts a scan only in an odd cycle). A transfer that lands in cycle t (any
+       transfer, ``SNAPSHOT`` included) sets the thresholds of every scan whose first cycle is t + 45 or
+       later. A scan whose first cycle comes earlier compares with the ``OPEN_FRACTION`` and ``SIGMA`` in
+       effect before the transfer, while the rest of the new set, such as ``RATE_SCALE``, already applies
+       to it. The engineering model, ECO 1, the flight database and A1 instead
+       hold the scan until the new thresholds are computed, up to 45 cycles.
 
 Memory test (flight revision B)
 -------------------------------
@@ -749,7 +782,7 @@ Outcomes during a test
      - Answered by a blank scan with the usual timing: the reports of the ending images have ``flagged``
        0, ``peak`` 0 at (0, 0), ``overflow``, ``full_scale`` and ``fired`` 0, and ``events`` 0. The test
        goes on. A scan that starts during the test stays blank even if the test ends before it does. A
-       tick within the first 45 cycles of the test waits for the thresholds of the cleared counts.
+       tick in the first cycles of the test is answered with the same latency as any other.
    * - Configuration transfer
      - Taken by the core and answered by a status transfer as usual. A set ``IMAGING`` takes effect at the
        end of the test.
@@ -906,6 +939,8 @@ synchronizers for scan test.
        release.
 
 A reset ends inside the block at the second edge of its clock after the reset input rises, because the
-release passes the same two-stage synchronizer. The first transfer on each port after that is accepted
+release passes the same two-stage synchronizer. Edges here are counted from the first edge at which the
+change meets the synchronizer's setup. On the compact, low-power and single-port derivatives and revision B
+each reset passes three delay cells (about 1.7 ns at the slow corner) on its way there. The first transfer on each port after that is accepted
 normally: an event in the first cycle that ``evt_ready`` is high, and a ring frame whose first word arrives
 at the third ``ring_clk`` edge after ``ring_rst_n`` rises. Ring words that arrive earlier are not forwarded.

@@ -95,11 +95,11 @@ Boundary scan
 -------------
 
 A tick is registered at the port. The boundary is then pending until the sweep in flight and its
-write-back have ended, the clear after reset is done, and the four thresholds are current. The scan then
-starts. On the two-port levels a pending boundary's first scan command comes four cycles after the last
-command of the sweep, scan or clear before it (five on the low-power derivative). In the first scan cycle the scan takes the four thresholds, the event counts of the ending
-intervals are latched for the reports and cleared, and the rate triggers of the ending intervals close their
-bins.
+write-back have ended and the clear after reset is done. The scan then starts. On the two-port levels a
+pending boundary's first scan command comes four cycles after the last command of the sweep, scan or clear
+before it (five on the low-power derivative). In the first scan cycle the scan takes the four held
+thresholds (see Threshold), the event counts of the ending intervals are latched for the reports and
+cleared, and the rate triggers of the ending intervals close their bins.
 
 The scan reads word a (0 to 511) of every short bank in scan cycle a, and at a long boundary of every long
 bank too, so that eight or sixteen pixels a cycle reach the compare stage. Each word read is written back
@@ -145,12 +145,20 @@ is flagged and the report sets ``overflow``. The results are valid while T stays
 p = 0.5 and k = 5 that holds up to about N = 129,200 events in one band and interval, or about 252,000
 events/s in the long interval.
 
-The threshold unit recomputes T for a band and interval whenever its count changes, whenever a
-configuration transfer lands and at the start of each interval. It computes all four thresholds side by
-side with a square root of one bit a cycle, and they are ready 45 cycles after the change, within the
-requirement's 64. A scan uses the thresholds of the counts and the configuration in effect when it starts. If a
-configuration transfer landed less than 64 cycles before, the scan start waits until the new thresholds are
-ready.
+The threshold unit restarts the computation of all four thresholds whenever a count changes, whenever a
+configuration transfer lands (any transfer, whatever it changes) and at the start of each scan. It computes
+them side by side with a square root of one bit a cycle. After a change in cycle c the computation runs in
+cycles c + 1 to c + 44, and at the end of cycle c + 44, unless a change in cycles c + 1 to c + 43 has
+restarted it, the integer parts of the four results (``floor(T16 / 65536)``, 19 bits each) replace the held
+thresholds. A scan takes the held thresholds in its first cycle and never waits for a computation. The
+counts change only when a sweep starts, at least 256 cycles before any scan, so a scan always compares with
+the counts of its interval. Revision B and the single-port derivative also restart the computation when a
+memory test starts and clears the counts, and a scan during the test compares nothing.
+
+Transfers land at least six ring cycles apart, and no scan or sweep starts within 44 cycles before a later
+scan. A configuration transfer that lands in cycle t therefore sets the thresholds of every scan whose first
+cycle is t + 45 or later. A scan whose first cycle comes earlier compares with the ``OPEN_FRACTION`` and
+``SIGMA`` in effect before the transfer, while the rest of the new set applies to it from cycle t.
 
 Rate triggers
 -------------
@@ -204,7 +212,9 @@ its first mask row after the scan. An interval of 7,680,000 cycles therefore has
 From the cycle in which the tick is registered, with no sweep in flight: one cycle to start the scan, 512
 cycles of reads, two of read latency, at most four of compare and peak, and at most three to format, queue
 and register the report. The last short-interval report is therefore offered at most 522 cycles after the
-tick, which leaves 18 cycles of margin under the requirement's 540.
+tick, which leaves 18 cycles of margin under the requirement's 540. The scan never waits for the thresholds
+(see Threshold), so each level's bound holds whenever a configuration transfer lands, except on the four
+frozen levels (see Design levels).
 
 Clocks and modes
 ----------------
@@ -225,17 +235,28 @@ Clocks and modes
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes, with 5% derates early and late.
 There are no generated clocks.
 
-Sign-off times each mode on its own, with ``scan_en`` and ``test_mode`` held by case analysis. The layout
-flow has one set of constraints for both modes, because it builds one layout: it times setup as functional
-mode does, with ``scan_en`` and ``test_mode`` left free so that the shift paths along the chains are timed
-and repaired too, and it adds the two hold views of shift mode that are stricter than the functional ones.
-These are ``scan_in`` timed from the clock pins, and the ring outputs timed from the mean ring register
-clock. The flow has no multicycle path. Its only exception beyond the crossings is a false path from
-``clk`` through ``scan_en`` to ``ring_clk`` registers, a path between clocks that shift mode times at
-40 ns. The low-power derivative's flow also bounds paths from ``scan_en`` at 40 ns, with the port's input
-delay at 10 ns, the scan ports' budget in shift mode, because the tester changes ``scan_en`` only at the
-shift rate (interface description, ports); no sign-off mode times ``scan_en``, since both hold it by case
-analysis.
+Sign-off times each mode on its own. Functional mode holds ``scan_en`` and ``test_mode`` low by case
+analysis. Shift mode holds ``test_mode`` high and leaves ``scan_en`` free, so it times the shift paths, the
+capture paths at 40 ns, and ``scan_en`` itself into every scan enable, clock-gate test enable and the gates
+ahead of the SRAM enables. The tester changes ``scan_en`` against both clock pins, so shift mode gives it a
+10 ns setup budget and a 0 ns hold change on ``clk`` and ``ring_clk``. In shift mode ``test_mode`` passes
+``rst_n`` and ``ring_rst_n`` straight to the register resets, and the tester drives them against the clock
+pins too, so they get the same budget and hold change there and are checked for recovery and removal.
+Functional mode bounds them at 8 ns, as inputs that change at any time, with no hold check.
+
+The layout flow has one set of constraints for both modes, because it builds one layout: it times setup as
+functional mode does, with ``scan_en`` and ``test_mode`` left free so that the shift paths along the chains
+are timed and repaired too, and it adds the two hold views of shift mode that are stricter than the
+functional ones. These are ``scan_in`` timed from the clock pins, and the ring outputs timed from the mean
+ring register clock. The flow has no multicycle path. The compact, low-power and single-port derivatives and
+revision B (``SCAN_ENABLE_TIMING=pins``) also time ``scan_en`` and the raw resets as shift mode does, with
+``scan_en`` bounded at 40 ns, and put three delay cells between each of the three ports and its loads.
+Timed from the pins, the engineering model's layout misses hold from ``scan_en`` by up to 0.89 ns at the
+slow corner and 0.47 ns at the fast one, and removal from the raw resets by 0.61 and 0.28 ns, and the three
+cells add about 1.7 and 0.8 ns. Sign-off's shift mode judges the result on each level. The
+frozen levels' flow instead cuts ``scan_en`` from ``clk`` to ``ring_clk`` registers, a path that shift mode
+times at 40 ns, and takes hold from ``scan_en`` from the mean register clock. Their layouts miss the shift
+mode's hold on ``scan_en`` and removal on the raw resets (see Design levels).
 
 Core clock ceiling. The released design cannot run much faster than 120 MHz, so it has no faster speed
 grade. Two limits meet near 131 MHz. The bank read from the clock pin to ``A_DOUT`` takes 6.9 to 7.2 ns at
@@ -397,6 +418,17 @@ Note that the trigger's own enable is taken at the bin end, but the flip-flop al
 falls within the 17 cycles between a bin end and the trigger's decision. In the flight database that bin
 then does not fire, while the engineering model still decides it with the enable that it had at the bin
 end.
+
+Thresholds at a scan. The compact, low-power and single-port derivatives and revision B take the held
+thresholds as the Threshold section describes. The engineering model, the first ECO, the flight database and
+A1 keep the frozen threshold unit, which holds no complete set apart from the computation. There a scan
+starts only when no computation runs and no transfer lands in that cycle, so a tick registered 0 to 44 cycles
+after a transfer lands waits up to 45 cycles more, and its last short-interval report is offered up to 567
+cycles after the tick by the budget (565 in the testbench's cases). Their base layers are frozen, and the flight database's spare clusters hold no
+flip-flop, so a change of wiring alone cannot add the 76 flip-flops of the held thresholds, and these levels
+keep the wait. For the same reason their layouts keep ``scan_en`` and the raw resets without delay, and
+shift mode shows them missing hold from ``scan_en`` by up to 0.89 ns and removal from the raw resets by up
+to 0.61 ns at the slow corner (engineering model).
 
 Metal revision A1. Once the flight database is signed off, its base layers are taken as taped out, so a
 later change to it may change only the wiring. A1 is the first such revision. It changes the value that
@@ -854,8 +886,8 @@ usual timing while the test keeps the bank ports, and the image scan takes zeros
 and clears nothing. A scan that starts while the test runs stays blank to its end, even if the test ends
 meanwhile. Its reports go out with the latency of an ordinary scan (at most 522 cycles from a tick with no
 sweep in flight), with ``flagged`` 0, ``peak`` 0 at (0, 0), ``overflow``, ``full_scale`` and ``fired`` 0,
-and the events counted since the start, which is 0. As after a configuration transfer, a tick within the
-first 45 cycles of a test waits until the thresholds of the cleared counts are ready.
+and the events counted since the start, which is 0. A tick in the first cycles of a test is answered with
+the same latency, since the scan takes the held thresholds and never waits for those of the cleared counts.
 
 Resets and modes. A core reset ends the test at once. The ring domain sees the core in reset, clears
 ``BUSY`` and sets ``ABORTED``, and the clear after reset then writes zeros into the eight banks. A ring
