@@ -409,8 +409,9 @@ fault were worked through without a fault. The review found the six cases below.
      - minor
      - An interval in which a test has started holds no event, so a tick during the test is answered by a
        blank scan with the usual timing and zeros in place of the bank words, while the test goes on.
-     - ``test=latency``: long and short ticks during a test, and one whose scan outlasts the test, with the
-       blank reports against the model and the worst latency, 520 cycles, against 540
+     - ``test=latency``: long and short ticks during a test, one whose scan outlasts the test, and a tick
+       at each of the first 64 cycles after a test starts, with the blank reports against the model and the
+       worst latency against 540
 
 Review of the single-port derivative
 ------------------------------------
