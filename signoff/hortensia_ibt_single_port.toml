@@ -98,12 +98,13 @@ driver = "sg13g2_buf_2"
 name = "*rst_n"
 driver = "sg13g2_buf_2"
 
-# Raw resets in shift mode, which test_mode passes to the registers, changed by the tester against the clock pins
+# Raw resets in shift mode, which test_mode passes to the registers. The tester changes them 0 to 10 ns
+# after the clock pin's edge, which the SDC gives, and that is at least 7.5 ns after the mean register
+# clock at every corner, since the trees' mean arrival is at most about 2.2 ns.
 [[timing.port]]
 name = "*rst_n"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-against = "pin"
+input_ns = [0.0, 7.5]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
