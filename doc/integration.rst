@@ -59,33 +59,35 @@ by 1,568.70 um (3,424,535 um2), and its pins stand at the released places relati
 the west and east edges and to the centre line on the north and south edges. Each west and east pin is
 therefore 105.84 um lower than in the released databases, and each north and south pin 93.12 um farther
 west. Its views were checked like the others (``make check-views LEVEL=compact``): every clock-to-output
-arc lies within 7.9 ps (slow) and 6.1 ps (fast) of the flat figure, on the layout whose sign-off
-``runs/compact.rst`` gives.
+arc lies within 5.1 ps (slow) and 4.3 ps (fast) of the flat figure, on the layout whose sign-off
+``runs/latency_and_test_timing.rst`` gives. Its sign-off's mean ``clk`` arrival at its registers is 2.061 ns
+(slow), 1.313 ns (typical) and 0.885 ns (fast), and ``ring_clk`` 1.051, 0.661 and 0.440 ns.
 
 The low-power derivative is handed over for the chip that gives the block 45 mW, with the same set of
 views. Its cell keeps the name ``hortensia_ibt``, the flight part's outline and every pin at its released
 place, so its views replace the flight part's in a top level without a change of netlist or floorplan.
-Its power on the testbench's workload at the typical corner is 30.83 mW by sign-off's power and 40.37 mW
+Its power on the testbench's workload at the typical corner is 30.83 mW by sign-off's power and 40.36 mW
 with the banks' clock edges priced with their enables taken together, which is the figure to plan the
-supply for (``runs/low_power.rst``). Its clock arrives later than the flight part's: sign-off's mean
-``clk`` arrival at its registers is 2.163 ns (slow), 1.377 ns (typical) and 0.925 ns (fast), and
-``ring_clk`` 1.390, 0.872 and 0.573 ns, so balance the readout and data-handling trees to those figures
+supply for (``runs/low_power.rst``, ``runs/latency_and_test_timing.rst``). Its clock arrives later than the
+flight part's: sign-off's mean ``clk`` arrival at its registers is 2.090 ns (slow), 1.321 ns (typical) and
+0.885 ns (fast), and ``ring_clk`` 1.134, 0.710 and 0.466 ns, so balance the readout and data-handling trees to those figures
 when the derivative replaces the flight part. Test must keep the interface description's test-mode timing,
 on which the derivative's layout timed ``scan_en`` and the raw resets. Its views were checked like the others
 (``make check-views LEVEL=low_power``): every clock-to-output
-arc lies within 9.2 ps (slow) and 6.7 ps (fast) of the flat figure, and every port slack equals sign-off's,
-on the layout whose sign-off ``runs/low_power.rst`` gives.
+arc lies within 11.4 ps (slow) and 9.2 ps (fast) of the flat figure, and every port slack equals sign-off's,
+on the layout whose sign-off ``runs/latency_and_test_timing.rst`` gives.
 
 Flight revision B is the flight database that is handed over for a new mask set, with the same set of
 views. Its cell keeps the name ``hortensia_ibt``, the flight part's outline and every pin at its released
 place, so its views replace A1's in a top level without a change of netlist or floorplan. It adds the
 memory test and its registers ``MEMTEST_COMMAND`` (0x14) and ``MEMTEST_STATUS`` (0x15), and otherwise
-behaves as A1 apart from ``ID``. Its power on the testbench's workload at the typical corner is 81.63 mW,
-0.68 mW above A1's (``runs/flight_b.rst``). Its clock arrives a little earlier than A1's: sign-off's mean
-``clk`` arrival at its registers is 2.046 ns (slow), 1.311 ns (typical) and 0.891 ns (fast), and
-``ring_clk`` 1.176, 0.748 and 0.507 ns. Its views were checked like the others (``make check-views
-LEVEL=flight_b``): every clock-to-output arc lies within 10.0 ps (slow) and 8.0 ps (fast) of the flat
-figure, and every port slack equals sign-off's, on the layout whose sign-off ``runs/flight_b.rst`` gives.
+behaves as A1 apart from ``ID`` and the scan's held thresholds. Its power on the testbench's workload at the
+typical corner is 81.54 mW, 0.59 mW above A1's (``runs/latency_and_test_timing.rst``). Its clock arrives
+later than A1's: sign-off's mean ``clk`` arrival at its registers is 2.107 ns (slow), 1.359 ns (typical)
+and 0.934 ns (fast), and ``ring_clk`` 0.970, 0.606 and 0.398 ns. Its views were checked like the others
+(``make check-views LEVEL=flight_b``): every clock-to-output arc lies within 7.0 ps (slow) and 4.8 ps (fast)
+of the flat figure, and every port slack equals sign-off's, on the layout whose sign-off
+``runs/latency_and_test_timing.rst`` gives.
 
 The single-port derivative is handed over for the third chip with the same set of views. Its cell keeps
 the name ``hortensia_ibt`` and the same ports, on the same edges and in the same order along each edge, but
@@ -99,13 +101,14 @@ instead of 18,441. Software written for revision B runs unchanged and reads a la
 fail bit set when either of its two macros fails. The production test is revision B's sequence, with
 ``MEMTEST_FAIL`` read after ``MEMTEST_STATUS`` to name the macro. With a full queue, ``evt_ready`` returns
 in odd core cycles only, so it may come one cycle later than on revision B. Its power on the testbench's
-workload at the typical corner is 53.16 mW by sign-off's power and 66.99 mW with the bank macros' clock
-edges priced as idle, write or read, which is the figure to plan the supply for (``runs/single_port.rst``).
-Its clock arrives a little earlier than revision B's: sign-off's mean ``clk`` arrival at its registers is
-1.981 ns (slow), 1.280 ns (typical) and 0.878 ns (fast), and ``ring_clk`` 1.177, 0.740 and 0.488 ns. Its
+workload at the typical corner is 53.08 mW by sign-off's power and 66.92 mW with the bank macros' clock
+edges priced as idle, write or read, which is the figure to plan the supply for (``runs/single_port.rst``,
+``runs/latency_and_test_timing.rst``). Its clock arrives earlier than revision B's: sign-off's mean ``clk``
+arrival at its registers is 1.823 ns (slow), 1.155 ns (typical) and 0.771 ns (fast), and ``ring_clk``
+1.088, 0.687 and 0.454 ns. Its
 views come from ``make views LEVEL=single_port``, which takes the derivative's own macro views, and were
 checked like the others (``make check-views LEVEL=single_port``): every clock-to-output arc lies within
-8.5 ps (slow) and 7.1 ps (fast) of the flat figure, and every port slack equals sign-off's.
+14.7 ps (slow) and 12.2 ps (fast) of the flat figure, and every port slack equals sign-off's.
 
 ``VIEW_RESULTS`` and ``VIEWS_DIR`` override the database folder and the views folder. Each folder holds:
 

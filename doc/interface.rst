@@ -147,7 +147,7 @@ rising edge and outputs change only after a rising edge, with a register next to
 ``scan_en`` and ``test_mode`` must be low in functional operation. In test, the tester runs ``clk`` and
 ``ring_clk`` at the shift rate of 25 MHz (40 ns) with their rising edges aligned at the pins, and it drives
 ``scan_en``, and in shift mode (``test_mode`` high) ``rst_n`` and ``ring_rst_n`` too, as below. Sign-off's
-shift mode times all three from both clock pins on these figures.
+shift mode times all three from the clock pins on these figures.
 
 .. list-table:: Test-mode timing at the pins
    :header-rows: 1

@@ -744,12 +744,13 @@ measures the block comes to about 42 to 43 mW against the 45 mW limit, and with 
 about 50 mW, so both measures are needed. The limit is checked by sign-off's power at the typical corner on
 the testbench's workload.
 
-Measured: sign-off's power on the signed-off layout gives 30.83 mW with both measures and 41.87 mW with
-the long images alone. Sign-off's engine prices a bank edge by the product of the enables' probabilities,
+Measured: sign-off's power on the layout signed off at release 1.3 gives 30.83 mW with both measures and
+41.87 mW with the long images alone. Sign-off's engine prices a bank edge by the product of the enables' probabilities,
 and the derivative drives ``MEN`` and ``REN`` (``WEN``) of a port from one select, so it prices the short
 banks at about two thirds of their accesses; priced with the enables taken together, the totals are
 40.37 mW and 47.80 mW. Both measures are therefore needed, as estimated, and the derivative stays under the
-45 mW limit by either figure. The run record of the low-power derivative gives the table by group.
+45 mW limit by either figure. The run record of the low-power derivative gives the table by group. The
+layout with the held thresholds reads 30.83 mW and 40.36 mW with both measures.
 
 Flight revision B
 ~~~~~~~~~~~~~~~~~

@@ -262,3 +262,19 @@ digest; the low-power DEF has its released MD5 ``30df3f87...``::
 
 ECO 1, the flight database and A1, which are stages on the engineering model's routed database, were not
 rebuilt before the release run.
+
+New layouts with the held thresholds
+------------------------------------
+
+The compact and low-power derivatives and revision B were laid out again with the held thresholds and the
+delay cells behind ``scan_en`` and the raw resets (``runs/latency_and_test_timing.rst``). Their digests
+were written from the layouts built in the checkout (``scripts/layout_digest.py write``, commit 86324db),
+and the clean clone of commit 0066564, built with ``LAYOUT_DIGEST_CHECK=0``, matched all seven digests in
+``make check-digests``::
+
+    layout digest: the compact derivative matches eco/hortensia_ibt_compact.digest (361160 components, 37380 nets, 2 special nets)
+    layout digest: the low-power derivative matches eco/hortensia_ibt_low_power.digest (518948 components, 37756 nets, 2 special nets)
+    layout digest: flight revision B matches eco/hortensia_ibt_flight_b.digest (521817 components, 37884 nets, 2 special nets)
+
+The single-port derivative still has no digest: the script stops on its DEF's ``GROUPS`` section, which
+holds the region groups of its lanes.

@@ -326,3 +326,46 @@ one fault in every macro and a check that only a sweep step flags full scale wer
 are ``word_index`` never reset, ``interval_long`` stuck at 1 twice, ``step[1]`` inverted and ``next_band``
 never reset, which are equivalent for the reasons that the released levels' and revision B's records give.
 The run record of the single-port derivative gives each argument. None of them is proved by a tool.
+
+After the latency mend
+----------------------
+
+The held thresholds changed the RTL of the compact, low-power and single-port derivatives and revision B,
+so the clean-clone run of commit 0066564 drew new mutants on each (``runs/latency_and_test_timing.rst``).
+The main bench caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - Compact derivative
+     - 27 of 30 (90.0%)
+     - 14 of 20 (70.0%), 106 and 112 set aside by sign-off's rule
+     - 18, 20, 26, 91, 92, 100, 108, 109, 111
+   * - Low-power derivative
+     - 28 of 30 (93.3%)
+     - 13 of 20 (65.0%), 15 of 20 (75.0%) with its extra bench
+     - 7, 19, 91, 92, 100, 101, 110
+   * - Revision B
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80.0%)
+     - 3, 92, 93, 98, 108
+   * - Single-port derivative
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85.0%), 97 set aside by sign-off's rule
+     - 22, 92, 93, 108
+
+Most survivors are of the kinds that the sections above argue: a register never reset that is written
+before it is read, ``interval_long`` stuck at 1 in the capture of long-image registers that the next long
+scan takes again, ``step[1]`` inverted in a rate trigger's pass counter and ``word_valid`` stuck at 1 in the
+peak index. The compact derivative's 20 (``u_mask.served`` inverted) and 111 (``status_start`` without the
+mask start) change the order of a status transfer and a waiting mask access, which the low-power
+derivative's status order check catches and the compact derivative's bench does not run, as at the
+releases. The low-power derivative's survivor 100
+inverts ``access_valid`` in the image scan's clock-gate enable, so the scan clock runs while the block is idle
+and stays on through the scan's drain, which changes power only. Its control-logic figure by the main bench
+alone, 65%, is below the release bar of 70%, so a release would fail it until a proof or a test removes one
+survivor. None of these is proved by a tool.

@@ -362,3 +362,11 @@ routing have run. The routed row is timed on the flow's own extraction with prop
      - not read
      - 0 (router's check)
      - not read
+   * - `Latency mend and test-mode timing <latency_and_test_timing.rst>`_: all eight levels from a clean clone (commit 0066564, ECO levels repeated at 0bf379e)
+     - GDS of each level, whole sign-off: SIGNOFF PASS on the compact, low-power and single-port derivatives and revision B, SIGNOFF OPEN on the four frozen levels (latency, shift-mode hold and removal, coverage and mutants pending); own checks passed on all; seven digests matched; 126 minutes, memory peak 41,179 MB
+     - sign-off +0.741, +0.741, +0.740, +0.740, +0.686, +0.457, +0.842, +0.594
+     - 0.00
+     - sign-off -0.888, -0.882, -0.881, -0.881 (frozen, shift mode), +0.088, +0.083, +0.098, +0.054
+     - 16 tracks on 13 edges, 110 on 75, 4 on 3, 7 on 7 (new layouts, all with free tracks)
+     - 0 (router's check)
+     - not read

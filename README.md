@@ -35,17 +35,13 @@ level before (`doc/eco.rst`), and the derivatives and revision B are new layouts
 
 ## Targets and results
 
-Each level's figures come from its whole sign-off run, which a release repeated from a clean clone. The
-engineering model's run is of commit 4b48987 and ECO 1's is of the stage scripts of commit 0ed3e54 on it,
-repeated by release 1.0 (commit 354ef50, `runs/release_1.0.rst`), and neither level changed in release 1.1.
-The flight database and A1 are the layouts of commit 60f6874 (`runs/release_1.1.rst`). The compact
-derivative is the layout of commit a806e79 (`runs/compact.rst`, repeated by `runs/release_1.2.rst`), and
-the low-power derivative the layout that commit 59ac8a5's settings build (`runs/low_power.rst`, repeated by
-`runs/release_1.3.rst`). Flight revision B is the layout that commit 0e66438's files build, judged with the
-release bars and the test patch of commit 14f6c25 (`runs/flight_b.rst`), and release 1.4 repeated it from
-commit ed9111f (`runs/release_1.4.rst`). The single-port derivative is the layout that commit 2a0c876's files
-build, judged with the release bars and the test patch of commit 694b1e2 (`runs/single_port.rst`), and
-release 1.5 repeated it from commit e58fc43 (`runs/release_1.5.rst`).
+Each level's figures come from one whole sign-off run of commit 0066564 from a clean clone (`make signoff
+SIGNOFF_ARGS=--record`, the ECO levels' runs repeated after commit 0bf379e corrected their open rows), given
+in `runs/latency_and_test_timing.rst`. The engineering model, ECO 1, the flight database and A1 are the
+frozen layouts of releases 1.0 and 1.1, rebuilt to their digests. The compact, low-power and single-port
+derivatives and revision B are the new layouts of commit 0066564, with the held thresholds and the delay
+cells behind `scan_en` and the raw resets; their digests were taken from them and matched in the clean
+clone.
 
 Slack is the worst over the slow (1.08 V, 125 C), typical and fast corners and both modes, with extracted
 parasitics, 5% derates and 0.25 ns setup and 0.05 ns hold uncertainty. Clock tree figures come from the
@@ -54,73 +50,71 @@ figures rest on the kit's Liberty views of the macros, which are models, not mea
 
 | Target | Limit | Measured by | Engineering model | ECO 1 | Flight | Flight A1 | Compact | Low power | Flight B | Single port |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | sign-off `slack` | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.757 ns | +0.794 ns | +0.583 ns | +0.310 ns |
-| Hold | >= 0 in every mode and corner, +0.030 ns kept for the ECOs | sign-off `slack` | +0.105 ns | +0.106 ns | +0.105 ns | +0.105 ns | +0.068 ns | +0.074 ns | +0.043 ns | +0.087 ns |
-| Ring clock and scan shift | 80 ns, 40 ns | sign-off `slack` | met | met | met | met | met | met | met | met |
-| Clock insertion delay, late-derated | <= 2.7 ns at every corner | `scripts/clock_tree.py` | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.417 ns (slow) | 2.418 ns (slow), sized trunk | 2.321 ns (slow), sized trunk | 2.198 ns (slow), sized trunk |
-| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | `scripts/clock_tree.py` | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.444 ns (slow) | 0.520 ns (slow) | 0.528 ns (slow) | 0.440 ns (slow) |
-| Utilization at the floorplan | 46% | `scripts/floorplan_utilization.py` | 46.00% | outline frozen | outline frozen | outline frozen | 54.29% (own target 54.3%) | 46.64% (own target 46.6%) | 46.48% (own target 46.5%) | 50.60% (own target 50.6%) |
+| Core clock, functional mode | 8.333 ns (120 MHz), setup slack >= 0 | sign-off `slack` | +0.741 ns | +0.741 ns | +0.740 ns | +0.740 ns | +0.686 ns | +0.457 ns | +0.842 ns | +0.594 ns |
+| Hold | >= 0 in every mode and corner, +0.030 ns kept for the ECOs | sign-off `slack` | +0.105 ns in functional mode, -0.888 ns in shift mode (open) | +0.106 ns in functional mode, -0.882 ns in shift mode (open) | +0.105 ns in functional mode, -0.881 ns in shift mode (open) | +0.105 ns in functional mode, -0.881 ns in shift mode (open) | +0.088 ns | +0.083 ns | +0.098 ns | +0.054 ns |
+| Ring clock and scan shift | 80 ns, 40 ns | sign-off `slack` | setup met; shift-mode hold from `scan_en` -0.888, -0.634, -0.465 ns and removal from the raw resets -0.615, -0.408, -0.284 ns (slow, typical, fast), open | as the engineering model: hold -0.882 ns, removal -0.615 ns (slow), open | as the engineering model: hold -0.881 ns, removal -0.610 ns (slow), open | as the engineering model: hold -0.881 ns, removal -0.612 ns (slow), open | met, shift-mode hold +0.088 ns (fast) | met, shift-mode hold +0.083 ns (fast) | met, shift-mode hold +0.098 ns (fast) | met, shift-mode hold +0.054 ns (fast) |
+| Clock insertion delay, late-derated | <= 2.7 ns at every corner | `scripts/clock_tree.py` | 2.125 ns (slow) | 2.125 ns | 2.124 ns | 2.124 ns | 2.293 ns (slow) | 2.334 ns (slow), sized trunk | 2.353 ns (slow), sized trunk | 2.058 ns (slow), sized trunk |
+| Clock skew with derates, all sinks and the 17 SRAM clock pins | <= 0.6 ns | `scripts/clock_tree.py` | 0.555 ns (slow) | 0.554 ns | 0.553 ns | 0.553 ns | 0.440 ns (slow) | 0.420 ns (slow) | 0.473 ns (slow) | 0.407 ns (slow) |
+| Utilization at the floorplan | 46% | `scripts/floorplan_utilization.py` | 46.00% | outline frozen | outline frozen | outline frozen | 54.41% (own target 54.3%) | 46.72% (own target 46.6%) | 46.62% (own target 46.5%) | 50.73% (own target 50.6%) |
 | Outline | about 1.4:1, frozen at RTL freeze | sign-off `goals` (`die_area_um2`), `frozen` | die 2,369.28 x 1,701.00 um, core 2,349.12 x 1,678.32 um (1.400) | same | same | same | die 2,183.04 x 1,568.70 um (3,424,535 um2, ceiling 3,425,000), core 2,162.88 x 1,546.02 um (1.399) | flight outline, pins as released | flight outline, pins as released | die 2,013.60 x 1,440.18 um (2,899,946 um2, ceiling 2,900,000), core 1,993.44 x 1,417.50 um (1.406), pins in the released order |
 | Routing layers | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`, `scripts/check_gds.py` | met | met | met | met | met | met | met | met |
-| Static IR drop | <= 3% per rail | sign-off `ir` | 0.061% | 0.061% | 0.061% | 0.061% | 0.080% | 0.062% | 0.081% | 0.068% |
+| Static IR drop | <= 3% per rail | sign-off `ir` | 0.061% | 0.061% | 0.061% | 0.061% | 0.056% | 0.055% | 0.082% | 0.073% |
 | Sustained sweep rate at 120 MHz with 64 ms boundaries (events/s) | >= 468,000 | the boundary hold of 519 cycles (520) in the specification's Throughput and latency | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 | 468,703 |
 | Sweep rate between boundaries at the testbench's 8.333 ns period (events/s) | >= 468,000 | testbench `workload` | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 | 468,769 |
-| Report latency, tick to last short report (cycles) | <= 540 | testbench `latency` | 520 | 520 | 520 | 520 | 520 | 522 | 520, within 540 during a memory test | 520, within 540 during a memory test |
-| Coverage of lines and branches | >= 90% | sign-off `coverage` | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and in control logic | >= 85% of 30, >= 70% of 20 | sign-off `mutants` | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 90.0%, 70.0% | 93.3%, 70.0% by the main bench (release 1.3, commit 7525c37), 90.0%, 75.0% with its extra bench | 93.3%, 80.0% by the main bench | 96.7%, 80.0% by the main bench |
+| Report latency, tick to last short report (cycles) | <= 540 | testbench `latency` | 556, open (the frozen scan waits for the thresholds; 567 by the budget) | 556, open | 556, open | 556, open | 520 | 522 | 520, 520 during a memory test | 521, 521 during a memory test |
+| Coverage of lines and branches | >= 90% | sign-off `coverage` | not counted, since the failing latency run stops it (100%, 100% at release 1.5) | not counted (100%, 100% at release 1.5) | not counted (100%, 100% at release 1.5) | not counted (100%, 100% at release 1.5) | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and in control logic | >= 85% of 30, >= 70% of 20 | sign-off `mutants` | not counted, as coverage (90.0%, 70.0% at release 1.5) | not counted (90.0%, 70.0% at release 1.5) | not counted (90.0%, 70.0% at release 1.5) | not counted (90.0%, 70.0% at release 1.5) | 90.0%, 70.0% | 93.3%, 65.0% by the main bench, 93.3%, 75.0% with its extra bench | 96.7%, 80.0% by the main bench | 96.7%, 85.0% by the main bench |
 | Macro area | >= 1,255,000 um2 | sign-off `placement` | 1,255,690 um2 | same | same | same | same | same | same | 842,305 um2 (its own limit >= 842,000) |
-| Cells after synthesis, logic cells | at most 62,000 (the plan's 31,000, corrected to the measured count) | synthesis, sign-off `size` | 26,061, 24,727 | 26,123, 24,756 | 26,144, 24,816 | 26,136, 24,773 | 26,135, 24,721 | 27,106, 25,712 | 27,253, 25,849 | 28,253, 26,721 |
+| Cells after synthesis, logic cells | at most 62,000 (the plan's 31,000, corrected to the measured count) | synthesis, sign-off `size` | 26,061, 24,727 | 26,123, 24,756 | 26,144, 24,816 | 26,136, 24,773 | 26,325, 24,926 | 27,154, 25,726 | 27,534, 26,139 | 28,440, 27,001 |
 | Cells changed by the level | ECOs at most 500 moved, A1 none added, removed, moved or resized | sign-off `frozen`, `goals` | none moved | 393 added, 0 moved, 0 removed | 512 added (44 of ECO 2, 468 spares), 0 moved, 0 removed | 0 added, removed, moved, resized | new layout, ports, edges and order as released | new layout, ports, edges and order as released | new layout, ports, edges and order as released | new layout, ports, edges and order as released |
 | Spare gates | about 40 clusters of 12, at least one a region, four in the ring region, two in the rate-trigger region | `scripts/count_spares.py` | none | none | 39 clusters, 8 ring, 8 rate trigger | same, 11 spares used | 43 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 39 clusters of 13, three ties of at most 8 loads, 8 ring, 8 rate trigger | 40 clusters of 13, three ties of at most 8 loads, 12 ring, 12 rate trigger, 10 south, 3 spine, 3 mask unit |
 | Layers changed by the level | A1 metal only, every other layer held | sign-off `frozen` (`base_layers`, `layers`) | n/a | n/a | n/a | Metal1, Via1, Metal2, Via2, Metal3 | n/a | n/a | n/a | n/a |
-| Equivalence | routed netlist equal to its RTL | sign-off `equiv`, `rtl`, each level's `make equivalence` rule | proved | proved | proved, with the spares | proved | proved | proved | proved | proved |
-| DRC and LVS | no marker | sign-off `drc`, `lvs`, `scripts/drc_extra.py` | main rules clean (a release's set above 10,000 cells), LVS clean | same | same | same, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean (release 1.3) | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean | main rules and LVS clean, 272 extra rules clean |
-| Hand-off views | agree with the layout and sign-off | `make check-views LEVEL=...` | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at release 1.0 before the spares, A1 is handed over | within 11.7 ps and 8.7 ps | within 7.9 ps and 6.1 ps | within 9.2 ps and 6.7 ps | within 10.0 ps and 8.0 ps | within 8.5 ps and 7.1 ps |
-| Power, typical corner, `workload` run | none, low-power derivative at most 45 mW, single-port derivative at most 70 mW | sign-off `power`, `scripts/bank_power.py` | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.41 mW | 30.83 mW by sign-off, 40.37 mW repriced | 81.63 mW | 53.16 mW by sign-off, 66.99 mW repriced, goal at most 70 mW |
+| Equivalence | routed netlist equal to its RTL | sign-off `equiv`, `rtl`, each level's `make equivalence` rule | proved | proved | proved, with the spares | proved | proved by sign-off (`make equivalence-compact` not run on this layout) | proved by sign-off (its `make equivalence` rule not run on this layout) | proved by sign-off (its `make equivalence` rule not run on this layout) | proved by sign-off (its `make equivalence` rule not run on this layout) |
+| DRC and LVS | no marker | sign-off `drc`, `lvs`, `scripts/drc_extra.py` | main rules clean (a release's set above 10,000 cells), LVS clean | same | same | same, 272 extra rules clean | main rules and LVS clean, extra rules not run on this layout | main rules and LVS clean, extra rules not run on this layout | main rules and LVS clean, extra rules not run on this layout | main rules and LVS clean, extra rules not run on this layout |
+| Hand-off views | agree with the layout and sign-off | `make check-views LEVEL=...` | clock-to-output within 11.7 ps (slow) and 8.7 ps (fast) | same | checked at release 1.0 before the spares, A1 is handed over | within 11.7 ps and 8.7 ps | within 5.1 ps and 4.3 ps | within 11.4 ps and 9.2 ps | within 7.0 ps and 4.8 ps | within 14.7 ps and 12.2 ps |
+| Power, typical corner, `workload` run | none, low-power derivative at most 45 mW, single-port derivative at most 70 mW | sign-off `power`, `scripts/bank_power.py` | 80.84 mW | 80.92 mW | 80.95 mW | 80.95 mW | 80.75 mW | 30.83 mW by sign-off, 40.36 mW repriced | 81.54 mW | 53.08 mW by sign-off, 66.92 mW repriced, goal at most 70 mW |
 
 ## Status
 
-Release 1.5 is commit e58fc43 (`runs/release_1.5.rst`). From a clean clone of that commit,
-`make signoff SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with the release bars on all eight levels in 127
-minutes, at a memory peak of 39.8 of 48.3 GB. The project's own checks passed on each level, the seven
-released layouts matched their digests, and the single-port derivative's DEF equals the one that its
-recorded runs judged.
+No level is released since release 1.5 (commit e58fc43, `runs/release_1.5.rst`). In the clean-clone run of
+commit 0066564 the compact, low-power and single-port derivatives and revision B gave `SIGNOFF PASS`, and the
+project's own checks passed on each. The engineering model, ECO 1, the flight database and A1 gave `SIGNOFF
+OPEN`: their frozen layouts keep the scan's wait for the thresholds after a configuration transfer, and miss
+shift mode's hold from `scan_en` and removal from the raw resets, each listed in `tb/pending` with its
+figure. The seven digests matched.
 
 Closed:
-- The specification, interface description, integration notes and design review table, DR-11 to DR-39 included (`doc/`).
+- The specification, interface description, integration notes and design review table, DR-11 to DR-43 included (`doc/`).
 - The RTL, reference model, twelve-run testbench, unit benches, ECO and derivative test patches, coverage and mutants (`runs/mutation_survivors.rst`, `runs/eco_tests.rst`).
 - The flow to GDS with scan, the `scan_en` tree, the clock tree, hold repair and the power grid (`runs/hold_margin.rst`, `runs/clock_tree_ocv.rst`, `runs/scan_enable_tree.rst`, `runs/power_grid_edge.rst`, `runs/flow_exceptions.rst`).
-- Both ECOs, the flight database's spares and digest, and metal revision A1, each proved and signed off (`runs/spares.rst`, `runs/flight_digest.rst`, `runs/flight_a1.rst`).
-- The hand-off views of each level and their check (`runs/views_check.rst`).
-- The compact derivative, released from release 1.3 on (`runs/compact.rst`, `runs/hold_groups.rst`, `runs/scan_enable_plan.rst`).
-- The low-power derivative, signed off with the release bars in release 1.3 (`runs/low_power.rst`, `runs/drc_extra_rules.rst`, `runs/release_1.3.rst`).
-- Layout digests of the seven released levels and the guards on their folders (`runs/layout_digest.rst`).
+- Both ECOs, the flight database's spares and digest, and metal revision A1, each proved and signed off up to release 1.5 (`runs/spares.rst`, `runs/flight_digest.rst`, `runs/flight_a1.rst`).
+- The hand-off views of each level and their check, repeated on the four new layouts (`runs/views_check.rst`, `runs/latency_and_test_timing.rst`).
+- The compact and low-power derivatives, revision B with its memory test and the single-port derivative, each laid out again with the held thresholds and signed off (`runs/latency_and_test_timing.rst`).
+- A scan never waits for the thresholds on those four levels, after a configuration transfer or a memory-test start (DR-40, DR-41).
+- Shift mode times `scan_en` and the raw resets from the clock pins, met on those four levels (DR-42, DR-43).
+- Layout digests of the seven levels that have them and the guards on their folders (`runs/layout_digest.rst`).
 - The cause of the spare step's routing failures at release 1.1 and the placement rule that removes it (`runs/spares_convergence.rst`).
-- Flight revision B with its memory test, review findings DR-29 to DR-34 and its sign-off with the release bars (`runs/flight_b.rst`).
-- The low-power derivative as a released level, so that `make signoff` compares six digests (`runs/layout_digest.rst`).
-- Revision B as a released level, so that `make signoff` compares seven digests (`runs/layout_digest.rst`).
-- The single-port derivative with review findings DR-35 to DR-39, signed off with the release bars, its repriced power 66.99 mW against 70 mW (`runs/single_port.rst`).
-- Release 1.5: all eight levels from a clean clone with the release bars, seven digests matched (`runs/release_1.5.rst`).
 
 Open or left as they are:
-- The single-port derivative has no layout digest and no guarded folders yet; release 1.5 compared its DEF with its recorded run's by hand (`runs/release_1.5.rst`).
-- The single-port derivative's global route shows 1 track over on 1 edge after its in-stage repairs, with free tracks, and was routed to 0 violations (`runs/single_port.rst`).
-- The single-port derivative's twelve runs take 40 to 45 s under load against sign-off's 40 s (41 s in release 1.5), 31 to 34 s on a quiet machine (`runs/single_port.rst`, `runs/release_1.5.rst`).
+- The engineering model, ECO 1, the flight database and A1 keep the scan's wait: 556 cycles in the latency test against 540, up to 567 by the budget. Their base layers are frozen, the flight database's spare clusters hold no flip-flop for the held thresholds, and no metal-only mend of another kind was designed (`tb/pending`).
+- The same four levels miss shift mode's hold from `scan_en` by up to 0.888 ns and removal from the raw resets by up to 0.615 ns at the slow corner, so test them with the three ports changed at least 1 ns after the clock edge (`tb/pending`, interface description).
+- Coverage, mutants and the gate-level latency runs are not counted on those four levels, since the failing latency run stops them; their RTL is unchanged since release 1.5, which counted 100% and 27 of 30 (`tb/pending`).
+- No test checks which thresholds a scan takes within 44 cycles of a transfer, since the locked model takes the significance at the tick and no locked run has events there (`runs/latency_and_test_timing.rst`).
+- The low-power derivative's main bench catches 13 of 20 control mutants (65%), below the release bar of 70%, and 15 of 20 with its extra bench; survivor 100 changes only the image scan's clock-gate enable after a scan, and 91 and 101 rewrite long-image registers that the next long scan takes again (argued, not proved, `runs/mutation_survivors.rst`).
+- The new layouts' first global route ends with tracks over on a few edges after the in-stage repairs, all with free tracks (compact 16 on 13, low-power 110 on 75, revision B 4 on 3, single-port 7 on 7), and each was routed to 0 violations (`runs/latency_and_test_timing.rst`).
+- Not repeated on the new layouts: the kit's extra DRC rules, the memory-test power of revision B and the single-port derivative, and the power tables by group (`runs/latency_and_test_timing.rst`).
+- The single-port derivative has no layout digest, since the digest script does not read its DEF's region groups; its DEF in the clean clone equals the checkout's byte for byte (`runs/latency_and_test_timing.rst`).
+- The bench runs took 42 s on revision B and 54 s on the single-port derivative in the clean clone, with two other sign-off runs beside them, against sign-off's 40 s, which the check notes but passes (`runs/latency_and_test_timing.rst`).
 - The single-port derivative's spares are added after the clock tree, not on the routed database as on the released levels (`runs/single_port.rst`).
 - Revision B's full-scale memory-test case does not run on the single-port derivative, whose stuck bits reach 21 bit positions alone (`runs/single_port.rst`).
 - The single-port derivative's repriced power rests on P(MEN) = P(WEN) + P(REN) in the activity, and leaves 3 mW to its 70 mW goal (`runs/single_port.rst`).
-- Revision B's main bench catches 28 of 30 mutants and 16 of 20 in control logic, with survivors argued, not proved (`runs/flight_b.rst`).
-- Revision B's twelve runs once took 42 s against sign-off's 40 s, and the check passed with a note (`runs/flight_b.rst`).
-- The low-power derivative's control-logic mutants pass the release bar with no margin (`runs/mutation_survivors.rst`, `runs/low_power.rst`).
-- Sign-off's power reads 30.83 mW on the low-power derivative where its bank accesses cost 40.37 mW, so `make signoff-low-power` reprices them (`runs/low_power.rst`).
+- Sign-off's power reads 30.83 mW on the low-power derivative where its bank accesses cost 40.36 mW, so `make signoff-low-power` reprices them (`runs/low_power.rst`).
 - The locked full-scale case of ECO 1 fails on the low-power derivative, whose own case stands in (`runs/low_power.rst`).
-- The low-power derivative's tests of DR-27 and DR-28 run only as an extra bench (`runs/low_power.rst`, `runs/mutation_survivors.rst`).
-- The low-power derivative's `scan_en` exception rests on the tester's rule, and its long images equal the flight part's only for short intervals under about 140 ms (`runs/low_power.rst`).
+- The low-power derivative's tests of DR-27 and DR-28 run only as an extra bench, and its long images equal the flight part's only for short intervals under about 140 ms (`runs/low_power.rst`, `runs/mutation_survivors.rst`).
 - The kit's extra DRC rules run outside sign-off, and the density and off-grid markers are neither fixed nor waived (`runs/drc_extra_rules.rst`).
 - `make signoff` runs three sign-off runs at a time to stay within the machine's memory (`runs/release_1.2.rst` to `runs/release_1.5.rst`).
 - The flight database's and A1's tie cells carry 11 and 10 loads, above the Liberty limit of 8 (`runs/spares.rst`).
-- The compact derivative's hold cells are 56% of A1's, and two `scan_en` cells come from setup repair (`runs/compact.rst`).
-- Nine mutants survive on the released levels and eight on the low-power derivative, argued, not proved (`runs/mutation_survivors.rst`).
+- Mutants survive on every level, argued, not proved (`runs/mutation_survivors.rst`).
 - The full-scale case of ECO 1 runs on the released levels only as an extra bench, which a release run does not count (`runs/eco_tests.rst`).
 - The second ECO's clear while unarmed also acts in the 17 cycles between a bin end and the decision (`runs/eco_tests.rst`).
 - `hortensia_ibt` is the only level of hierarchy, so flat timing across a hierarchy does not apply.
@@ -135,12 +129,12 @@ It runs what CI runs on every landing and ends with a line `ci: N passed, N fail
 checks, the unit benches, the testbench with coverage and mutants through the sign-off command, synthesis
 and layout through detailed placement with the checks of the placed design, the equivalence proof of the
 placed netlist, and the early sign-off, and then the same placement checks and early sign-off for each
-derivative and for revision B. `THREADS` sets the thread count (8 by default), and `runs/release_1.5.rst`
-gives the time of the last run.
+derivative and for revision B. `THREADS` sets the thread count (8 by default), and
+`runs/latency_and_test_timing.rst` gives the time of the last run.
 
 `make signoff` rebuilds all eight levels from the RTL to GDS, runs the whole sign-off on each, three runs
 at a time on five cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks, and
-compares the seven released layouts with their digests. Add `SIGNOFF_ARGS=--release` for the release bars.
+compares the seven layouts that have digests with them. Add `SIGNOFF_ARGS=--release` for the release bars.
 `make signoff-compact`, `make signoff-low-power`, `make signoff-flight-b` and `make signoff-single-port`
 run one level alone. Keep the
 default layout thread counts (`THREADS=8`, `ECO_THREADS=4`), because they built the released databases and
