@@ -253,8 +253,8 @@ revision B (``SCAN_ENABLE_TIMING=pins``) also time ``scan_en`` and the raw reset
 ``scan_en`` bounded at 40 ns, and put three delay cells between each of the three ports and its loads.
 Timed from the pins, the engineering model's layout misses hold from ``scan_en`` by up to 0.89 ns at the
 slow corner and 0.47 ns at the fast one, and removal from the raw resets by 0.61 and 0.28 ns, and the three
-cells add about 1.7 and 0.8 ns. Sign-off's shift mode judges the result on each level. The
-frozen levels' flow instead cuts ``scan_en`` from ``clk`` to ``ring_clk`` registers, a path that shift mode
+cells add about 1.7 and 0.8 ns. Sign-off's shift mode judges the result on each level. The frozen levels'
+flow instead cuts ``scan_en`` from ``clk`` to ``ring_clk`` registers, a path that shift mode
 times at 40 ns, and takes hold from ``scan_en`` from the mean register clock. Their layouts miss the shift
 mode's hold on ``scan_en`` and removal on the raw resets (see Design levels).
 
@@ -424,9 +424,9 @@ thresholds as the Threshold section describes. The engineering model, the first 
 A1 keep the frozen threshold unit, which holds no complete set apart from the computation. There a scan
 starts only when no computation runs and no transfer lands in that cycle, so a tick registered 0 to 44 cycles
 after a transfer lands waits up to 45 cycles more, and its last short-interval report is offered up to 567
-cycles after the tick by the budget (565 in the testbench's cases). Their base layers are frozen, and the flight database's spare clusters hold no
-flip-flop, so a change of wiring alone cannot add the 76 flip-flops of the held thresholds, and these levels
-keep the wait. For the same reason their layouts keep ``scan_en`` and the raw resets without delay, and
+cycles after the tick by the budget (556 in the testbench's latency test). Their base layers are frozen, and
+the flight database's spare clusters hold no flip-flop, so a change of wiring alone cannot add the 76
+flip-flops of the held thresholds, and these levels keep the wait. For the same reason their layouts keep ``scan_en`` and the raw resets without delay, and
 shift mode shows them missing hold from ``scan_en`` by up to 0.89 ns and removal from the raw resets by up
 to 0.61 ns at the slow corner (engineering model).
 
