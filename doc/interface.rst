@@ -8,12 +8,13 @@ ring. This page gives everything that is visible at the ports and in the registe
 the engineering model (``hortensia_ibt``) and the flight database (``hortensia_ibt_flight``, with both
 functional ECOs). Where they differ, the tables say so in their flight column, and everything else is the
 same in both. The flight database's metal revision A1 (``hortensia_ibt_flight_a1``) differs from the
-flight database only in the value of ``ID``, and so does the compact derivative (``hortensia_ibt_compact``),
-which is the flight function in a smaller layout. The low-power derivative (``hortensia_ibt_low_power``)
-reads ``ID`` as 0x49425420. Flight revision B (``hortensia_ibt_flight_b``) is the
-flight function with a memory test and its two registers (see Memory test), and the single-port derivative
-(``hortensia_ibt_single_port``) is revision B on single-port bank macros with one more test register (see
-Single-port derivative). The intermediate database with the first ECO alone
+flight database only in the value of ``ID``. The compact derivative (``hortensia_ibt_compact``) is the
+flight function in a smaller layout and reads ``ID`` as 0x49425410, and the low-power derivative
+(``hortensia_ibt_low_power``) reads ``ID`` as 0x49425420. Flight revision B (``hortensia_ibt_flight_b``) is
+the flight function with a memory test and its two registers (see Memory test), and the single-port
+derivative (``hortensia_ibt_single_port``) is revision B on single-port bank macros with one more test
+register (see Single-port derivative). On these four a scan never waits for the thresholds after a
+configuration transfer (see Outcomes where requests meet). The intermediate database with the first ECO alone
 (``hortensia_ibt_eco1``) behaves as the flight database in the pixels, ``peak``, ``flagged`` and
 ``full_scale``, and as the engineering model in the rate triggers and ``ID``. The specification gives the
 internal organization and the arithmetic.
@@ -667,7 +668,8 @@ Memory test (flight revision B)
 -------------------------------
 
 Revision B (``hortensia_ibt_flight_b``) adds a production test of the nine SRAM arrays, which software
-starts over the ring. It behaves as the flight database in everything else, and ``ID`` reads 0x49425403.
+starts over the ring. It behaves as the flight database in everything else but the scan's held thresholds
+(see Outcomes where requests meet), and ``ID`` reads 0x49425403.
 The test runs March C- with a checkerboard and then a solid background on the eight banks and the mask
 macro, takes exactly 18,441 ``clk`` cycles (153.7 us at 120 MHz), and leaves every bank word and every mask
 word at zero when it passes. The specification gives the algorithm and its schedule. The test covers the
