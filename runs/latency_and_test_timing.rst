@@ -218,3 +218,14 @@ bench item without its vector-root argument and failed on the unused row.
 
 Not repeated on the new layouts: the kit's extra DRC rules, the hand-off views and their check, the
 memory-test power of revision B and the single-port derivative, and the power tables by group.
+
+Landing checks
+--------------
+
+The locked latency run now fails on the engineering model, so the landing checks' bench, coverage and
+mutants on it end open and count nothing. ``make ci`` therefore runs them on the compact derivative's RTL
+too (step ``function_compact``). A dry run of ``.ci/run`` from a clean clone of commit e1a144d with an empty
+``HOME`` passed 10 of 10 steps in 1,009 s, and the new step, run alone in that clone with the script of the
+next commit, passed in 628 s (bench 16 of 16, coverage and mutants passed), so the landing takes about 27
+minutes.
+

@@ -37,6 +37,11 @@ step unit make unit
 step function signoff run signoff/hortensia_ibt.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Run the bench, coverage and the mutants on the compact derivative's RTL too, since the locked latency
+# run fails on the frozen engineering model and stops its coverage and mutants
+step function_compact bash -c "make compact-rtl && signoff run signoff/hortensia_ibt_compact.toml -j $threads \
+  --only lock,design,bench,coverage,mutants --out build/signoff/function_compact"
+
 # Synthesize, place and check the placed design
 step place make THREADS="$threads" ci-place
 

@@ -126,11 +126,12 @@ The test command is
     make ci
 
 It runs what CI runs on every landing and ends with a line `ci: N passed, N failed`. It runs the model
-checks, the unit benches, the testbench with coverage and mutants through the sign-off command, synthesis
+checks, the unit benches, the testbench with coverage and mutants through the sign-off command on the
+engineering model and on the compact derivative (whose scan takes the held thresholds), synthesis
 and layout through detailed placement with the checks of the placed design, the equivalence proof of the
 placed netlist, and the early sign-off, and then the same placement checks and early sign-off for each
-derivative and for revision B. `THREADS` sets the thread count (8 by default), and
-`runs/latency_and_test_timing.rst` gives the time of the last run.
+derivative and for revision B. `THREADS` sets the thread count (8 by default). It takes about 27 minutes
+(`runs/latency_and_test_timing.rst`).
 
 `make signoff` rebuilds all eight levels from the RTL to GDS, runs the whole sign-off on each, three runs
 at a time on five cores each (`SIGNOFF_PARALLEL`, `SIGNOFF_JOBS`), then the project's own checks, and
