@@ -226,6 +226,6 @@ The locked latency run now fails on the engineering model, so the landing checks
 mutants on it end open and count nothing. ``make ci`` therefore runs them on the compact derivative's RTL
 too (step ``function_compact``). A dry run of ``.ci/run`` from a clean clone of commit e1a144d with an empty
 ``HOME`` passed 10 of 10 steps in 1,009 s, and the new step, run alone in that clone with the script of the
-next commit, passed in 628 s (bench 16 of 16, coverage and mutants passed), so the landing takes about 27
-minutes.
+next commit, passed in 628 s (bench 16 of 16, coverage and mutants passed). A dry run of commit 6a065f6,
+with the new step, passed 11 of 11 steps in 1,660 s (28 minutes).
 

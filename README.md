@@ -130,7 +130,7 @@ checks, the unit benches, the testbench with coverage and mutants through the si
 engineering model and on the compact derivative (whose scan takes the held thresholds), synthesis
 and layout through detailed placement with the checks of the placed design, the equivalence proof of the
 placed netlist, and the early sign-off, and then the same placement checks and early sign-off for each
-derivative and for revision B. `THREADS` sets the thread count (8 by default). It takes about 27 minutes
+derivative and for revision B. `THREADS` sets the thread count (8 by default). It takes about 28 minutes
 (`runs/latency_and_test_timing.rst`).
 
 `make signoff` rebuilds all eight levels from the RTL to GDS, runs the whole sign-off on each, three runs
